@@ -1,8 +1,6 @@
 // Two-flop synchronizer
 
-module ezhou_sync2 #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module ezhou_sync2 (
   input  logic clk,
   input  logic async_in,
   output logic sync_out
