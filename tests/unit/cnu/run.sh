@@ -1,0 +1,45 @@
+#!/bin/sh
+# Check-node unit test: model cases, simulator run per seed, Verilator build
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/cnu}
+seeds=${SEEDS:-"1 2 3"}
+rows=${ROWS:-80}
+cd "$root"
+mkdir -p "$build"
+status=0
+
+# Run each seed in the simulator
+for seed in $seeds; do
+  echo "run.sh: seed $seed"
+  python3 tests/unit/cnu/make_cases.py --seed "$seed" --rows "$rows" --out "$build/cases_$seed"
+  read cycles active < "$build/cases_$seed/sizes.txt"
+  if poppy sim -f tests/unit/cnu/files.f --top tb_cnu --seed "$seed" --threads 4 \
+       +cases="$build/cases_$seed" +cycles="$cycles" +rows="$active" > "$build/sim_$seed.log" 2>&1 \
+     && grep -q "tb_cnu: PASS" "$build/sim_$seed.log"; then
+    echo "run.sh: seed $seed passed"
+  else
+    echo "run.sh: seed $seed FAILED, see $build/sim_$seed.log"
+    grep "tb_cnu:" "$build/sim_$seed.log" | head -20
+    status=1
+  fi
+done
+
+# Build and run the same bench in Verilator
+echo "run.sh: Verilator build"
+first=$(echo $seeds | cut -d' ' -f1)
+read cycles active < "$build/cases_$first/sizes.txt"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL --top-module tb_cnu \
+  -Mdir "$build/verilator" -f tests/unit/cnu/files.f > "$build/verilator_build.log" 2>&1
+if "$build/verilator/Vtb_cnu" +cases="$build/cases_$first" +cycles="$cycles" +rows="$active" > "$build/verilator_run.log" 2>&1 \
+   && grep -q "tb_cnu: PASS" "$build/verilator_run.log"; then
+  echo "run.sh: Verilator run passed"
+else
+  echo "run.sh: Verilator run FAILED, see $build/verilator_run.log"
+  status=1
+fi
+
+if [ $status -eq 0 ]; then
+  echo "run.sh: all passed"
+fi
+exit $status
