@@ -1,0 +1,91 @@
+# Ezhou-LDPC scan shift mode
+
+# Times in ps, loads in fF
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# The chains shift on every edge of this mode, so scan_en is held high.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {ring_out_* status_*}]
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Input stream
+set_input_delay {*}$core_outside -max 5000 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$core_outside -max 5000 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# Output stream
+set_input_delay {*}$core_outside -max 5000 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_outside -max 5000 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_outside -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+
+# Register ring and status
+set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_* status_*}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_* status_*}]
+
+# Scan chains 0 to 14 on clk, chain 15 on ring_clk
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in [get_ports [lmap chain $core_chains { string cat "scan_in\[$chain\]" }]]
+set core_scan_out [get_ports [lmap chain $core_chains { string cat "scan_out\[$chain\]" }]]
+set_input_delay {*}$core_outside -max 5000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 5000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+
+# Asynchronous resets
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Each reset reaches only two-flop synchronizers, so its path is bounded to one core period without clock latency.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A reset edge has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Clock-domain crossings
+# Ring-to-core paths end at synchronizers or at FIFO entries that are read only after a synchronized
+# Gray pointer has moved, so they are bounded to one core period without clock latency.
+set_max_delay 889 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+# Core-to-ring paths end at synchronizers or at mirror bits that are read only after a synchronized
+# toggle, so they get the same bound.
+set_max_delay 889 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+# The clocks are asynchronous, so a ring-to-core crossing has no hold relation.
+set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+# Nor has a core-to-ring crossing.
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their delays get twice the derate of the cells.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+# Their setup and hold checks both grow by 10%, since a smaller hold check would be optimistic.
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
