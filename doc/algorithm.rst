@@ -92,11 +92,14 @@ e(b) of its posterior word:
    the coefficient-domain value y V(y).
 2. Subtraction. For every value a, D(a) = P(a) - V(h x a). D is signed, with
    a range of -31 to 64, so it takes 8 bits.
-3. Normalization. m = min over a of D(a), and U(a) = min(31, D(a) - m).
-4. Permutation. The coefficient-domain message is Uc(y) = U(a) where
-   y = h x a.
+3. Normalization. m = min over a of D(a). The message cost is
+   U(a) = min(31, D(a) - m), and the extrinsic cost kept for the posterior
+   update is W(a) = min(63, D(a) - m).
+4. Permutation. The coefficient-domain message is Uc(y) = U(a) and
+   Wc(y) = W(a), where y = h x a.
 5. Hard decision. z is the smallest y with Uc(y) = 0.
-6. Delta domain. dU(d) = Uc(z xor d) for d = 1 to 15.
+6. Delta domain. dU(d) = Uc(z xor d) and dW(d) = Wc(z xor d) for d = 1 to
+   15.
 7. Running minima, for each deviation d = 1 to 15 (strict comparisons, so
    the earlier edge wins a tie). The minima start at the sentinel 32 with
    edge 0 before edge 0 of the row.
@@ -111,6 +114,14 @@ e(b) of its posterior word:
 
 After edge 31 every min1 and min2 is a real cost and edge1 differs from
 edge2.
+
+The posterior update takes the 6-bit extrinsic cost dW rather than the 5-bit
+message cost dU. With dU, a value whose cost was cut to 31 comes back from the
+update at most 31 above the best value, and the next layer's subtraction of
+its own old message can then push it below the true value. Decoding then
+fails at high signal-to-noise ratios on codewords that the first iteration
+had already corrected. Because the sum is saturated at 63, dW carries exactly
+the information that an unsaturated extrinsic cost would.
 
 Deviation search
 ----------------
@@ -133,12 +144,12 @@ Backward sweep
 --------------
 
 The backward sweep takes the edges again in order j = 0 to 31. For edge j,
-with the z and dU of its forward step and the new check-sum word:
+with the z and dW of its forward step and the new check-sum word:
 
 1. New check message Vd(eta) for eta = 0 to 15, by the rule above with the
    new word and the edge index j.
-2. Posterior in the delta domain: R(eta) = min(63, dU(eta) + Vd(eta)), with
-   dU(0) = 0.
+2. Posterior in the delta domain: R(eta) = min(63, dW(eta) + Vd(eta)),
+   with dW(0) = 0.
 3. Undo the coefficient: the value a = h^-1 x (z xor eta) gets cost R(eta).
 4. Normalization: subtract the minimum over the 16 values.
 5. Five best: sort the 16 (value, cost) pairs by cost, and by value on equal
