@@ -40,9 +40,10 @@ Groups
 ------
 
 A layer's 64 rows are processed in groups of N = ``NUM_CHECK_UNITS``
-consecutive rows. Group g holds rows N g to N g + N - 1, unit u takes row
-N g + u, and the last group of a layer holds the remaining rows (one row for
-N = 3, with units 1 and 2 idle). All units of a group read the same column
+consecutive rows. The decoder is built with N = 2 (see Unit count below).
+Group g holds rows N g to N g + N - 1, unit u takes row N g + u, and for an N
+that does not divide 64 the last group of a layer holds the remaining rows,
+with the other units idle. All units of a group read the same column
 block in the same cycle, so their reads fall in N consecutive banks and never
 meet.
 
@@ -73,15 +74,20 @@ the same layer writes, and the scheduler starts the first read of a layer
 only after every write of the previous layer has reached its bank, so a read
 never finds a queued write to its own address.
 
-With N = 3 and no stall, a code table causes no conflict when, for every
-layer b,
+With no stall, a code table causes no conflict when, for every layer b, the
+differences (s(b, k + 20) - s(b, k)) mod 8 for k = 0 to 11 and
+(s(b, k) - s(b, k - 12)) mod 8 for k = 12 to 31 lie in these sets:
 
-* (s(b, k + 20) - s(b, k)) mod 8 is 0, 1 or 2 for k = 0 to 11, and
-* (s(b, k) - s(b, k - 12)) mod 8 is 1, 2 or 3 for k = 12 to 31.
+=====  =====================  =====================
+N      k + 20 against k       k against k - 12
+=====  =====================  =====================
+2      0, 1, 2, 3, 4          6, 7, 0, 1, 2
+3      0, 1, 2                1, 2, 3
+=====  =====================  =====================
 
-The reference table meets both conditions. For general N the two sets are
-the differences d with (N + d) mod 8, respectively (2 N - d) mod 8, outside
--(N - 1) to N - 1 modulo 8.
+In general, a difference d is allowed where (N + d) mod 8, respectively
+(2 N - d) mod 8, lies outside -(N - 1) to N - 1 modulo 8. The reference table
+meets the conditions of both unit counts.
 
 Check-sum memory
 ----------------
@@ -96,10 +102,26 @@ in that window.
 Iteration timing
 ----------------
 
-An iteration runs 3 x 22 = 66 groups of 32 cycles and waits at each of the
-three layer boundaries until the previous layer's writes have drained, about
-55 cycles. The iteration takes about 2,112 + 165 = 2,277 cycles with the
-reference table, within the target of 2,310.
+A group's last write reaches its bank 85 cycles after the group's first read
+(5 cycles of read return, 16 cycles to the first write, 32 writes, and the
+crossbar register). The next layer's first read follows it, so each of the
+three layer boundaries adds about 53 cycles to the 32-cycle group period. An
+iteration takes 3 x (64 / N) groups of 32 cycles plus the three drains:
+
+=====  ======  ===============  ===================  ===========
+N      groups  cycles           target (6,930 / N)   N x cycles
+=====  ======  ===============  ===================  ===========
+2      96      3,072 + 159      3,465                about 6,460
+3      66      2,112 + 159      2,310                about 6,810
+=====  ======  ===============  ===================  ===========
+
+Unit count
+----------
+
+The first synthesis with N = 3 gave 104,690 cells, because a check-node unit
+came to about 26,700 cells rather than the 12,000 to 15,000 of the estimate.
+With N = 2 the design comes nearest the planned 49,000 cells within the
+accepted range of 2 to 4, and the iteration time still meets its target.
 
 Check-node unit ports
 ---------------------

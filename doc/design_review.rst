@@ -1,0 +1,184 @@
+Design review
+=============
+
+Every fault found in the plan is kept here with the case that shows it, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Rows 1 to 13 come from the review of the plan against the requirements. Rows
+14 to 18 come from a second review of the plan, and later rows from faults
+found while the design was built. A change to the architecture is reviewed in
+the same way and gets its own row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 30 8 22 14
+
+   * - #
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The running minima lose the edge of the second minimum.
+     - Deviations 1 and 2 are both cheapest on edge 5, so the pair for delta 3
+       uses a second minimum on edge 9, which is not recorded. Edge 9 then
+       receives a message built from its own cost.
+     - high
+     - The minima keep the edge of the smallest and of the second smallest
+       cost, and a pair records both of its edges (Decoding algorithm,
+       Deviation search).
+     - model case ``sharedmin``, bench run ``stress``, check-node unit test
+   * - 2
+     - A group's writes meet the reads of the next two groups.
+     - With every shift a multiple of 8, group g + 2 reads bank 3 g in every
+       cycle of the overlap, and the writes pile up.
+     - medium
+     - The shift condition covers both overlaps, and the posted-write queues
+       absorb conflicts, with a read stall when a queue could overflow.
+     - bench run ``workload`` (no stall with the reference table), bench run
+       ``limit`` with case ``adversarial``
+   * - 3
+     - With N = 4 no table is free of conflicts.
+     - Four reads and four writes a cycle occupy all eight banks.
+     - medium
+     - N = 4 is accepted only if its measured stalls keep the iteration time
+       within the target. N = 2 is used (row 20).
+     - bench run ``workload`` figures
+   * - 4
+     - Ring writes arrive faster than a handshake can take them.
+     - 96 table writes on back-to-back packets lose later writes.
+     - high
+     - A four-entry asynchronous FIFO carries ring writes, and a write that
+       finds it full is dropped and flagged.
+     - bench run ``ring``, ring unit test
+   * - 5
+     - The out-of-list cost of a loaded symbol does not fit in 6 bits.
+     - A fifth cost of 63 gives 64, which wraps to 0.
+     - low
+     - Full costs are 7 bits, and the subtraction is 8 bits signed (see row 18).
+     - model case ``fifth63``, bench run ``stress``
+   * - 6
+     - A synchronous reset cannot pass a closed clock gate.
+     - A unit gate whose enable comes from a flop behind it stays unknown at
+       power-up, and a core reset under held back-pressure leaves
+       ``m_axis_tvalid`` high.
+     - high
+     - Every clock gate is enabled during its domain's reset, except the code
+       table's (row 15).
+     - four-state run, bench run ``core_reset``
+   * - 7
+     - A table write can land in the middle of a decode.
+     - A shift changes while layer 1 is at row 30.
+     - medium
+     - Table writes are accepted only while the decoder is disabled and idle,
+       and are refused and flagged otherwise.
+     - bench run ``ring``
+   * - 8
+     - Control registers held in two reset domains disagree after one reset.
+     - A core reset alone returns the limit to its default while a ring read
+       returns the old value.
+     - medium
+     - Every configuration register is owned by the core, and the ring reads
+       a mirror that is refreshed after either reset.
+     - bench runs ``core_reset`` and ``ring_reset``
+   * - 9
+     - The cell-area estimate cannot hold the plan's own registers.
+     - The plan's registers come to 15,800 to 18,900 flops.
+     - high
+     - The floorplan is sized from the first synthesis count.
+     - first synthesis, floorplan check
+   * - 10
+     - Three units do not fit around a central check-sum pair.
+     - Units 0 and 2 would route 256 wires over the pair.
+     - high
+     - The check-sum SRAMs stand at the south-east corner and the units to
+       their west.
+     - placement run, congestion map and layout picture
+   * - 11
+     - SRAM inputs fail hold at FF.
+     - The view asks 50 ps of hold, and a wrapper register drives its pin in
+       about 42 ps.
+     - medium
+     - SRAM clock pins sit one buffer stage ahead of their wrapper registers,
+       and the bank channels keep room for hold buffers.
+     - sign-off hold at FF, clock skew script
+   * - 12
+     - The next iteration can write before the termination decision.
+     - A write after termination changes the posteriors.
+     - low
+     - The next iteration's first read waits for the drain of the last layer,
+       which is also when the decision is made.
+     - model case ``early``, bench run ``stress``
+   * - 13
+     - The output budget leaves no room for the allowed insertion.
+     - A north output register with 350 ps of insertion misses by 33 ps if
+       counted from an unskewed edge.
+     - none
+     - No change, because port budgets count from the mean clock arrival.
+       Port registers must sit near the mean.
+     - sign-off port skew and output budget
+   * - 14
+     - Ring writes are lost during a decode if the FIFO is drained only
+       between codewords.
+     - 96 table writes sent during a long decode fill the FIFO, and a later
+       disable is dropped.
+     - high
+     - The core drains the FIFO in every state. ``CONTROL`` writes are kept
+       until the codeword ends, and table writes are refused unless the
+       decoder is disabled and idle.
+     - bench run ``ring``, ring unit test
+   * - 15
+     - A core reset overwrites the code table that it must keep.
+     - With every gate forced open during reset, each table entry loads the
+       write-data bus, so all 96 entries become equal. Only the netlist shows
+       this if synthesis infers the gates.
+     - high
+     - The table's gate or enable is its write enable alone, which is held
+       low during reset.
+     - bench run ``core_reset`` (decode without reloading), on RTL and
+       netlists
+   * - 16
+     - A codeword can start in the middle of a table load.
+     - The FIFO is empty between two table writes, so the loader starts with
+       one entry new and 95 old.
+     - high
+     - Table writes are accepted only while the decoder is disabled and idle,
+       and the loader starts only when enabled.
+     - bench run ``ring``, ring unit test
+   * - 17
+     - Indirect table read-back returns the previous entry without notice.
+     - The host writes ``TABLE_INDEX`` and reads ``TABLE_DATA`` in the next
+       packet, and gets the old entry.
+     - medium
+     - Every read response carries a not ready bit, set until the mirror
+       reflects all writes that the node took.
+     - bench run ``ring``, ring unit test
+   * - 18
+     - A 7-bit subtraction wraps at the value 64 that it was sized for.
+     - Value 3 at cost 0 and four others at cost 63 give unlisted values a
+       difference of 64, which reads as -64 in 7 bits.
+     - high
+     - The subtraction and the normalization's minimum are 8 bits signed.
+     - model case ``fifth63``, check-node unit test, bench run ``stress``
+   * - 19
+     - The posterior update with the 5-bit message cost loses confidence.
+     - At 8 dB the first iteration corrects every symbol, and later iterations
+       turn 1,996 of 2,048 symbols wrong. A value cut to cost 31 returns from
+       the update at most 31 above the best, and the next layer's old message
+       (up to 31) pushes it below the true value. The frame-error rate rose
+       from 0.005 at 6.5 dB to 0.585 at 8 dB.
+     - high
+     - The posterior update adds the 6-bit extrinsic cost (Decoding algorithm,
+       Forward sweep and Backward sweep). The edge buffer grows by 15 bits an
+       edge.
+     - model self-test and frame-error figure (Reference model), check-node
+       unit test
+   * - 20
+     - Three check-node units are twice the planned size.
+     - The first synthesis gave 104,690 cells with N = 3 (26,700 cells a
+       unit), against about 49,000 planned.
+     - medium
+     - N = 2, which the requirements accept after trial synthesis. The
+       iteration time becomes about 3,231 cycles, within 3,465, and the
+       reference table meets the no-stall condition of N = 2 and N = 3.
+     - synthesis count (runs), bench run ``workload`` figures

@@ -1,0 +1,99 @@
+Ezhou-LDPC specification
+========================
+
+Ezhou-LDPC decodes a quasi-cyclic LDPC code over GF(16) with 2,048 symbols
+and 192 checks (rate 0.906) by layered trellis EMS in the delta domain. It is
+one flat ASAP7 macro clocked at 1,125 MHz. A codeword arrives as 1,024 beats
+of soft symbol lists on a 128-bit AXI4-Stream, is decoded in place in eight
+posterior banks by two check-node units, and leaves as 128 beats of hard
+decisions and one status beat on a 64-bit AXI4-Stream. Registers and the code
+table are reached over a 100 MHz register ring. An SSD controller carries
+four identical instances, so the macro has no instance-specific pins.
+
+The chapters of this specification are:
+
+* Decoding algorithm: the bit-exact arithmetic.
+* Microarchitecture: units, bank mapping, edge timing and stalls.
+* Interface: ports, streams, ring, registers and resets.
+* Reference model: the model, the reference table and the test vectors.
+* Verification: the testbench runs and what each covers.
+* Design review: faults found in the plan and what covers them.
+* Integration notes: what the top level must provide.
+
+Sizes
+-----
+
+======================  =========================================  =========
+item                    derivation                                 value
+======================  =========================================  =========
+edges per iteration     192 rows x 32 edges                        6,144
+cycles per iteration    3 layers x 32 groups x 32, plus 3 drains   about 3,231
+iteration target        6,930 / N                                  3,465
+posterior banks         2,048 symbols / 8 banks                    256 words
+check-sum words         192 rows                                   256 words
+code table              96 entries x 10 bits                       960 flops
+SRAM area               8 x 702.2 + 2 x 1,404.5 um2                8,427 um2
+======================  =========================================  =========
+
+Clocks and timing budgets
+-------------------------
+
+``clk`` has a period of 889 ps. With 30 ps of setup uncertainty and 5% OCV,
+about 810 ps remain for a register-to-register path at SS 0.63 V 100 C, which
+is about 14 gate levels. The SRAM read (218 ps from clock to output in the
+typical view, 240 ps derated by 10%) fits one cycle with a wrapper register
+on each side.
+
+The input stream's 355 ps of input delay leaves about 450 ps from the port
+to the first register, and the output stream's 400 ps of output delay leaves
+about 400 ps from the last register to the port, both counted from the mean
+clock arrival at the registers. Every stream port therefore meets a register
+next to its pin, and these registers must sit within the sign-off port-skew
+window of the mean arrival.
+
+``ring_clk`` has a period of 10 ns, and its ports have 5 ns budgets. The two
+clocks are asynchronous. Every crossing goes through a two-flop synchronizer
+or is qualified by one, and its path is bounded by a maximum delay of 889 ps
+that ignores clock latency.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the north edge, where both streams
+sit, to the check-node units in the south half. The outline is a rectangle
+1.4 times as wide as tall, sized for 54% starting utilization of standard
+cells and macros over the core.
+
+* The eight banks form a row along the north edge in four mirrored pairs,
+  with the pins of each pair facing a shared channel.
+* The bank crossbar is a band under the bank row. The loader sits under the
+  ``s_axis_`` pins in the north-west half, and the output unit under the
+  ``m_axis_`` pins in the north-east half.
+* The two check-sum SRAMs face each other across one pin channel at the
+  south-east corner.
+* The check-node units stand side by side to the west of the check-sum
+  SRAMs, below the crossbar, unit 0 to the west.
+* The ring node and the layer scheduler sit on the west side, between the
+  ``ring_`` and ``status_`` pins and the units.
+* ``clk`` enters at the south-west corner, ``ring_clk`` on the west edge, and
+  the scan ports on the south edge.
+
+Clock tree
+----------
+
+The core tree runs from the south-west pin on a trunk of wide buffers on the
+upper layers to the middle of the die, and then as a balanced tree to the
+clock gates and the leaves. SRAM clock pins hang on the register tree one
+buffer stage ahead of their wrapper registers, because the SRAM view asks
+50 ps of hold on every input. Insertion delay must stay within 350 ps and
+skew within 80 ps over every register and SRAM clock pin at SS.
+
+Power
+-----
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with macro grids that
+join the SRAMs' M4 supply pins. Static IR drop must stay within 3% on each
+rail, with 2.0 mW on each bank and 3.5 mW on each check-sum SRAM. Every unit
+has its own clock gate, so an idle decoder runs only the clock to the gates,
+the register ring and the core registers.
