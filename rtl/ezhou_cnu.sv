@@ -52,8 +52,8 @@ module ezhou_cnu (
   logic [4:0]       forward_edge;
   logic [1:0]       forward_layer;
   logic [14:0][4:0] forward_delta_cost;
-  logic [3:0]       forward_decision;
-  logic [94:0]      buffer_data;
+  logic [3:0]       forward_syndrome;
+  logic [109:0]     buffer_data;
   logic             forward_active;
 
   logic [14:0][4:0] capture_cost1;
@@ -71,7 +71,7 @@ module ezhou_cnu (
   logic             search_active;
 
   logic [4:0]       read_index;
-  logic [94:0]      read_data;
+  logic [109:0]     read_data;
   logic             backward_active;
 
   // Run the unit clock only while reset is asserted, an edge arrives or a row is in flight
@@ -162,7 +162,7 @@ module ezhou_cnu (
     .forward_edge            (forward_edge),
     .forward_layer           (forward_layer),
     .forward_delta_cost      (forward_delta_cost),
-    .forward_decision        (forward_decision),
+    .forward_syndrome        (forward_syndrome),
     .buffer_data             (buffer_data),
     .active                  (forward_active)
   );
@@ -177,7 +177,7 @@ module ezhou_cnu (
     .forward_edge       (forward_edge),
     .forward_layer      (forward_layer),
     .forward_delta_cost (forward_delta_cost),
-    .forward_decision   (forward_decision),
+    .forward_syndrome   (forward_syndrome),
     .capture_cost1      (capture_cost1),
     .capture_edge1      (capture_edge1),
     .capture_cost2      (capture_cost2),
@@ -188,7 +188,7 @@ module ezhou_cnu (
   );
 
   ezhou_cnu_buffer #(
-    .WIDTH (95)
+    .WIDTH (110)
   ) u_buffer (
     .clk          (unit_clk),
     .reset        (reset),

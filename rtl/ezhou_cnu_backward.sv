@@ -11,7 +11,7 @@ module ezhou_cnu_backward
   input  logic [1:0]       capture_layer,
 
   output logic [4:0]       read_index,
-  input  logic [94:0]      read_data,
+  input  logic [109:0]     read_data,
 
   input  logic [14:0][4:0] check_cost,
   input  logic [14:0][4:0] check_edge_a,
@@ -33,7 +33,7 @@ module ezhou_cnu_backward
     logic [3:0]       entry_value;
     logic [3:0]       coefficient;
     logic [3:0]       decision;
-    logic [14:0][4:0] delta_cost;
+    logic [14:0][5:0] delta_cost;
   } edge_data_t;
 
   // Control carried with every edge
@@ -73,8 +73,9 @@ module ezhou_cnu_backward
   edge_data_t       data_2;
   edge_data_t       data_3;
 
-  logic [15:0][4:0] new_message;
+  logic [15:0][5:0] new_message;
   logic [15:0][4:0] own_cost;
+  logic [15:0][6:0] merged_sum;
   logic [15:0][5:0] merged_cost;
   logic [15:0][3:0] merged_value;
   logic [3:0]       inverse;
@@ -168,16 +169,17 @@ module ezhou_cnu_backward
     end
   end
 
-  // Add the message to the edge's cost at deviation delta ^ syndrome
+  // Add the message to the edge's cost at deviation delta ^ syndrome, saturating at 63
   always_comb begin
-    new_message[0] = 5'd0;
+    new_message[0] = 6'd0;
     for (int delta = 1; delta < 16; delta++) begin
       new_message[delta] = data_3.delta_cost[delta - 1];
     end
     inverse = gf16_inverse(data_3.coefficient);
     value_offset = gf16_multiply(inverse, data_3.decision ^ check_syndrome);
     for (int delta = 0; delta < 16; delta++) begin
-      merged_cost[delta] = {1'b0, new_message[4'(delta) ^ check_syndrome]} + {1'b0, own_cost[delta]};
+      merged_sum[delta] = {1'b0, new_message[4'(delta) ^ check_syndrome]} + {2'b00, own_cost[delta]};
+      merged_cost[delta] = merged_sum[delta][6] ? 6'd63 : merged_sum[delta][5:0];
       merged_value[delta] = value_offset ^ gf16_multiply(inverse, 4'(delta));
     end
   end

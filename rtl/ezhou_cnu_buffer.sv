@@ -1,7 +1,7 @@
 // Check-node edge buffer
 
 module ezhou_cnu_buffer #(
-  parameter int WIDTH = 95
+  parameter int WIDTH = 110
 ) (
   input  logic             clk,
   input  logic             reset,

@@ -29,8 +29,8 @@ module ezhou_cnu_forward
   output logic [4:0]       forward_edge,
   output logic [1:0]       forward_layer,
   output logic [14:0][4:0] forward_delta_cost,
-  output logic [3:0]       forward_decision,
-  output logic [94:0]      buffer_data,
+  output logic [3:0]       forward_syndrome,
+  output logic [109:0]     buffer_data,
 
   output logic             active
 );
@@ -101,7 +101,8 @@ module ezhou_cnu_forward
   logic [3:0]       stage4_decision;
 
   logic [15:0][6:0] excess;
-  logic [15:0][4:0] normalized;
+  logic [15:0][5:0] extrinsic;
+  logic [14:0][5:0] delta_extrinsic;
   logic [14:0][4:0] delta_cost;
 
   logic             stage5_valid;
@@ -322,14 +323,21 @@ module ezhou_cnu_forward
     stage4_decision <= minimum_index;
   end
 
-  // Normalize, saturate and move to the delta domain
+  // Normalize, saturate at 63 and move to the delta domain
   always_comb begin
     for (int value = 0; value < 16; value++) begin
       excess[value] = stage4_difference[value] - stage4_minimum;
-      normalized[value] = (excess[value] > 7'd31) ? 5'd31 : excess[value][4:0];
+      extrinsic[value] = (excess[value] > 7'd63) ? 6'd63 : excess[value][5:0];
     end
     for (int delta = 1; delta < 16; delta++) begin
-      delta_cost[delta - 1] = normalized[4'(delta) ^ stage4_decision];
+      delta_extrinsic[delta - 1] = extrinsic[4'(delta) ^ stage4_decision];
+    end
+  end
+
+  // Saturate again at 31 for the message cost of the minima
+  always_comb begin
+    for (int delta = 0; delta < 15; delta++) begin
+      delta_cost[delta] = delta_extrinsic[delta][5] ? 5'd31 : delta_extrinsic[delta][4:0];
     end
   end
 
@@ -348,12 +356,19 @@ module ezhou_cnu_forward
     stage5_edge <= stage4_side.edge_index;
     stage5_layer <= stage4_side.layer;
     forward_delta_cost <= delta_cost;
-    forward_decision <= stage4_decision;
   end
 
-  // Keep a copy for the edge buffer, so the minima loop does not drive all 32 entries
+  // Accumulate the row syndrome here, so the minima need no copy of the hard decision
   always_ff @(posedge clk) begin
-    buffer_data <= {stage4_side.other_decisions, stage4_side.entry_value, stage4_side.coefficient, stage4_decision, delta_cost};
+    if (stage4_valid) begin
+      forward_syndrome <= (stage4_side.first ? 4'd0 : forward_syndrome) ^ stage4_decision;
+    end
+  end
+
+  // Register the edge buffer's data apart from the minima inputs. No bit of it equals a minima input,
+  // so synthesis cannot merge the two and hang all 32 entries on the minima loop.
+  always_ff @(posedge clk) begin
+    buffer_data <= {stage4_side.other_decisions, stage4_side.entry_value, stage4_side.coefficient, stage4_decision, delta_extrinsic};
   end
 
   assign forward_valid = stage5_valid;

@@ -11,7 +11,7 @@ module ezhou_cnu_minima (
   input  logic [4:0]       forward_edge,
   input  logic [1:0]       forward_layer,
   input  logic [14:0][4:0] forward_delta_cost,
-  input  logic [3:0]       forward_decision,
+  input  logic [3:0]       forward_syndrome,
 
   output logic [14:0][4:0] capture_cost1,
   output logic [14:0][4:0] capture_edge1,
@@ -26,13 +26,11 @@ module ezhou_cnu_minima (
   logic [14:0][4:0] edge1;
   logic [14:0][4:0] cost2;
   logic [14:0][4:0] edge2;
-  logic [3:0]       syndrome;
 
   logic [14:0][4:0] next_cost1;
   logic [14:0][4:0] next_edge1;
   logic [14:0][4:0] next_cost2;
   logic [14:0][4:0] next_edge2;
-  logic [3:0]       next_syndrome;
 
   logic             second_edge;
   logic             row_end;
@@ -65,8 +63,6 @@ module ezhou_cnu_minima (
     end
   end
 
-  assign next_syndrome = (forward_first ? 4'd0 : syndrome) ^ forward_decision;
-
   // Minima registers
   ezhou_clock_gate u_loop_gate (
     .clk         (clk),
@@ -80,7 +76,6 @@ module ezhou_cnu_minima (
     edge1 <= next_edge1;
     cost2 <= next_cost2;
     edge2 <= next_edge2;
-    syndrome <= next_syndrome;
   end
 
   // Row result, held for the search and the backward read
@@ -96,7 +91,7 @@ module ezhou_cnu_minima (
     capture_edge1 <= next_edge1;
     capture_cost2 <= next_cost2;
     capture_edge2 <= next_edge2;
-    capture_syndrome <= next_syndrome;
+    capture_syndrome <= forward_syndrome;
     capture_layer <= forward_layer;
   end
 

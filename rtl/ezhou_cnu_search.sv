@@ -55,11 +55,12 @@ module ezhou_cnu_search (
   logic [14:0][6:0][4:0] low_cost;
   logic [14:0][6:0][4:0] high_cost;
   logic [14:0][6:0][5:0] pair_sum;
-  logic [14:0][6:0][5:0] stage_b_sum;
 
   logic [14:0][7:0][5:0] candidate;
   logic [14:0][3:0][5:0] pair_best;
   logic [14:0][3:0]      pair_pick;
+  logic [14:0][3:0][5:0] stage_b_best;
+  logic [14:0][3:0]      stage_b_pick;
   logic [14:0][1:0][5:0] half_best;
   logic [14:0][1:0][1:0] half_pick;
   logic [14:0][1:0][5:0] stage_c_best;
@@ -110,7 +111,7 @@ module ezhou_cnu_search (
     stage_a_second <= pair_second;
   end
 
-  // Stage B: pair sums, less one
+  // Stage B: pair sums less one, then the first compare and select, the earlier candidate winning a tie
   always_comb begin
     for (int delta = 1; delta < 16; delta++) begin
       for (int position = 0; position < 7; position++) begin
@@ -128,30 +129,33 @@ module ezhou_cnu_search (
         pair_sum[delta - 1][position] = {1'b0, low_cost[delta - 1][position]} + {1'b0, high_cost[delta - 1][position]} + 6'd1;
       end
     end
-  end
-
-  always_ff @(posedge search_clk) begin
-    stage_b_sum <= pair_sum;
-  end
-
-  // Stage C: two levels of compare and select, the earlier candidate wins a tie
-  always_comb begin
     for (int delta = 0; delta < 15; delta++) begin
       candidate[delta][0] = {1'b0, capture_cost1[delta]};
       for (int position = 0; position < 7; position++) begin
-        candidate[delta][position + 1] = stage_b_sum[delta][position];
+        candidate[delta][position + 1] = pair_sum[delta][position];
       end
       for (int pair = 0; pair < 4; pair++) begin
         pair_pick[delta][pair] = candidate[delta][2 * pair + 1] < candidate[delta][2 * pair];
         pair_best[delta][pair] = pair_pick[delta][pair] ? candidate[delta][2 * pair + 1] : candidate[delta][2 * pair];
       end
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    stage_b_best <= pair_best;
+    stage_b_pick <= pair_pick;
+  end
+
+  // Stage C: second compare and select
+  always_comb begin
+    for (int delta = 0; delta < 15; delta++) begin
       for (int half = 0; half < 2; half++) begin
-        if (pair_best[delta][2 * half + 1] < pair_best[delta][2 * half]) begin
-          half_best[delta][half] = pair_best[delta][2 * half + 1];
-          half_pick[delta][half] = {1'b1, pair_pick[delta][2 * half + 1]};
+        if (stage_b_best[delta][2 * half + 1] < stage_b_best[delta][2 * half]) begin
+          half_best[delta][half] = stage_b_best[delta][2 * half + 1];
+          half_pick[delta][half] = {1'b1, stage_b_pick[delta][2 * half + 1]};
         end else begin
-          half_best[delta][half] = pair_best[delta][2 * half];
-          half_pick[delta][half] = {1'b0, pair_pick[delta][2 * half]};
+          half_best[delta][half] = stage_b_best[delta][2 * half];
+          half_pick[delta][half] = {1'b0, stage_b_pick[delta][2 * half]};
         end
       end
     end

@@ -25,10 +25,23 @@ for seed in $seeds; do
   fi
 done
 
-# Build and run the same bench in Verilator
-echo "run.sh: Verilator build"
+# Run the first seed again from a random register state of the unit
 first=$(echo $seeds | cut -d' ' -f1)
 read cycles active < "$build/cases_$first/sizes.txt"
+echo "run.sh: seed $first from a random start state"
+if poppy sim -f tests/unit/cnu/files.f --top tb_cnu --seed "$first" --threads 4 \
+     --two-state=random:"$first" --two-state-module ezhou_cnu \
+     +cases="$build/cases_$first" +cycles="$cycles" +rows="$active" > "$build/sim_random_$first.log" 2>&1 \
+   && grep -q "tb_cnu: PASS" "$build/sim_random_$first.log"; then
+  echo "run.sh: random start state passed"
+else
+  echo "run.sh: random start state FAILED, see $build/sim_random_$first.log"
+  grep "tb_cnu:" "$build/sim_random_$first.log" | head -20
+  status=1
+fi
+
+# Build and run the same bench in Verilator
+echo "run.sh: Verilator build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL --top-module tb_cnu \
   -Mdir "$build/verilator" -f tests/unit/cnu/files.f > "$build/verilator_build.log" 2>&1
 if "$build/verilator/Vtb_cnu" +cases="$build/cases_$first" +cycles="$cycles" +rows="$active" > "$build/verilator_run.log" 2>&1 \

@@ -25,7 +25,7 @@ module tb_cnu;
   logic         parity_ok;
 
   logic [331:0] stimulus [MAX_CYCLES];
-  logic [287:0] rows [MAX_ROWS];
+  logic [319:0] rows [MAX_ROWS];
   logic [64:0]  writes [MAX_ROWS * 32];
 
   int cycles;
@@ -37,8 +37,12 @@ module tb_cnu;
   int parity_row;
   int checked_writes;
   int checked_holds;
+  int expected_writes;
+  int cut_rows;
   int last_cycle [MAX_ROWS];
+  int cut_cycle [MAX_ROWS];
   int check_seen [MAX_ROWS];
+  int parity_seen [MAX_ROWS];
 
   ezhou_cnu dut (
     .clk              (clk),
@@ -69,11 +73,12 @@ module tb_cnu;
     end
   endtask
 
-  // Check the write port against the row whose sweep covers this cycle
+  // Check the write port against the row whose sweep covers this cycle. A reset ends the
+  // sweeps in flight, so a row owns no write from its cut cycle on.
   task automatic check_write();
     int offset;
     logic [64:0] expected;
-    while (write_row < row_count && cycle > last_cycle[write_row] + 47) begin
+    while (write_row < row_count && (cycle > last_cycle[write_row] + 47 || cycle >= cut_cycle[write_row])) begin
       write_row = write_row + 1;
     end
     offset = -1;
@@ -96,6 +101,9 @@ module tb_cnu;
 
   // Check the check word pulse and its hold window
   task automatic check_check_word();
+    while (check_row < row_count && cycle >= cut_cycle[check_row]) begin
+      check_row = check_row + 1;
+    end
     if (check_valid === 1'b1) begin
       if (check_row >= row_count) begin
         fail("check_valid without an active row");
@@ -114,7 +122,7 @@ module tb_cnu;
       fail($sformatf("row %0d: no check_valid by A+16", check_row));
     end
     for (int row = (check_row > 2 ? check_row - 2 : 0); row < check_row; row++) begin
-      if (check_seen[row] > 0 && cycle >= check_seen[row] && cycle <= last_cycle[row] + 47) begin
+      if (check_seen[row] > 0 && cycle >= check_seen[row] && cycle <= last_cycle[row] + 47 && cycle < cut_cycle[row]) begin
         if (check_word !== rows[row][255:0]) begin
           fail($sformatf("row %0d: check word %064h, expected %064h", row, check_word, rows[row][255:0]));
         end
@@ -125,6 +133,9 @@ module tb_cnu;
 
   // Check the parity pulse of each active row
   task automatic check_parity();
+    while (parity_row < row_count && cycle >= cut_cycle[parity_row]) begin
+      parity_row = parity_row + 1;
+    end
     if (parity_valid === 1'b1) begin
       if (parity_row >= row_count) begin
         fail("parity_valid without an active row");
@@ -135,10 +146,27 @@ module tb_cnu;
         if (parity_ok !== rows[parity_row][256]) begin
           fail($sformatf("row %0d: parity_ok %b, expected %b", parity_row, parity_ok, rows[parity_row][256]));
         end
+        parity_seen[parity_row] = cycle;
         parity_row = parity_row + 1;
       end
     end else if (parity_valid !== 1'b0) begin
       fail("parity_valid unknown");
+    end
+    if (parity_row < row_count && parity_seen[parity_row] == 0 && cycle == last_cycle[parity_row] + 17) begin
+      fail($sformatf("row %0d: no parity_valid by A+16", parity_row));
+    end
+  endtask
+
+  // Every valid output must be known from the first cycle after the first reset
+  task automatic check_known();
+    if ($isunknown(write_valid)) begin
+      fail("write_valid unknown after reset");
+    end
+    if ($isunknown(check_valid)) begin
+      fail("check_valid unknown after reset");
+    end
+    if ($isunknown(parity_valid)) begin
+      fail("parity_valid unknown after reset");
     end
   endtask
 
@@ -165,11 +193,24 @@ module tb_cnu;
       $readmemh({folder, "/rows.hex"}, rows, 0, row_count - 1);
       $readmemh({folder, "/writes.hex"}, writes, 0, row_count * 32 - 1);
     end
+    // Count the writes that come before each row's cut
+    expected_writes = 0;
+    cut_rows = 0;
     for (int row = 0; row < row_count; row++) begin
       last_cycle[row] = int'(rows[row][287:257]);
+      cut_cycle[row] = int'(rows[row][319:288]);
       check_seen[row] = 0;
+      parity_seen[row] = 0;
+      for (int offset = 0; offset < 32; offset++) begin
+        if (last_cycle[row] + 16 + offset < cut_cycle[row]) begin
+          expected_writes = expected_writes + 1;
+        end
+      end
+      if (cut_cycle[row] <= last_cycle[row] + 47) begin
+        cut_rows = cut_rows + 1;
+      end
     end
-    $display("tb_cnu: %0d cycles, %0d active rows", cycles, row_count);
+    $display("tb_cnu: %0d cycles, %0d active rows, %0d of them cut by a reset", cycles, row_count, cut_rows);
 
     errors = 0;
     write_row = 0;
@@ -184,6 +225,9 @@ module tb_cnu;
       @(negedge clk);
       {reset, edge_valid, row_start, row_active, first_iteration, layer, coefficient,
        posterior_word, old_check_word} = stimulus[cycle][330:0];
+      if (cycle > 0) begin
+        check_known();
+      end
       if (cycle > 8) begin
         check_write();
         check_check_word();
@@ -197,8 +241,8 @@ module tb_cnu;
     if (check_row != row_count || parity_row != row_count) begin
       fail($sformatf("%0d check words and %0d parity results for %0d rows", check_row, parity_row, row_count));
     end
-    if (checked_writes != row_count * 32) begin
-      fail($sformatf("%0d writes checked, expected %0d", checked_writes, row_count * 32));
+    if (checked_writes != expected_writes) begin
+      fail($sformatf("%0d writes checked, expected %0d", checked_writes, expected_writes));
     end
     $display("tb_cnu: %0d writes, %0d check-word cycles, %0d parity results checked", checked_writes, checked_holds, parity_row);
     if (errors == 0) begin
