@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. Setup and hold slack are
+read at SS 0.63 V 100 C with 5% OCV and the specification's uncertainty.
+Before the clock tree is built the clocks are ideal, and every figure that
+involves an SRAM rests on its typical-only view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - 1
+     - N = 3, after 99b4aba
+     - global placement
+     - +25.3
+     - 0
+     - +30.7
+     - not routed
+     - not routed
+     - 104,690
+     - 16,568
+     - ``001_first_synthesis.rst``
