@@ -48,12 +48,13 @@ formats, and ``s_axis_tlast`` is high on beat 1,023 only.
 the core is out of reset and no ring write is waiting in the ring FIFO, and
 during the rest of a frame once its first beat has been taken. It is low
 from the last beat of a frame until that codeword's status beat has been
-taken.
+taken. For a frame that is too long, the last beat is the discarded beat
+with ``s_axis_tlast``.
 
 A frame whose ``s_axis_tlast`` comes before beat 1,023 ends at that beat. A
 frame without ``s_axis_tlast`` on beat 1,023 ends at beat 1,023, and the
 loader then takes and discards beats up to and including the next beat with
-``s_axis_tlast``. Either frame is malformed: it is not decoded, and its
+``s_axis_tlast``, before the frame's status beat is sent. Either frame is malformed: it is not decoded, and its
 output is the status beat alone, with the frame error bit set.
 
 Output stream
@@ -127,7 +128,9 @@ address    name             acc   fields
 0x0003     ``TABLE_DATA``   rw    5:0 shift, 9:6 coefficient
 =========  ===============  ====  =========================================
 
-Other addresses read as zero and ignore writes. Unused bits read as zero.
+Other addresses read as zero and ignore writes, and a write to them is not
+counted for the not ready bit. Unused bits read as zero. ``TABLE_INDEX`` writes
+take effect at once in every state.
 
 ========  =====================================================
 bits      ``STATUS``
@@ -144,10 +147,16 @@ bits      ``STATUS``
 ========  =====================================================
 
 ``CONTROL`` resets to enable 0 and an iteration limit of 16. A limit of 0
-acts as 1. A write to ``CONTROL`` while the decoder holds a codeword is kept
+acts as 1 and reads back as 0. A write to ``CONTROL`` while the decoder holds a codeword is kept
 and takes effect when that codeword's status beat has been taken. A later
-write replaces a kept one. Reads return the last value written. Clear errors
-acts at once.
+write replaces a kept one, and a write in the cycle in which the codeword
+ends takes effect at once. Reads return the last value written. Clear errors
+acts at once, and for every sticky flag an error in the same cycle wins over
+the clear.
+
+``STATUS`` and the status pins follow the core through the mirror, about 3
+``ring_clk`` and 4 ``clk`` cycles late, or twice that when a refresh is
+already under way.
 
 The code table is written through ``TABLE_INDEX`` and ``TABLE_DATA``. A write
 to ``TABLE_DATA`` is accepted only while the decoder is disabled and holds no
@@ -164,8 +173,13 @@ The table has no reset and is unknown after power-up. A core reset keeps it.
 Resets
 ------
 
-Both resets are asynchronous at the pins and synchronous inside, each behind
-its own two-flop synchronizer. Each must be held low for at least 8 ``clk``
+Both resets are asynchronous at the pins and synchronous inside. Each passes
+a two-flop synchronizer and one register that drives the domain's reset, so a
+reset takes effect on the third rising edge of its clock after the pin falls
+and ends on the third after it rises. A ring packet whose header arrives in
+the first three ``ring_clk`` cycles after ``ring_rst_n`` or ``rst_n`` falls or
+rises may be lost, and a ring write taken while the core is in reset is
+discarded without the dropped flag. Each must be held low for at least 8 ``clk``
 cycles and 4 ``ring_clk`` cycles. Every clock gate is enabled during its
 domain's reset, except the code table's, whose write enable is held low.
 

@@ -1,0 +1,264 @@
+Verification
+============
+
+The top-level testbench ``ezhou_ldpc_tb`` (``tb/ezhou_ldpc_tb.sv``) checks the
+decoder at its ports only. It instantiates the design once as ``dut``, reads
+the case vectors that the reference model writes, and holds every output beat,
+every ring flit and every register read to the Interface chapter and to those
+vectors.
+
+Each run ends with ``BENCH PASS``, or prints ``BENCH FAIL`` after the errors
+that it found. A watchdog ends any run that hangs.
+
+Running the testbench
+---------------------
+
+Every run builds from the project root and takes its run name as a plusarg.
+With the simulator of the project (see ``tools/``) or with Verilator, for
+example::
+
+    verilator --binary --timing --top-module ezhou_ldpc_tb -f FILES.f
+    obj_dir/Vezhou_ldpc_tb +test=workload +period_ns=0.889
+
+``FILES.f`` lists the RTL, the SRAM models in ``tb/models/``, a model of the
+clock-gate cell and the testbench. The plusargs are:
+
+====================  ==========  ===================================================
+plusarg               default     meaning
+====================  ==========  ===================================================
+``+test=NAME``        workload    the run, from the table below
+``+seed=N``           1           seed of the bench's own random streams
+``+period_ns=T``      0.889       ``clk`` period
+``+ring_period_ns=T`` 10          ``ring_clk`` period
+``+cases=DIR``        tests/cases folder of the case vectors
+``+max_errors=N``     5           errors printed before the run stops
+``+trace_ring``                   print every ring flit in and out
+====================  ==========  ===================================================
+
+The bench draws its gaps, back-pressure and idle data from its own
+xorshift generators, so a run repeats exactly for a seed in any simulator.
+``ring_clk`` starts with a phase offset drawn from the seed, and the two
+periods are not commensurate, so the crossings see a spread of phases.
+
+Case vectors
+------------
+
+The model writes each case into ``tests/cases/NAME/``:
+
+================  ==================================================================
+file              content
+================  ==================================================================
+``table.hex``     96 lines of 3 hex digits, the code table in entry order
+``input.hex``     one input beat a line, 33 hex digits: ``s_axis_tlast``, then tdata
+``output.hex``    one output beat a line, 17 hex digits: ``m_axis_tlast``, then tdata
+``case.hex``      input beats, output beats, iteration limit and frames, in hex
+================  ==================================================================
+
+A case is meant to start right after a core reset, because the status word's
+frame sequence number counts from 0 after one. The bench splits the input into
+frames by the loader's length rule and the output at its status beats, and
+fails if either count differs from ``case.hex``. When the bench decodes a frame
+a second time without a reset, it puts its own count into bits 31:16 of the
+expected status word and compares every other bit with the file.
+
+A missing or malformed case file fails the run.
+
+What every run checks
+---------------------
+
+Stimulus is applied, and outputs are sampled, on the falling edge of each
+clock, so the design sees stable inputs on its rising edges in RTL and in
+zero-delay netlists alike. No output is judged before the first reset has
+acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - group
+     - check
+   * - output stream
+     - Every beat taken equals the next line of ``output.hex``, all 64 data
+       bits and ``m_axis_tlast``. A beat beyond the case, or a beat while no
+       codeword is fully loaded, is an error. ``m_axis_tvalid``,
+       ``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tready`` is
+       low.
+   * - input stream
+     - ``s_axis_tready`` is high for the rest of a frame once its first beat
+       has been taken, low from a frame's last beat until its status beat has
+       been taken, and low while the decoder is disabled. No beat is taken
+       before the decoder has been enabled after a core reset.
+   * - core reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third
+       ``clk`` edge after ``rst_n`` falls until it rises. No beat is taken
+       from the fourth edge on.
+   * - ring flits
+     - Every flit is predicted from the flits sent. A forwarded flit leaves
+       ``ring_out_`` exactly two ``ring_clk`` cycles after it arrived, with
+       the hop count of a read or write decremented and of any other packet
+       unchanged. A taken write leaves two idle slots, a taken read a
+       response in the same two slots, and a lone header nothing. Any other
+       flit, or a missing one, is an error.
+   * - registers
+     - A register model follows every write that the bench sends, the
+       acceptance rules of ``TABLE_DATA``, kept ``CONTROL`` writes and the
+       status beats taken. Every read answered without not ready must equal
+       the model. Fields that change on a core event (busy, the counters,
+       the last codeword, the frame error) are compared once 200 ns have
+       passed since the event, because the mirror lags the core and not
+       ready does not cover that lag.
+   * - not ready
+     - A read in the cycle after a write, a read while the core is in reset,
+       a read in the first ring cycle after a core reset and a read while
+       writes wait behind a stopped ``clk`` must all carry not ready.
+   * - status pins
+     - ``status_busy`` follows the codeword in the decoder and
+       ``status_error`` the sticky flags, once 200 ns have passed since the
+       last change. Both are low from the third ``ring_clk`` edge of a ring
+       reset.
+   * - ring reset
+     - ``ring_out_valid`` is low from the third ``ring_clk`` edge after
+       ``ring_rst_n`` falls until it rises. A write sent from the second
+       cycle of the reset on is lost.
+
+Runs
+----
+
+Sign-off runs the bench once per entry, eleven runs in all. Together they
+take about 5 seconds of Verilator time on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it does
+     - rules and findings covered
+   * - ``workload``
+     - Loads the table on back-to-back ring packets and decodes every frame
+       of case ``workload`` back to back, with no gaps and no back-pressure.
+       Then it decodes the slowest codeword again with the iteration limit
+       one and two below its count, and prints the figures below.
+     - throughput, full-load activity, review rows 2 (no conflict stall with
+       the reference table), 3, 4 and 20
+   * - ``idle``
+     - Loads the table, enables the decoder and sends no codeword for about
+       9 us, while ring packets for other nodes pass and ``STATUS`` is read.
+     - idle activity, forwarding
+   * - ``partial``
+     - Decodes each frame of case ``partial`` (two iterations each) and then
+       waits three times the codeword's busy time, so the decoder is busy a
+       quarter of the time.
+     - partial-load activity
+   * - ``stress``
+     - Cases ``early``, ``fifth63`` and ``sharedmin``, each after a core
+       reset, with 30% random gaps on ``s_axis_`` and ``m_axis_tready`` low
+       half of the time.
+     - review rows 1, 5, 12 and 18, stream rules under stalls
+   * - ``limit``
+     - Cases ``limit`` and ``adversarial`` with gaps and back-pressure.
+     - iteration limit, review row 2 (queues filled by the adversarial table)
+   * - ``malformed``
+     - Case ``malformed`` (short frames and a frame without ``s_axis_tlast``
+       on beat 1,023), then clears the sticky frame error.
+     - frame length rule, discard, frame error, clear errors
+   * - ``ring``
+     - Reads back every register and table entry, writes out-of-range and
+       unused bits, refuses table writes with a zero coefficient, an index of
+       96 or more, while enabled, and during a decode (whose output is
+       checked under the old table). Forwards packets for other nodes, drops
+       lone headers, keeps two ``CONTROL`` writes made during a decode (the
+       later one wins and disables the decoder after the status beat), stops
+       ``clk`` while six writes arrive so that the FIFO overflows, and clears
+       the dropped flag with a ring reset.
+     - review rows 4, 7, 14, 16 and 17, register map, not ready, FIFO full
+   * - ``core_reset``
+     - Applies an 80 ns core reset while a frame loads, while it decodes and
+       while its first output beat is held back. Reads during the reset and
+       in the first ring cycle after it, offers the first beat of the next
+       frame from the first ``clk`` cycle after it, then enables the decoder
+       and decodes without reloading the table.
+     - Interface (Resets), review rows 6, 8 and 15
+   * - ``ring_reset``
+     - Applies an 80 ns ring reset during a decode, with reads for other
+       nodes and a ``CONTROL`` write sent during the reset. Reads from the
+       first ring cycle after it and checks that the decode runs on.
+     - Interface (Resets), review row 8
+   * - ``both_resets``
+     - Starts from a random state with both resets held for exactly four
+       ``ring_clk`` rising edges (45 ``clk`` edges), decodes a frame, applies
+       both resets at that length in mid-decode, and decodes again without
+       reloading the table.
+     - Interface (Resets), review rows 6 and 15
+   * - ``reset_sweep``
+     - Sends a ``CONTROL`` write and asserts a ring, core or both resets 0
+       to 59 ``clk`` cycles after its payload, which sweeps the reset edge
+       across the FIFO crossing, the register update and the mirror refresh.
+       After each reset ``CONTROL`` must read either value, ``s_axis_tready``
+       must agree with the enable that it reads, and a new write must read
+       back exactly.
+     - Interface (Resets), review row 8, FIFO and mirror handshakes
+
+Figures
+-------
+
+The ``workload`` run prints:
+
+====================================  =============================================
+figure                                meaning
+====================================  =============================================
+``FIGURE iteration_cycles N``         ``clk`` cycles per decoding iteration
+``FIGURE check_units N``              the unit count, a constant of the bench
+``FIGURE workload_start_ns N``        first input beat of the workload
+``FIGURE workload_end_ns N``          last status beat of the workload
+====================================  =============================================
+
+For every codeword the bench counts the ``clk`` cycles from the input beat
+that completes the frame to the first cycle with ``m_axis_tvalid`` high, and
+reads the iterations from the status word. The latency is a fixed load and
+output overhead plus the iterations times the iteration time, so the bench
+fits a straight line over all codewords of the run and prints its slope.
+The reruns at lower limits give the fit at least two different iteration
+counts. The overhead is printed as well.
+
+``check_units`` is printed from a constant, because the bench does not read
+the design's parameters. It must equal ``NUM_CHECK_UNITS`` in the RTL
+package and be changed with it.
+
+The ``idle`` and ``partial`` runs print ``idle_start_ns`` and
+``idle_end_ns``, and ``partial_start_ns`` and ``partial_end_ns``, which bound
+their power windows.
+
+Readings of the specification
+-----------------------------
+
+Where the Interface chapter leaves a detail open, the bench takes the reading
+below.
+
+* A flit that is on ``ring_in_`` in the cycle before rising edge t is expected
+  on ``ring_out_`` in the cycle before rising edge t + 2.
+* A reset acts within three rising edges of its pin falling (two synchronizer
+  stages and the register behind them), and a packet whose header arrives in
+  the first three cycles after ``ring_rst_n`` rises may be lost. The first
+  packet after that must be served.
+* The frame counter in ``STATUS`` counts every status beat, malformed frames
+  included.
+* A ring write that finds the core in reset, and a write sent just before
+  either reset, may or may not take effect. The bench reads such a register
+  back before it relies on it.
+* Whether clear errors and a core reset clear the ring write dropped flag is
+  not checked, because the flag is held in the ring node. A ring reset must
+  clear it.
+
+The order of a long frame's discarded tail and its status beat is fixed by
+the Interface chapter (Input stream): the tail is taken first, and the bench
+checks that ``s_axis_tready`` stays high through it.
+
+Not covered
+-----------
+
+The bench cannot show that the ring FIFO is emptied by a ring reset, because
+the core drains every write within a few ``clk`` cycles and a reset needs
+``clk`` running. The mirror refresh after a codeword's status beat is not
+swept against a reset edge. The clock gates, scan chains and the four-state
+check after reset are covered outside this bench.
