@@ -1,6 +1,6 @@
 rtl/ezhou_gf16_pkg.sv
 rtl/ezhou_clock_gate.sv
-tests/unit/cnu/ICGx2_ASAP7_75t_R.sv
+tb/models/ICGx2_ASAP7_75t_R.sv
 rtl/ezhou_cnu_forward.sv
 rtl/ezhou_cnu_minima.sv
 rtl/ezhou_cnu_buffer.sv
