@@ -3,7 +3,7 @@
 package ezhou_pkg;
 
   // Decoder size
-  parameter int NUM_CHECK_UNITS = 3;
+  parameter int NUM_CHECK_UNITS = 2;
 
   // Code geometry
   parameter int NUM_LAYERS = 3;
