@@ -15,7 +15,7 @@ endef
 # Equivalence of a netlist and the RTL. The checker refuses paths through links and inputs in its
 # working folder, so it runs in the real folder with its inputs one folder below.
 EQCHECK := eqcheck
-define run_eqcheck
+define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/net.v
 	cp -r $(3) $(1)/in/stages
