@@ -9,10 +9,15 @@ include tools/tools.mk
 RTL_FILES ?= rtl/ezhou_pkg.sv $(filter-out rtl/ezhou_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/ezhou_ldpc_func.sdc
 SHIFT_SDC := constraints/ezhou_ldpc_shift.sdc
+LAYOUT_SDC := constraints/ezhou_ldpc_layout.sdc
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
+SCAN_DIR := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 RESULTS := $(BUILD)/results/asap7/ezhou_ldpc/base
 NETLIST := $(SYNTH_DIR)/ezhou_ldpc.v
 
@@ -21,9 +26,10 @@ CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan place check-floorplan eqcheck early picture ci-flow clean FORCE
-all: place
+.PHONY: all synth floorplan scan place cts route final bumps check-floorplan equivalence early picture ci-flow clean FORCE
+all: final
 
 # A stage reruns only when the content of its inputs changes, so each signature file is
 # rewritten only when the sums differ and its date then moves.
@@ -46,26 +52,38 @@ synth: $(NETLIST)
 
 # Floorplan, macros, taps and power grid
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	$(call signature,$(NETLIST) $(FUNC_SDC) flow/floorplan.py flow/config.mk flow/pdn.tcl)
+	$(call signature,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SDC) flow/floorplan.py flow/config.mk flow/pdn.tcl)
 
 $(FLOORPLAN_DIR)/ezhou_ldpc.def: $(FLOORPLAN_DIR)/inputs.sha
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out $(FLOORPLAN_DIR)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR) -exit flow/write_def.tcl > $(FLOORPLAN_DIR)/write_def.log
 
 floorplan: $(FLOORPLAN_DIR)/ezhou_ldpc.def
 
-# Global placement
-$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(FLOORPLAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) flow/config.mk)
+# Scan flops, first placement and chains
+$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(FLOORPLAN_DIR)/ezhou_ldpc.def flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.mk)
+
+$(SCAN_DIR)/ezhou_ldpc.def: $(SCAN_DIR)/inputs.sha
+	mkdir -p $(SCAN_DIR)
+	$(ORFS) do-3_1_place_gp_skip_io
+	ODB=$(RESULTS)/3_1_place_gp_skip_io.odb DEF=$@ $(PNR) -exit flow/write_def.tcl > $(SCAN_DIR)/write_def.log
+	sed -n '1,/^$$/p' $(SCAN_DIR)/chains.txt
+
+scan: $(SCAN_DIR)/ezhou_ldpc.def
+
+# Global placement, scan enable tree, resizing and legalization
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/config.mk)
 
 # Global placement is followed by the stock resizing and legalization, so that the
 # keep-out and supply checks see cells on their rows.
 $(PLACE_DIR)/ezhou_ldpc.def: $(PLACE_DIR)/inputs.sha
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(PLACE_DIR)/global.def $(PNR) -exit flow/write_def.tcl > $(PLACE_DIR)/write_def.log
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR) -exit flow/write_def.tcl >> $(PLACE_DIR)/write_def.log
 	for stage in 3_3_place_gp 3_place; do \
@@ -77,6 +95,58 @@ $(PLACE_DIR)/ezhou_ldpc.def: $(PLACE_DIR)/inputs.sha
 
 place: $(PLACE_DIR)/ezhou_ldpc.def
 
+# Stage reports: timing in both modes at both corners, and the clock tree at SS
+define report_stage
+	for mode in func shift; do for corner in slow fast; do \
+		ODB=$(RESULTS)/$(2).odb SDC=constraints/ezhou_ldpc_$$mode.sdc \
+			LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+			REPORT_DIR=$(1)/$$mode-$$corner PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(PNR) -exit flow/report_stage.tcl > $(1)/$$mode-$$corner.log 2>&1 \
+			|| { tail -20 $(1)/$$mode-$$corner.log; exit 1; }; \
+		echo "$$mode $$corner:" $$(grep -E "^(wns|tns|hold|clock)" $(1)/$$mode-$$corner.log | tr '\n' ' '); \
+	done; done
+endef
+
+# Clock tree, with timing repaired behind it
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/report_stage.tcl flow/config.mk)
+
+$(CTS_DIR)/ezhou_ldpc.def: $(CTS_DIR)/inputs.sha
+	$(ORFS) do-4_1_cts do-4_cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(PNR) -exit flow/write_def.tcl > $(CTS_DIR)/write_def.log
+	$(call report_stage,$(CTS_DIR),4_cts,placement)
+
+cts: $(CTS_DIR)/ezhou_ldpc.def
+
+# Global and detailed routing, with filler and decap cells
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(CTS_DIR)/ezhou_ldpc.def flow/config.mk)
+
+$(ROUTE_DIR)/ezhou_ldpc.def: $(ROUTE_DIR)/inputs.sha
+	$(ORFS) do-5_1_grt
+	grep -E "GRT-0096|GRT-0097|[Oo]verflow" $(BUILD)/logs/asap7/ezhou_ldpc/base/5_1_grt.log | tail -5 || true
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR) -exit flow/write_def.tcl > $(ROUTE_DIR)/write_def.log
+
+route: $(ROUTE_DIR)/ezhou_ldpc.def
+
+# Final report and GDS merge, copied to where sign-off reads them
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(ROUTE_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl flow/config.mk)
+
+$(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ezhou_ldpc.def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ezhou_ldpc.v
+	cp $(RESULTS)/6_final.gds $@
+	$(call report_stage,$(FINAL_DIR),6_final,extraction)
+
+final: $(FINAL_DIR)/ezhou_ldpc.gds
+
+# Bump feed points for the drop analysis, placed on the final M9 straps
+bumps: $(FINAL_DIR)/ezhou_ldpc.gds
+	$(PYTHON) flow/bumps.py --def $(FINAL_DIR)/ezhou_ldpc.def --toml signoff/ezhou_ldpc.toml
+
 # Checks against the floorplan and scan targets
 check-floorplan: $(PLACE_DIR)/ezhou_ldpc.def
 	$(PYTHON) scripts/check_floorplan.py placed --netlist $(NETLIST) --floorplan $(FLOORPLAN_DIR)/ezhou_ldpc.def \
@@ -84,9 +154,9 @@ check-floorplan: $(PLACE_DIR)/ezhou_ldpc.def
 		--report $(PLACE_DIR)/3_place.log
 
 # Equivalence of the synthesized netlist and the RTL
-EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
-eqcheck: $(NETLIST)
-	$(call run_eqcheck,$(EQCHECK_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS))
+EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+equivalence: $(NETLIST)
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS))
 
 # Constraints and taps before routing
 early: $(PLACE_DIR)/ezhou_ldpc.def
@@ -94,12 +164,15 @@ early: $(PLACE_DIR)/ezhou_ldpc.def
 
 # Layout picture
 picture: $(BUILD)/picture/ezhou_ldpc.png
-$(BUILD)/picture/ezhou_ldpc.png: $(PLACE_DIR)/ezhou_ldpc.def flow/picture.tcl
+$(BUILD)/picture/ezhou_ldpc.png: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
 	mkdir -p $(dir $@)
-	DEF=$(PLACE_DIR)/ezhou_ldpc.def PNG=$@ LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	DEF=$(FINAL_DIR)/ezhou_ldpc.def PNG=$@ LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 		$(PICTURE) flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
 
-ci-flow: place check-floorplan early eqcheck
+ci-flow: place check-floorplan early equivalence
 
 clean:
 	rm -rf $(BUILD)
+
+# Project checks that the sign-off command does not make
+-include checks.mk

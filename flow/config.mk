@@ -16,10 +16,16 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Setup at SS and hold at SS and FF; the SRAMs have one view, used at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Synthesis, done outside the stock flow
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/ezhou_ldpc.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/ezhou_ldpc_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/ezhou_ldpc_layout.sdc
 export EZHOU_SDC = $(SDC_FILE)
+export EZHOU_FUNC_SDC = $(PROJECT_DIR)/constraints/ezhou_ldpc_func.sdc
 
 # Floorplan: outline, macros and pins from the floorplan generator
 include $(BUILD_DIR)/floorplan/floorplan.mk
@@ -32,15 +38,33 @@ export MACRO_ROWS_HALO_Y = 1
 # Power grid
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 
-# Placement
+# Scan: swap the flops before the first placement, stitch the chains after it
+export SCAN_DIR = $(BUILD_DIR)/scan
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# Placement, with the scan enable tree built on the placed enable pins
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_enable.tcl
 
 # Signals stay on M2 to M7, since M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Clock tree and routing, for the stages that follow
+# Clock tree from the clk pin, with a non-default rule on its upper half, buffers only so
+# that SRAM pins can be hung one stage up, and timing repaired after the port budgets move
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -no_inverters \
+	-max_skew 30 -max_slew 70 -root_buf BUFx16f_ASAP7_75t_SL \
+	-buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Final report, with resistance on the power mesh layers
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_setup.tcl

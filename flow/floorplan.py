@@ -26,6 +26,9 @@ MARGIN_X = 28 * SITE_WIDTH
 TAPPED_ROW = 14.0
 ROW_HALO = 1.0
 
+# Gap between neighbouring bank pairs, whose M4 edges break the spacing rule when they abut
+PAIR_GAP = 4 * SITE_WIDTH
+
 BANK_MASTER = "fakeram_256x64"
 CHECK_MASTER = "fakeram_256x128"
 
@@ -122,7 +125,7 @@ def main():
     bank_width, bank_height = sizes[BANK_MASTER]
     row_start = snap_up(core[0], MACRO_X_GRID)
     bank_step = snap_up(bank_width, MACRO_X_GRID)
-    bank_channel = snap_down((core[2] - row_start - 8 * bank_step) / 4, MACRO_X_GRID)
+    bank_channel = snap_down((core[2] - row_start - 8 * bank_step - 3 * PAIR_GAP) / 4, MACRO_X_GRID)
     if bank_channel - 2 * ROW_HALO < TAPPED_ROW:
         sys.exit(f"floorplan: bank channel of {bank_channel:.2f} um leaves rows without taps")
     bank_y = snap_down(core[3] - bank_height, MACRO_Y_GRID)
@@ -132,8 +135,8 @@ def main():
         placements.append((banks[2 * pair], BANK_MASTER, x, bank_y, "MY"))
         x += bank_step + bank_channel
         placements.append((banks[2 * pair + 1], BANK_MASTER, x, bank_y, "R0"))
-        x += bank_step
-    if x > core[2] + 1e-6:
+        x += bank_step + PAIR_GAP
+    if x - PAIR_GAP > core[2] + 1e-6:
         sys.exit("floorplan: the bank row overruns the core")
 
     # Check-sum SRAMs at the south-east corner, facing each other across one channel
