@@ -264,21 +264,52 @@ def check_placed(args):
     if not scan_flops and not args.stitched:
         check.expect(True, "scan", "no scan flops yet, chains are stitched after placement")
     else:
+        # Follow a net through repeaters (port buffers, hold buffers, inverters) to the scan inputs
+        components = placed["components"]
         readers = {}
-        drivers = {}
-        for net, (pins, layers) in placed["nets"].items():
-            for inst, pin in pins:
-                if inst == "PIN":
-                    drivers.setdefault(net, []).append(("PIN", pin))
-                elif pin == "SI":
-                    readers.setdefault(net, []).append(inst)
-                elif pin == "QN" and inst in scan_flops:
-                    drivers.setdefault(net, []).append((inst, pin))
+        repeater_out = {}
         output_net = {}
         for net, (pins, layers) in placed["nets"].items():
             for inst, pin in pins:
-                if inst in scan_flops and pin == "QN":
+                master = components.get(inst, ("",))[0]
+                if pin == "SI":
+                    readers.setdefault(net, []).append(inst)
+                elif inst in scan_flops and pin == "QN":
                     output_net[inst] = net
+                elif master.startswith(("BUF", "INV", "HB")) and pin == "Y":
+                    repeater_out[inst] = net
+        repeater_loads = {}
+        for net, (pins, layers) in placed["nets"].items():
+            for inst, pin in pins:
+                if inst in repeater_out and pin == "A":
+                    repeater_loads.setdefault(net, []).append(inst)
+
+        def next_flop(net):
+            frontier = [net]
+            visited = set()
+            while frontier:
+                current = frontier.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                if readers.get(current):
+                    return readers[current][0], current
+                frontier.extend(repeater_out[r] for r in repeater_loads.get(current, []))
+            return None, None
+
+        def reaches_port(net, port):
+            frontier = [net]
+            visited = set()
+            while frontier:
+                current = frontier.pop()
+                if current in visited or current not in placed["nets"]:
+                    continue
+                visited.add(current)
+                if ("PIN", port) in placed["nets"][current][0]:
+                    return True
+                frontier.extend(repeater_out[r] for r in repeater_loads.get(current, []))
+            return False
+
         chains = 0
         lengths = []
         for chain in range(SCAN_CHAINS):
@@ -286,14 +317,14 @@ def check_placed(args):
             net = next((n for n, (pins, _) in placed["nets"].items() if ("PIN", port) in pins), None)
             length = 0
             seen = set()
-            while net is not None and readers.get(net):
-                flop = readers[net][0]
-                if flop in seen:
+            while net is not None:
+                flop, _ = next_flop(net)
+                if flop is None or flop in seen:
                     break
                 seen.add(flop)
                 length += 1
                 net = output_net.get(flop)
-            ends = net is not None and ("PIN", f"scan_out[{chain}]") in placed["nets"][net][0]
+            ends = net is not None and reaches_port(net, f"scan_out[{chain}]")
             if length and ends:
                 chains += 1
             lengths.append(length)

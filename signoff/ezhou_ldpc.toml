@@ -65,7 +65,7 @@ from = ["u_ring.u_mirror.held*"]
 reason = "status snapshot, held from the request toggle until the acknowledge returns"
 
 [power]
-sources.VDD = [["M9", 30.312, 24.38], ["M9", 30.312, 30.38], ["M9", 30.312, 36.38], ["M9", 30.312, 74.38], ["M9", 30.312, 80.38], ["M9", 30.312, 86.38], ["M9", 30.312, 124.38], ["M9", 30.312, 130.38], ["M9", 30.312, 136.38], ["M9", 95.112, 24.38], ["M9", 95.112, 30.38], ["M9", 95.112, 36.38], ["M9", 95.112, 74.38], ["M9", 95.112, 80.38], ["M9", 95.112, 86.38], ["M9", 95.112, 124.38], ["M9", 95.112, 130.38], ["M9", 95.112, 136.38], ["M9", 159.912, 24.38], ["M9", 159.912, 30.38], ["M9", 159.912, 36.38], ["M9", 159.912, 74.38], ["M9", 159.912, 80.38], ["M9", 159.912, 86.38], ["M9", 159.912, 124.38], ["M9", 159.912, 130.38], ["M9", 159.912, 136.38], ["M9", 224.712, 24.38], ["M9", 224.712, 30.38], ["M9", 224.712, 36.38], ["M9", 224.712, 74.38], ["M9", 224.712, 80.38], ["M9", 224.712, 86.38], ["M9", 224.712, 124.38], ["M9", 224.712, 130.38], ["M9", 224.712, 136.38]]
-sources.VSS = [["M9", 5.512, 49.38], ["M9", 5.512, 55.38], ["M9", 5.512, 61.38], ["M9", 5.512, 99.38], ["M9", 5.512, 105.38], ["M9", 5.512, 111.38], ["M9", 5.512, 149.38], ["M9", 5.512, 155.38], ["M9", 5.512, 161.38], ["M9", 70.312, 49.38], ["M9", 70.312, 55.38], ["M9", 70.312, 61.38], ["M9", 70.312, 99.38], ["M9", 70.312, 105.38], ["M9", 70.312, 111.38], ["M9", 70.312, 149.38], ["M9", 70.312, 155.38], ["M9", 70.312, 161.38], ["M9", 135.112, 49.38], ["M9", 135.112, 55.38], ["M9", 135.112, 61.38], ["M9", 135.112, 99.38], ["M9", 135.112, 105.38], ["M9", 135.112, 111.38], ["M9", 135.112, 149.38], ["M9", 135.112, 155.38], ["M9", 135.112, 161.38], ["M9", 199.912, 49.38], ["M9", 199.912, 55.38], ["M9", 199.912, 61.38], ["M9", 199.912, 99.38], ["M9", 199.912, 105.38], ["M9", 199.912, 111.38], ["M9", 199.912, 149.38], ["M9", 199.912, 155.38], ["M9", 199.912, 161.38]]
+sources.VDD = [["M9", 8.712, 15.605], ["M9", 8.712, 21.605], ["M9", 8.712, 27.605], ["M9", 8.712, 65.605], ["M9", 8.712, 71.605], ["M9", 8.712, 77.605], ["M9", 8.712, 115.605], ["M9", 8.712, 121.605], ["M9", 8.712, 127.605], ["M9", 73.512, 15.605], ["M9", 73.512, 21.605], ["M9", 73.512, 27.605], ["M9", 73.512, 65.605], ["M9", 73.512, 71.605], ["M9", 73.512, 77.605], ["M9", 73.512, 115.605], ["M9", 73.512, 121.605], ["M9", 73.512, 127.605], ["M9", 138.312, 15.605], ["M9", 138.312, 21.605], ["M9", 138.312, 27.605], ["M9", 138.312, 65.605], ["M9", 138.312, 71.605], ["M9", 138.312, 77.605], ["M9", 138.312, 115.605], ["M9", 138.312, 121.605], ["M9", 138.312, 127.605], ["M9", 203.112, 15.605], ["M9", 203.112, 21.605], ["M9", 203.112, 27.605], ["M9", 203.112, 65.605], ["M9", 203.112, 71.605], ["M9", 203.112, 77.605], ["M9", 203.112, 115.605], ["M9", 203.112, 121.605], ["M9", 203.112, 127.605]]
+sources.VSS = [["M9", 48.712, 40.605], ["M9", 48.712, 46.605], ["M9", 48.712, 52.605], ["M9", 48.712, 90.605], ["M9", 48.712, 96.605], ["M9", 48.712, 102.605], ["M9", 48.712, 140.605], ["M9", 48.712, 146.605], ["M9", 48.712, 152.605], ["M9", 113.512, 40.605], ["M9", 113.512, 46.605], ["M9", 113.512, 52.605], ["M9", 113.512, 90.605], ["M9", 113.512, 96.605], ["M9", 113.512, 102.605], ["M9", 113.512, 140.605], ["M9", 113.512, 146.605], ["M9", 113.512, 152.605], ["M9", 178.312, 40.605], ["M9", 178.312, 46.605], ["M9", 178.312, 52.605], ["M9", 178.312, 90.605], ["M9", 178.312, 96.605], ["M9", 178.312, 102.605], ["M9", 178.312, 140.605], ["M9", 178.312, 146.605], ["M9", 178.312, 152.605]]
 workload = "test=workload"
 mode = "func"
