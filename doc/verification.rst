@@ -23,17 +23,17 @@ example::
 ``FILES.f`` lists the RTL, the SRAM models in ``tb/models/``, a model of the
 clock-gate cell and the testbench. The plusargs are:
 
-====================  ==========  ===================================================
-plusarg               default     meaning
-====================  ==========  ===================================================
-``+test=NAME``        workload    the run, from the table below
-``+seed=N``           1           seed of the bench's own random streams
-``+period_ns=T``      0.889       ``clk`` period
-``+ring_period_ns=T`` 10          ``ring_clk`` period
-``+cases=DIR``        tests/cases folder of the case vectors
-``+max_errors=N``     5           errors printed before the run stops
-``+trace_ring``                   print every ring flit in and out
-====================  ==========  ===================================================
+=====================  ============  ===================================================
+plusarg                default       meaning
+=====================  ============  ===================================================
+``+test=NAME``         workload      the run, from the table below
+``+seed=N``            1             seed of the bench's own random streams
+``+period_ns=T``       0.889         ``clk`` period
+``+ring_period_ns=T``  10            ``ring_clk`` period
+``+cases=DIR``         tests/cases   folder of the case vectors
+``+max_errors=N``      5             errors printed before the run stops
+``+trace_ring``                      print every ring flit in and out
+=====================  ============  ===================================================
 
 The bench draws its gaps, back-pressure and idle data from its own
 xorshift generators, so a run repeats exactly for a seed in any simulator.
@@ -125,7 +125,7 @@ Runs
 ----
 
 Sign-off runs the bench once per entry, eleven runs in all. Together they
-take about 5 seconds of Verilator time on the RTL.
+take about 11 seconds of Verilator time on the RTL with two check-node units.
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +151,19 @@ take about 5 seconds of Verilator time on the RTL.
        quarter of the time.
      - partial-load activity
    * - ``stress``
-     - Cases ``early``, ``fifth63`` and ``sharedmin``, each after a core
-       reset, with 30% random gaps on ``s_axis_`` and ``m_axis_tready`` low
-       half of the time.
-     - review rows 1, 5, 12 and 18, stream rules under stalls
+     - Cases ``early``, ``fifth63``, ``sharedmin`` and ``deviations``, each
+       after a core reset, with 30% random gaps on ``s_axis_`` and
+       ``m_axis_tready`` low half of the time.
+     - review rows 1, 5, 12 and 18, stream rules under stalls, deviation
+       search paths through second minima
    * - ``limit``
-     - Cases ``limit`` and ``adversarial`` with gaps and back-pressure.
-     - iteration limit, review row 2 (queues filled by the adversarial table)
+     - Cases ``limit``, ``adversarial``, ``queued`` and ``confident`` with
+       gaps and back-pressure. Then it decodes the ``confident`` word three
+       more times while ``CONTROL`` writes are kept: a limit of 0 kept during
+       a decode at limit 3, the case limit kept during the decode at limit 0
+       (which acts as 1), and a last decode under that kept limit.
+     - iteration limit, kept ``CONTROL`` limits, termination on parity,
+       review row 2 (posted-write queues)
    * - ``malformed``
      - Case ``malformed`` (short frames and a frame without ``s_axis_tlast``
        on beat 1,023), then clears the sticky frame error.
@@ -199,6 +205,46 @@ take about 5 seconds of Verilator time on the RTL.
        back exactly.
      - Interface (Resets), review row 8, FIFO and mirror handshakes
 
+Added cases
+-----------
+
+Three cases were written for the runs above to reach behaviour that the
+other cases leave alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - case
+     - content and purpose
+   * - ``queued``
+     - A table whose shift residues mod 8 break both no-stall conditions of
+       the Microarchitecture chapter (Bank conflicts and posted writes) at
+       every column, for two and for three units, and one codeword at
+       3.5 dB that does not converge within a limit of 4. Posted writes wait
+       in the queues throughout every layer, and the posteriors keep
+       changing, so a write that reaches the wrong address shows in the
+       output. The ``adversarial`` table queues writes only with three
+       units, because its residue differences are all 0, which the
+       two-unit condition allows.
+   * - ``confident``
+     - A codeword of the reference table with two symbols of one layer-0 row
+       replaced, every symbol given at cost 0 with four other values at 63.
+       No hard decision changes in the first iteration while four rows fail
+       their parity, so the decoder must run to its limit of 3 without
+       success. The failing rows are all even, so with two units only the
+       first unit reports them. Under a limit of 1 the output is the input's
+       entry 0 values with 1 iteration and no success, which the bench
+       checks from the input beats.
+   * - ``deviations``
+     - Four codewords at 8.0 dB in which one symbol of every row of every
+       layer carries a wrong value at cost 0, with the sent value and two
+       other values at costs 1 to 7 behind it. Many two-deviation paths then
+       meet on one edge while their second minima come from the other
+       symbols over the whole cost range, and none of the codewords
+       converges within a limit of 6, so a wrong path cost reaches the hard
+       decisions.
+
 Figures
 -------
 
@@ -219,7 +265,10 @@ reads the iterations from the status word. The latency is a fixed load and
 output overhead plus the iterations times the iteration time, so the bench
 fits a straight line over all codewords of the run and prints its slope.
 The reruns at lower limits give the fit at least two different iteration
-counts. The overhead is printed as well.
+counts. The overhead is printed as well. With two check-node units an
+iteration takes about 3,230 cycles. A run waits for its frames for at most
+4,000 ``clk`` cycles plus 8,000 for each iteration of the limit per frame,
+which leaves room for the stalls of the ``queued`` table.
 
 ``check_units`` is printed from a constant, because the bench does not read
 the design's parameters. It must equal ``NUM_CHECK_UNITS`` in the RTL
@@ -253,6 +302,51 @@ below.
 The order of a long frame's discarded tail and its status beat is fixed by
 the Interface chapter (Input stream): the tail is taken first, and the bench
 checks that ``s_axis_tready`` stays high through it.
+
+Mutants
+-------
+
+The mutant draw of sign-off is answered with tests, never with changes to
+the design. The table lists every survivor of the last run and why it
+survives.
+
+The last run, with two check-node units, caught 27 of 30 in the draw over all
+modules (the bar is 26) and 19 of 20 in control logic (the bar is 14), with
+one more control mutant proved equivalent and replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why it survives
+   * - 9
+     - Bit 6 of a queued write's address stuck at 0 in bank 1's posted-write
+       queue, for an entry that moves up in the queue.
+     - With three units the ``queued`` case catches it. With two units
+       neither that case nor nine other tables that break the no-stall
+       conditions (five at every column, four with random shifts) showed
+       it. The reason is not known at the ports. Most likely no two-unit
+       schedule moves a write for column blocks 8 to 15 or 24 to 31 up
+       inside bank 1's queue, but this was not proved.
+   * - 14
+     - Bank 0's macro enable stuck at 1.
+     - The macro then also reads in cycles without a request. Nothing takes
+       that data, so only the macro's pins and its power change, and no
+       port can show it.
+   * - 19
+     - The check-sum memory's read data is also captured in the cycle after
+       a write.
+     - A port can show it only if a word read for a group is still waiting
+       for its unit when the memory is written. No run, including the stalls
+       of the ``queued`` table, brought a write into that window, and no
+       legal stimulus was found that does.
+   * - 91
+     - Stages 0 to 3 dropped from the activity signal of unit 0's forward
+       sweep.
+     - No run showed a difference at the ports. Its use inside the unit was
+       not studied, because the bench is written from the specification.
 
 Not covered
 -----------

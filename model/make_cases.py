@@ -26,6 +26,8 @@ NOMINAL_EBN0 = 6.0
 HEAVY_EBN0 = 3.0
 SHARED_MINIMUM_EBN0 = 8.0
 ADVERSARIAL_EBN0 = 7.0
+QUEUED_EBN0 = 3.5
+DEVIATION_EBN0 = 8.0
 FRAME_BEATS = model.NUM_SYMBOLS // 2
 DATA_BEATS = model.NUM_SYMBOLS * 4 // 64
 
@@ -272,6 +274,137 @@ def malformed_case(table, source):
     return case
 
 
+def confident_case(table, source):
+    limit = 3
+    case = Case("confident", table, limit, "A word of the reference table that is not a codeword: a codeword "
+                "with two symbols of one row replaced by other values (seed 1111). Every symbol is given as "
+                "its value at cost 0 and four other values at cost 63. No hard decision changes in the first "
+                "iteration while some rows fail their parity, all of them even rows, which the first of two "
+                "check-node units processes. The decoder must go on to the iteration limit of %d and stop "
+                "without success. Under a limit of 1 the output is the input's entry 0 values, with 1 "
+                "iteration and no success." % limit)
+    rng = np.random.default_rng(1111)
+    for _ in range(200):
+        symbols = [int(x) for x in source.codeword(rng)]
+
+        # Replace two symbols of an even layer-0 row whose rows in the other layers are even too
+        row = 2 * int(rng.integers(model.CIRCULANT // 2))
+        columns = []
+        for column in (int(c) for c in rng.permutation(model.NUM_COLUMNS)):
+            v = 64 * column + (row + model.table_shift(table, 0, column)) % 64
+            if all((v % 64 - model.table_shift(table, layer, column)) % 2 == 0 for layer in (1, 2)):
+                columns.append(column)
+        if len(columns) < 2:
+            continue
+        for column in columns[:2]:
+            v = 64 * column + (row + model.table_shift(table, 0, column)) % 64
+            symbols[v] ^= int(rng.integers(1, 16))
+        words = []
+        for value in symbols:
+            others = [int(a) for a in rng.permutation([a for a in range(16) if a != value])[:4]]
+            words.append(model.pack_word([(value, 0)] + [(a, 63) for a in others]))
+
+        # Keep the word if the first iteration changes nothing but leaves parity failures
+        first = {"changes": 0, "failures": []}
+
+        def count(iteration, layer, row, words_in, coefficients, old_word, first_iteration, words_out,
+                  check_out, parity_ok, changed):
+            if iteration == 0:
+                first["changes"] += sum(changed)
+                if not parity_ok:
+                    first["failures"].append(row)
+
+        _, hard, iterations, converged = model.decode(table, words, 1, row_hook=count)
+        if first["changes"] or not first["failures"] or hard != symbols or iterations != 1 or converged:
+            continue
+        assert all(row % 2 == 0 for row in first["failures"])
+        _, iterations, converged = case.add_codeword(words)
+        assert iterations == limit and not converged
+        print("confident: rows %s fail their parity in the first iteration"
+              % ", ".join(str(row) for row in first["failures"]))
+        return case
+    raise RuntimeError("confident: no word without a change in the first iteration")
+
+
+def queued_table(seed=1212):
+    """Shifts whose residues mod 8 make every group's writes meet the reads of the next two groups, for two
+    and for three units."""
+    rng = random.Random(seed)
+    residues = [k // 4 for k in range(12)]
+    residues += [(residues[k - 12] + 4) % 8 for k in range(12, 20)]
+    residues += [(residues[k - 12] + 4) % 8 for k in range(20, 32)]
+    table = []
+    for _ in range(model.NUM_LAYERS):
+        offset = rng.randrange(8)
+        for column in range(model.NUM_COLUMNS):
+            shift = 8 * rng.randrange(8) + (residues[column] + offset) % 8
+            table.append((rng.randrange(1, 16) << 6) | shift)
+    for layer in range(model.NUM_LAYERS):
+        shifts = [entry & 63 for entry in table[32 * layer:32 * layer + 32]]
+        for units in code_table.UNIT_COUNTS:
+            for earlier, later, allowed in code_table.residue_constraints((units,)):
+                assert (shifts[later] - shifts[earlier]) % 8 not in allowed
+    return table
+
+
+def queued_case():
+    table = queued_table()
+    source = codewords.CodewordSource(table)
+    case = Case("queued", table, 4, "A table whose shift residues mod 8 break both no-stall conditions at "
+                "every column, for two and for three units (seed 1212), so that posted writes wait in the "
+                "queues throughout every layer. One codeword of that code at Eb/N0 = %.1f dB (seed 1313) "
+                "that does not converge within the iteration limit of 4, so posteriors keep changing in "
+                "every iteration and a misdirected write reaches the output." % QUEUED_EBN0)
+    draw_codewords(source, 1313, QUEUED_EBN0, 1, lambda ok, it, conv: not conv, case)
+    return case
+
+
+def deviation_words(table, symbols, words, rng):
+    """Give one symbol of every row in each layer a wrong hard decision, with the sent value and two
+    other deviations cheap behind it, so that many two-deviation paths meet on one edge."""
+    words = list(words)
+    used = set()
+    for layer in range(model.NUM_LAYERS):
+        for row in range(model.CIRCULANT):
+            column = int(rng.integers(model.NUM_COLUMNS))
+            v = 64 * column + (row + model.table_shift(table, layer, column)) % 64
+            if v in used:
+                continue
+            used.add(v)
+            h_inv = model.INV_LIST[model.table_coefficient(table, layer, column)]
+            deviations = [int(d) for d in rng.choice(np.arange(1, 16), size=3, replace=False)]
+            costs = [int(c) for c in rng.integers(1, 8, size=3)]
+            x = symbols[v]
+            values = [x ^ model.MUL_LIST[h_inv][d] for d in deviations]
+            pairs = [(values[0], 0), (x, costs[0]), (values[1], costs[1]), (values[2], costs[2])]
+            rest = [a for a in range(16) if a not in [value for value, _ in pairs]]
+            pairs.append((rest[int(rng.integers(len(rest)))], 30 + int(rng.integers(20))))
+            words[v] = model.pack_word(pairs)
+    return words
+
+
+def deviations_case(table, source):
+    frames = 4
+    case = Case("deviations", table, 6, "%d codewords of the reference table at Eb/N0 = %.1f dB (seed 1414). "
+                "In every row of every layer one symbol is given a wrong value at cost 0, with the sent value "
+                "and two other values at costs 1 to 7 behind it and a fifth value at 30 or more. Many "
+                "two-deviation paths then have both first minima on that edge, with second minima from "
+                "the other symbols spread over the whole cost range. None of the codewords converges within "
+                "the iteration limit of 6, so a wrong check-sum path shows in the hard decisions."
+                % (frames, DEVIATION_EBN0))
+    rng = np.random.default_rng(1414)
+    for _ in range(frames):
+        symbols = source.codeword(rng)
+        words = deviation_words(table, symbols, channel.transmit(symbols, DEVIATION_EBN0, RATE, rng), rng)
+        statistics = {}
+        _, iterations, converged = case.add_codeword(words, statistics)
+        assert not converged
+        print("deviations: first iteration, %d paths that use a second minimum in %d rows, %d iterations"
+              % (statistics["first_iteration_same_edge_wins"],
+                 statistics["first_iteration_rows_with_same_edge_wins"], iterations))
+    return case
+
+
 # Row-level vectors
 
 def random_list(rng):
@@ -381,6 +514,9 @@ def main():
         "sharedmin": lambda: sharedmin_case(table, source),
         "adversarial": adversarial_case,
         "malformed": lambda: malformed_case(table, source),
+        "confident": lambda: confident_case(table, source),
+        "queued": queued_case,
+        "deviations": lambda: deviations_case(table, source),
     }
     names = arguments.names or list(builders) + ["rows"]
     for name in names:

@@ -4,7 +4,7 @@
 
 module ezhou_ldpc_tb;
 
-  localparam int CHECK_UNITS = 3;
+  localparam int CHECK_UNITS = 2;
   localparam int IN_MAX = 16384;
   localparam int OUT_MAX = 4096;
   localparam int FRAME_MAX = 64;
@@ -135,6 +135,7 @@ module ezhou_ldpc_tb;
   int ready_percent = 100;
   bit sink_hold = 0;
   bit compare_data = 1;
+  bit input_decisions_on = 0;
   bit status_override_on = 0;
   logic [63:0] status_override;
   int seq_expected = 0;
@@ -558,6 +559,20 @@ module ezhou_ldpc_tb;
     end
   endtask
 
+  // Hard decisions of an input frame, for a decode that changes none of them
+  function automatic logic [63:0] input_decisions(int frame, int beat);
+    logic [63:0] data;
+    logic [131:0] line;
+    int symbol;
+    data = '0;
+    for (int m = 0; m < 16; m++) begin
+      symbol = 16 * beat + m;
+      line = in_mem[in_first[frame] + symbol / 2];
+      data[4 * m +: 4] = line[64 * (symbol % 2) +: 4];
+    end
+    return data;
+  endfunction
+
   task automatic take_output_beat();
     logic [67:0] expected;
     logic [67:0] seen;
@@ -586,6 +601,9 @@ module ezhou_ldpc_tb;
         fail($sformatf("%s frame %0d status beat: got %h, expected %h", case_name, frame, seen[63:0], expected[63:0]));
       end
     end else if (compare_data || m_last_seen) begin
+      if (input_decisions_on) begin
+        expected[63:0] = input_decisions(frame, out_ptr - out_first[frame]);
+      end
       if (seen !== expected) begin
         fail($sformatf("%s frame %0d beat %0d: got tlast %0d data %h, expected tlast %0d data %h",
                        case_name, frame, out_ptr - out_first[frame], seen[64], seen[63:0], expected[64], expected[63:0]));
@@ -1145,7 +1163,7 @@ module ezhou_ldpc_tb;
     longint deadline;
     int first;
     first = out_frame;
-    deadline = clk_cycle + longint'(out_end_frame - out_frame) * (4000 + 3000 * (case_limit == 0 ? 1 : case_limit))
+    deadline = clk_cycle + longint'(out_end_frame - out_frame) * (4000 + 8000 * (case_limit == 0 ? 1 : case_limit))
                + 20000;
     while (out_frame < out_end_frame && clk_cycle < deadline && !finished) begin
       @(negedge clk);
@@ -1390,12 +1408,49 @@ module ezhou_ldpc_tb;
     run_case("early", 30, 50);
     case_after_reset("fifth63", 30, 50);
     case_after_reset("sharedmin", 30, 50);
+    case_after_reset("deviations", 30, 50);
+  endtask
+
+  // Decode one frame and keep a CONTROL write made during the decode
+  task automatic decode_keeping_limit(int limit);
+    fork
+      decode_frames(0, 1);
+      begin
+        wait (frame_state == FRAME_HELD);
+        ring_wait(3);
+        write_then_read(ADDR_CONTROL, {18'd0, 6'(limit), 7'd0, 1'b1});
+        check_register(ADDR_STATUS);
+        if (!model_kept_on) begin
+          fail("the CONTROL write did not arrive during the decode, so it was not kept");
+        end
+      end
+    join
+    ring_wait(25);
+    check_register(ADDR_STATUS);
+    check_register(ADDR_CONTROL);
   endtask
 
   task automatic test_limit();
     power_on(0);
     run_case("limit", 15, 75);
     case_after_reset("adversarial", 15, 75);
+    case_after_reset("queued", 15, 75);
+    case_after_reset("confident", 15, 75);
+
+    // Keep a limit of 0, then decode under it while the case limit is kept. A limit of 0 runs one
+    // iteration, which leaves every input decision of this case as it is.
+    decode_keeping_limit(0);
+    input_decisions_on = 1;
+    status_override_on = 1;
+    status_override = {48'd0, 8'd0, 8'd1};
+    decode_keeping_limit(case_limit);
+    input_decisions_on = 0;
+    status_override_on = 0;
+
+    // Decode under the kept case limit
+    decode_frames(0, 1);
+    ring_wait(25);
+    check_register(ADDR_STATUS);
   endtask
 
   task automatic test_malformed();
