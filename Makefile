@@ -17,6 +17,8 @@ SCAN_DIR := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FINAL_DIR := $(BUILD)/final
 RESULTS := $(BUILD)/results/asap7/ezhou_ldpc/base
 NETLIST := $(SYNTH_DIR)/ezhou_ldpc.v
@@ -28,7 +30,7 @@ SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan scan place cts route final bumps check-floorplan equivalence early picture ci-flow clean FORCE
+.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence early picture ci-flow ci model-test bench readme-picture clean FORCE
 all: final
 
 # A stage reruns only when the content of its inputs changes, so each signature file is
@@ -126,13 +128,28 @@ $(ROUTE_DIR)/ezhou_ldpc.def: $(ROUTE_DIR)/inputs.sha
 	$(ORFS) do-5_1_grt
 	grep -E "GRT-0096|GRT-0097|[Oo]verflow" $(BUILD)/logs/asap7/ezhou_ldpc/base/5_1_grt.log | tail -5 || true
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(ROUTE_DIR)/ezhou_ldpc.odb
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR) -exit flow/write_def.tcl > $(ROUTE_DIR)/write_def.log
 
 route: $(ROUTE_DIR)/ezhou_ldpc.def
 
+# Timing ECO on the routed database, which the fill and GDS then take as 5_route.odb
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(ROUTE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/eco.tcl)
+
+$(ECO_DIR)/ezhou_ldpc.def: $(ECO_DIR)/inputs.sha
+	ROUTED_ODB=$(ROUTE_DIR)/ezhou_ldpc.odb ECO_ODB=$(RESULTS)/5_route.odb ECO_DIR=$(ECO_DIR) \
+		SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		EZHOU_SDC=$(LAYOUT_SDC) EZHOU_FUNC_SDC=$(FUNC_SDC) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+		$(PNR) -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/eco.log
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR) -exit flow/write_def.tcl > $(ECO_DIR)/write_def.log
+
+eco: $(ECO_DIR)/ezhou_ldpc.def
+
 # Final report and GDS merge, copied to where sign-off reads them
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(ROUTE_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl flow/config.mk)
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/ezhou_ldpc.def FORCE
+	$(call signature,$(ECO_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl flow/config.mk)
 
 $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -169,7 +186,24 @@ $(BUILD)/picture/ezhou_ldpc.png: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
 	DEF=$(FINAL_DIR)/ezhou_ldpc.def PNG=$@ LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 		$(PICTURE) flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
 
+# Small picture for the README, committed with the figures it shows
+readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
+	mkdir -p doc/images
+	DEF=$(FINAL_DIR)/ezhou_ldpc.def PNG=doc/images/ezhou_ldpc.png WIDTH=560 \
+		LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+		$(PICTURE) flow/picture.tcl > $(BUILD)/readme-picture.log 2>&1 || { tail -20 $(BUILD)/readme-picture.log; exit 1; }
+
 ci-flow: place check-floorplan early equivalence
+
+# Model self-test, testbench and mutants on the RTL
+model-test:
+	$(PYTHON) model/test_model.py
+
+bench:
+	signoff run signoff/ezhou_ldpc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+# Continuous integration: the README's test command
+ci: model-test bench ci-flow
 
 clean:
 	rm -rf $(BUILD)

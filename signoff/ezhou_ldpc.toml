@@ -26,6 +26,31 @@ sdc = ["constraints/ezhou_ldpc_func.sdc"]
 name = "shift"
 sdc = ["constraints/ezhou_ldpc_shift.sdc"]
 
+# Spare bits of each input symbol
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]", "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "bits 63:50 of each 64-bit symbol on the input stream carry no data, and the loader ignores them"
+
+# Scan ports in functional mode. They carry no function there, but chains 0 to 14
+# end on clk flops and chain 15 on ring_clk flops, so each gets the budget of the
+# clock that times it, as the stream and ring ports do.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
