@@ -36,7 +36,8 @@ the same way and gets its own row.
      - The shift condition covers both overlaps, and the posted-write queues
        absorb conflicts, with a read stall when a queue could overflow.
      - bench run ``workload`` (no stall with the reference table), bench run
-       ``limit`` with case ``adversarial``
+       ``limit`` with case ``queued``, which fills the queues with two units
+       (the ``adversarial`` table does so only with three)
    * - 3
      - With N = 4 no table is free of conflicts.
      - Four reads and four writes a cycle occupy all eight banks.
@@ -182,3 +183,12 @@ the same way and gets its own row.
        iteration time becomes about 3,231 cycles, within 3,465, and the
        reference table meets the no-stall condition of N = 2 and N = 3.
      - synthesis count (runs), bench run ``workload`` figures
+   * - 21
+     - ``m_axis_tlast`` is unknown after reset.
+     - The four-state run from an unknown start shows ``m_axis_tlast``
+       unknown in every sample after both resets, in the RTL and the
+       synthesized netlist, because the output register loads only with a
+       beat.
+     - low
+     - The register is reset with the core.
+     - four-state run (project checks)

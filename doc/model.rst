@@ -132,6 +132,13 @@ case            contents                                                    iter
 ``adversarial`` adversarial table, 1 codeword at 7.0 dB                     2
 ``malformed``   short frame (300 beats), codeword, long frame (1,030        0, 2, 0, 2
                 beats), codeword
+``queued``      a table that breaks the no-stall condition at every         4, not converged
+                column for two and three units, 1 codeword at 3.5 dB,
+                limit 4
+``confident``   a word that is not a codeword, every symbol at cost 0 with   3, not converged
+                four other values at 63, limit 3
+``deviations``  4 codewords at 8 dB, one wrong symbol at cost 0 in every    6 each, not
+                row with cheap deviations behind it, limit 6                converged
 ==============  ==========================================================  =================
 
 The ``workload`` codewords are drawn in order from one seed, and each position

@@ -190,6 +190,14 @@ module ezhou_output
   always_ff @(posedge unit_clk) begin
     if (pop) begin
       m_axis_tdata <= fifo_data[read_pointer];
+    end
+  end
+
+  // Reset tlast, since it is a control output that must be known after reset
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      m_axis_tlast <= 1'b0;
+    end else if (pop) begin
       m_axis_tlast <= fifo_last[read_pointer];
     end
   end
