@@ -31,3 +31,25 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 104,690
      - 16,568
      - ``001_first_synthesis.rst``
+   * - 2
+     - N = 3, at 5f98ece
+     - GDS
+     - +36.7
+     - 0
+     - +7.1 (FF)
+     - 18 edges
+     - 0
+     - 104,690
+     - 17,032
+     - ``002_three_units_routed.rst``
+   * - 3
+     - N = 2, at 33f7ab9
+     - GDS, whole sign-off
+     - +29.6
+     - 0
+     - -16.2 (FF)
+     - 19 edges
+     - 0
+     - 77,564
+     - 15,404
+     - ``003_first_signoff.rst``
