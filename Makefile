@@ -30,7 +30,7 @@ SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence early picture ci-flow ci model-test bench readme-picture clean FORCE
+.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence equivalence-final early picture ci-flow ci model-test bench readme-picture clean FORCE
 all: final
 
 # A stage reruns only when the content of its inputs changes, so each signature file is
@@ -80,7 +80,7 @@ scan: $(SCAN_DIR)/ezhou_ldpc.def
 
 # Global placement, scan enable tree, resizing and legalization
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/config.mk)
+	$(call signature,$(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/place_padding.tcl flow/config.mk)
 
 # Global placement is followed by the stock resizing and legalization, so that the
 # keep-out and supply checks see cells on their rows.
@@ -175,6 +175,11 @@ EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 equivalence: $(NETLIST)
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS))
 
+# Equivalence of the final netlist, with the scan chains held in capture
+EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/equivalence-final
+equivalence-final: $(FINAL_DIR)/ezhou_ldpc.gds
+	$(call run_equivalence,$(EQUIVALENCE_FINAL_DIR),$(FINAL_DIR)/ezhou_ldpc.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS),scan_out,scan_en: 0)
+
 # Constraints and taps before routing
 early: $(PLACE_DIR)/ezhou_ldpc.def
 	signoff run signoff/ezhou_ldpc.toml --early $(PLACE_DIR)/ezhou_ldpc.def
@@ -209,4 +214,4 @@ clean:
 	rm -rf $(BUILD)
 
 # Project checks that the sign-off command does not make
--include checks.mk
+include checks.mk

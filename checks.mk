@@ -1,0 +1,135 @@
+# Project checks beyond the sign-off command
+
+CHECKS := build/checks
+CHECK_NETLIST ?= $(FINAL_DIR)/ezhou_ldpc.v
+CHECK_SPEF ?= $(RESULTS)/6_final.spef
+CHECK_CHAINS ?= $(SCAN_DIR)/chains.txt
+CHECK_SYNTH ?= $(NETLIST)
+SRAM_MODELS := $(abspath tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
+GATE_MODEL := $(abspath tb/models/ICGx2_ASAP7_75t_R.sv)
+TYPICAL_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+POWER_RUNS := workload idle partial
+
+include tools/checks.mk
+
+.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults
+checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power
+	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
+		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
+
+# Record the inputs, so that a layout rebuilt during the run is seen
+check-inputs:
+	@mkdir -p $(CHECKS)
+	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | tee $(CHECKS)/inputs.sha
+
+# Scan shift through every chain of the final netlist
+check-scan:
+	@mkdir -p $(CHECKS)/scan
+	$(PYTHON) scripts/check_scan.py prepare --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		$(foreach model,$(SRAM_MODELS),--model $(model)) --out $(CHECKS)/scan
+	$(call check_simulate,$(CHECKS)/scan/files.f,scan_check,$(CHECKS)/scan/sim.log,)
+	$(PYTHON) scripts/check_scan.py judge --chains $(CHECK_CHAINS) --log $(CHECKS)/scan/sim.log
+
+# Control outputs after both resets, from an unknown state, on the RTL, the synthesized and the final netlist
+check-reset:
+	@mkdir -p $(CHECKS)/reset
+	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/reset/rtl --model $(GATE_MODEL) \
+		$(foreach model,$(SRAM_MODELS),--model $(model))
+	$(call check_simulate,$(CHECKS)/reset/rtl/files.f,reset_check,$(CHECKS)/reset/rtl/sim.log,)
+	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/reset/synth --netlist $(CHECK_SYNTH) \
+		$(foreach model,$(SRAM_MODELS),--model $(model))
+	$(call check_simulate,$(CHECKS)/reset/synth/files.f,reset_check,$(CHECKS)/reset/synth/sim.log,)
+	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/reset/final --netlist $(CHECK_NETLIST) \
+		$(foreach model,$(SRAM_MODELS),--model $(model))
+	$(call check_simulate,$(CHECKS)/reset/final/files.f,reset_check,$(CHECKS)/reset/final/sim.log,)
+	status=0; \
+	$(PYTHON) scripts/check_reset.py judge --log $(CHECKS)/reset/rtl/sim.log --name rtl || status=1; \
+	$(PYTHON) scripts/check_reset.py judge --log $(CHECKS)/reset/synth/sim.log --name synthesized || status=1; \
+	$(PYTHON) scripts/check_reset.py judge --log $(CHECKS)/reset/final/sim.log --name final || status=1; \
+	exit $$status
+
+# Clock insertion delay and skew at SS from the final netlist and parasitics
+check-clock-tree:
+	@mkdir -p $(CHECKS)/clock
+	LIBS="$(SLOW_LIBS)" NETLIST=$(CHECK_NETLIST) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) OUT=$(CHECKS)/clock/slow.txt \
+		$(CHECK_TIMER) scripts/check_clock_tree.tcl 2>&1 | grep -v "^Warning" > $(CHECKS)/clock/slow.log || true
+	$(PYTHON) scripts/check_clock_tree.py --arrivals $(CHECKS)/clock/slow.txt --log $(CHECKS)/clock/slow.log \
+		--out $(CHECKS)/clock/clock.json
+
+# Threshold mix and clock gating of the final netlist
+check-cells:
+	$(PYTHON) scripts/check_cells.py --netlist $(CHECK_NETLIST) --out $(CHECKS)/cells
+
+# Idle and partial-load power against full load, from the final netlist's activity in each window
+check-power:
+	@mkdir -p $(CHECKS)/power
+	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/power/models --netlist $(CHECK_NETLIST)
+	printf "%s\n" $(abspath $(CHECKS)/power/models/cells.v) $(SRAM_MODELS) $(abspath $(CHECK_NETLIST)) \
+		$(abspath tb/ezhou_ldpc_tb.sv) > $(CHECKS)/power/files.f
+	for run in $(POWER_RUNS); do \
+		echo "power: $$run run on the final netlist"; \
+		$(call check_simulate,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.log,+test=$$run); \
+		$(PYTHON) scripts/check_power.py window --log $(CHECKS)/power/$$run.log --run $$run \
+			> $(CHECKS)/power/$$run.window || exit 1; \
+		read start end < $(CHECKS)/power/$$run.window; \
+		echo "power: $$run activity from $$start to $$end ps"; \
+		$(call check_activity,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.activity.log,+test=$$run,\
+			$(CHECKS)/power/$$run.raw.saif,$$start,$$end); \
+		! grep -E "BENCH FAIL|error:" $(CHECKS)/power/$$run.activity.log || exit 1; \
+		$(PYTHON) scripts/check_power.py normalize --input $(CHECKS)/power/$$run.raw.saif \
+			--out $(CHECKS)/power/$$run.saif || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-power-report ACTIVITY_DIR=$(CHECKS)/power
+
+# Power of the three activity files at TT, which sign-off judges, and at SS for information
+check-power-report:
+	for corner in typical slow; do \
+		LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(TYPICAL_LIBS); fi)" \
+		NETLIST=$(CHECK_NETLIST) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) SCOPE=ezhou_ldpc_tb/dut \
+		ACTIVITY_DIR=$(ACTIVITY_DIR) RUNS="$(POWER_RUNS)" \
+			$(CHECK_TIMER) scripts/check_power.tcl 2>&1 | grep -v "^Warning" > $(ACTIVITY_DIR)/$$corner.log || true; \
+	done
+	$(PYTHON) scripts/check_power.py judge --activity-dir $(ACTIVITY_DIR) --report $(ACTIVITY_DIR)/typical.log \
+		--slow-report $(ACTIVITY_DIR)/slow.log --out $(ACTIVITY_DIR)/power.json
+
+# Each check must fail on its bad input, with the failure that the input was made for
+define expect_failure
+	grep -E "$(2)" $(1) && echo "fault seen: $(3)" || { tail -5 $(1); echo "fault not seen: $(3)"; exit 1; }
+endef
+
+check-faults:
+	@mkdir -p $(CHECKS)/faults
+	@echo "fault: scan chain 7 cut"
+	$(PYTHON) scripts/check_faults.py break-chain --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--chain 7 --out $(CHECKS)/faults/broken_chain.v
+	-$(MAKE) --no-print-directory check-scan CHECKS=$(CHECKS)/faults CHECK_NETLIST=$(CHECKS)/faults/broken_chain.v \
+		> $(CHECKS)/faults/scan.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/scan.log,^FAIL scan: chains \[7\],scan)
+	@echo "fault: output valid flop without reset"
+	rm -rf $(CHECKS)/faults/rtl && mkdir -p $(CHECKS)/faults/rtl/rtl && cp rtl/*.sv $(CHECKS)/faults/rtl/rtl/
+	patch -s -d $(CHECKS)/faults/rtl -p1 < tests/faults/output_valid_without_reset.patch
+	$(PYTHON) scripts/check_reset.py prepare --rtl-root $(CHECKS)/faults/rtl --out $(CHECKS)/faults/reset \
+		--model $(GATE_MODEL) $(foreach model,$(SRAM_MODELS),--model $(model))
+	$(call check_simulate,$(CHECKS)/faults/reset/files.f,reset_check,$(CHECKS)/faults/reset/sim.log,)
+	-$(PYTHON) scripts/check_reset.py judge --log $(CHECKS)/faults/reset/sim.log --name "valid without reset" \
+		> $(CHECKS)/faults/reset.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/reset.log,^FAIL reset .*m_axis_tvalid unknown,reset)
+	@echo "fault: SRAM clock pin taken off the tree"
+	$(PYTHON) scripts/check_faults.py sram-clock --netlist $(CHECK_NETLIST) --out $(CHECKS)/faults/sram_clock.v
+	-$(MAKE) --no-print-directory check-clock-tree CHECKS=$(CHECKS)/faults CHECK_NETLIST=$(CHECKS)/faults/sram_clock.v \
+		> $(CHECKS)/faults/clock.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/clock.log,^FAIL clock tree: .*skew,clock tree)
+	@echo "fault: every cell in SLVT"
+	$(PYTHON) scripts/check_faults.py all-slvt --netlist $(CHECK_NETLIST) --out $(CHECKS)/faults/all_slvt.v
+	-$(PYTHON) scripts/check_cells.py --netlist $(CHECKS)/faults/all_slvt.v > $(CHECKS)/faults/slvt.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/slvt.log,^FAIL cells: SLVT,threshold mix)
+	@echo "fault: clock gates replaced by buffers"
+	$(PYTHON) scripts/check_faults.py ungated --netlist $(CHECK_NETLIST) --out $(CHECKS)/faults/ungated.v
+	-$(PYTHON) scripts/check_cells.py --netlist $(CHECKS)/faults/ungated.v > $(CHECKS)/faults/gating.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/gating.log,^FAIL cells: .*of flops gated,clock gating)
+	@echo "fault: workload and idle activity swapped"
+	$(PYTHON) scripts/check_faults.py swap-activity --activity-dir $(CHECKS)/power --out $(CHECKS)/faults/power
+	-$(MAKE) --no-print-directory check-power-report ACTIVITY_DIR=$(CHECKS)/faults/power > $(CHECKS)/faults/power.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/power.log,^FAIL power: idle,power)

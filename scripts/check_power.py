@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Idle and partial-load power ratio check
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import check_common as common
+
+RUNS = ("workload", "idle", "partial")
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+
+def window(arguments):
+    log = common.read_text(arguments.log)
+    if "BENCH PASS" not in log or "BENCH FAIL" in log:
+        common.fail(f"power: the {arguments.run} run did not pass, see {arguments.log}")
+    figures = dict(re.findall(r"^FIGURE (\w+) (-?\d+)", log, re.M))
+    start = figures.get(f"{arguments.run}_start_ns")
+    end = figures.get(f"{arguments.run}_end_ns")
+    if start is None or end is None or int(end) <= int(start):
+        common.fail(f"power: no window in {arguments.log}")
+    print(f"{int(start) * 1000} {int(end) * 1000}")
+
+
+def normalize(arguments):
+    """Unescape dots and dollar signs in names, which the timer's reader does not match."""
+    count = 0
+    with open(arguments.input) as source, open(arguments.out, "w") as target:
+        for line in source:
+            if "\\" in line:
+                line = line.replace("\\.", ".").replace("\\$", "$")
+                count += 1
+            target.write(line)
+    if count == 0:
+        common.fail(f"power: no escaped name in {arguments.input}")
+    common.progress(f"power: {count} escaped names rewritten in {arguments.out}")
+
+
+def read_saif_duration(path):
+    with open(path) as handle:
+        head = handle.read(4096)
+    match = re.search(r"\(DURATION (\d+)\)", head)
+    scale = re.search(r"\(TIMESCALE 1 (\w+)\)", head)
+    if match is None or scale is None or scale.group(1) != "ps":
+        raise common.CheckError(f"no duration in ps in {path}")
+    return int(match.group(1))
+
+
+def read_report(path):
+    text = common.read_text(path)
+    if "power: design, constraints and parasitics read" not in text:
+        raise common.CheckError(f"the power run did not read the design, see {path}")
+    results = {}
+    for run, body in re.findall(r"^power run (\w+)\n(.*?)^power end \1", text, re.M | re.S):
+        groups = {}
+        for line in body.splitlines():
+            fields = line.split()
+            if fields and fields[0] in GROUPS and len(fields) >= 5:
+                groups[fields[0]] = float(fields[4])
+        if set(GROUPS) - set(groups):
+            raise common.CheckError(f"unparsed power report for {run} in {path}")
+        results[run] = groups
+    for run, annotated, bare in re.findall(r"^power annotation (\w+)\n.*?^saif\s+(\d+)\s*\nunannotated\s+(\d+)",
+                                           text, re.M | re.S):
+        if run in results:
+            results[run]["annotated_pct"] = 100.0 * int(annotated) / (int(annotated) + int(bare))
+    missing = [run for run in RUNS if run not in results or "annotated_pct" not in results[run]]
+    if missing:
+        raise common.CheckError(f"no power for {missing} in {path}")
+    return results
+
+
+def judge(arguments):
+    try:
+        windows = {}
+        for run in RUNS:
+            start, end = map(int, common.read_text(Path(arguments.activity_dir) / f"{run}.window").split())
+            duration = read_saif_duration(Path(arguments.activity_dir) / f"{run}.saif")
+            if abs(duration - (end - start)) > 2000:
+                raise common.CheckError(f"{run} activity covers {duration} ps, its window {end - start} ps")
+            windows[run] = (start, end)
+        corners = {}
+        for corner, path in (("typical", arguments.report), ("slow", arguments.slow_report)):
+            if path:
+                corners[corner] = read_report(path)
+    except common.CheckError as error:
+        common.fail(f"power: {error}")
+
+    figures = {"windows_ns": {run: [start / 1000, end / 1000] for run, (start, end) in windows.items()}}
+    for corner, results in corners.items():
+        cells = {run: (results[run]["Total"] - results[run]["Macro"]) * 1e3 for run in RUNS}
+        figures[corner] = {
+            "standard_cell_mw": {run: round(value, 4) for run, value in cells.items()},
+            "macro_mw": {run: round(results[run]["Macro"] * 1e3, 4) for run in RUNS},
+            "clock_mw": {run: round(results[run]["Clock"] * 1e3, 4) for run in RUNS},
+            "idle_pct": round(100.0 * cells["idle"] / cells["workload"], 2),
+            "partial_pct": round(100.0 * cells["partial"] / cells["workload"], 2),
+            "annotated_pct": {run: round(results[run]["annotated_pct"], 2) for run in RUNS}}
+        for run in RUNS:
+            common.progress(f"power: {corner:7s} {run:8s} {windows[run][0] / 1000:9.0f} to {windows[run][1] / 1000:9.0f} ns, "
+                            f"cells {cells[run]:8.3f} mW (clock {results[run]['Clock'] * 1e3:7.3f}), "
+                            f"macros {results[run]['Macro'] * 1e3:7.3f} mW, "
+                            f"{results[run]['annotated_pct']:.1f}% of pins annotated")
+        common.progress(f"power: {corner:7s} idle {figures[corner]['idle_pct']}% and partial "
+                        f"{figures[corner]['partial_pct']}% of full load")
+    Path(arguments.out).write_text(json.dumps(figures, indent=2) + "\n")
+
+    typical = figures["typical"]
+    misses = [f"{run} activity annotates {pct}% of pins, at least {arguments.min_annotated_pct}% needed"
+              for run, pct in typical["annotated_pct"].items() if pct < arguments.min_annotated_pct]
+    if typical["idle_pct"] > arguments.max_idle_pct:
+        misses.append(f"idle {typical['idle_pct']}% of full load, limit {arguments.max_idle_pct}%")
+    if typical["partial_pct"] > arguments.max_partial_pct:
+        misses.append(f"partial load {typical['partial_pct']}% of full load, limit {arguments.max_partial_pct}%")
+    if typical["standard_cell_mw"]["workload"] <= max(typical["standard_cell_mw"]["idle"],
+                                                       typical["standard_cell_mw"]["partial"]):
+        misses.append("full load draws no more than idle or partial load")
+    if misses:
+        common.fail("power: " + "; ".join(misses))
+    print(f"PASS power: idle {typical['idle_pct']}% (at most {arguments.max_idle_pct}%), "
+          f"partial {typical['partial_pct']}% (at most {arguments.max_partial_pct}%) of full load")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="idle and partial-load power ratio check")
+    commands = parser.add_subparsers(dest="command", required=True)
+    step = commands.add_parser("window")
+    step.add_argument("--log", required=True)
+    step.add_argument("--run", required=True, choices=RUNS)
+    step = commands.add_parser("normalize")
+    step.add_argument("--input", required=True)
+    step.add_argument("--out", required=True)
+    step = commands.add_parser("judge")
+    step.add_argument("--activity-dir", required=True)
+    step.add_argument("--report", required=True)
+    step.add_argument("--slow-report")
+    step.add_argument("--max-idle-pct", type=float, default=15.0)
+    step.add_argument("--max-partial-pct", type=float, default=40.0)
+    step.add_argument("--min-annotated-pct", type=float, default=95.0)
+    step.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    {"window": window, "normalize": normalize, "judge": judge}[arguments.command](arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
