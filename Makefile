@@ -30,7 +30,7 @@ SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence equivalence-final early picture ci-flow ci model-test bench readme-picture clean FORCE
+.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence equivalence-final equivalence-placed early picture ci-flow ci model-test bench readme-picture clean FORCE
 all: final
 
 # A stage reruns only when the content of its inputs changes, so each signature file is
@@ -180,6 +180,12 @@ EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/equivalence-final
 equivalence-final: $(FINAL_DIR)/ezhou_ldpc.gds
 	$(call run_equivalence,$(EQUIVALENCE_FINAL_DIR),$(FINAL_DIR)/ezhou_ldpc.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS),scan_out,scan_en: 0)
 
+# Equivalence of the placed netlist, the last one of the flow that CI runs
+EQUIVALENCE_PLACED_DIR = $(realpath $(BUILD))/equivalence-placed
+equivalence-placed: $(PLACE_DIR)/ezhou_ldpc.def
+	ODB=$(RESULTS)/3_place.odb NETLIST=$(PLACE_DIR)/ezhou_ldpc.v $(PNR) -exit flow/write_verilog.tcl > $(PLACE_DIR)/write_verilog.log
+	$(call run_equivalence,$(EQUIVALENCE_PLACED_DIR),$(PLACE_DIR)/ezhou_ldpc.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS),scan_out,scan_en: 0)
+
 # Constraints and taps before routing
 early: $(PLACE_DIR)/ezhou_ldpc.def
 	signoff run signoff/ezhou_ldpc.toml --early $(PLACE_DIR)/ezhou_ldpc.def
@@ -198,7 +204,7 @@ readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
 		LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 		$(PICTURE) flow/picture.tcl > $(BUILD)/readme-picture.log 2>&1 || { tail -20 $(BUILD)/readme-picture.log; exit 1; }
 
-ci-flow: place check-floorplan early equivalence
+ci-flow: place check-floorplan early equivalence equivalence-placed
 
 # Model self-test, testbench and mutants on the RTL
 model-test:

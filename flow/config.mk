@@ -49,6 +49,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_enable.tcl
 
+# Routing room in the minimum trees: padded AO332 cells in global and detailed placement,
+# and cells swollen wherever the placer's routes pass 90% of capacity
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)place_padding.tcl
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
 # Signals stay on M2 to M7, since M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
