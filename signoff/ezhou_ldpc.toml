@@ -90,7 +90,7 @@ from = ["u_ring.u_mirror.held*"]
 reason = "status snapshot, held from the request toggle until the acknowledge returns"
 
 [power]
-sources.VDD = [["M9", 8.712, 15.605], ["M9", 8.712, 21.605], ["M9", 8.712, 27.605], ["M9", 8.712, 65.605], ["M9", 8.712, 71.605], ["M9", 8.712, 77.605], ["M9", 8.712, 115.605], ["M9", 8.712, 121.605], ["M9", 8.712, 127.605], ["M9", 73.512, 15.605], ["M9", 73.512, 21.605], ["M9", 73.512, 27.605], ["M9", 73.512, 65.605], ["M9", 73.512, 71.605], ["M9", 73.512, 77.605], ["M9", 73.512, 115.605], ["M9", 73.512, 121.605], ["M9", 73.512, 127.605], ["M9", 138.312, 15.605], ["M9", 138.312, 21.605], ["M9", 138.312, 27.605], ["M9", 138.312, 65.605], ["M9", 138.312, 71.605], ["M9", 138.312, 77.605], ["M9", 138.312, 115.605], ["M9", 138.312, 121.605], ["M9", 138.312, 127.605], ["M9", 203.112, 15.605], ["M9", 203.112, 21.605], ["M9", 203.112, 27.605], ["M9", 203.112, 65.605], ["M9", 203.112, 71.605], ["M9", 203.112, 77.605], ["M9", 203.112, 115.605], ["M9", 203.112, 121.605], ["M9", 203.112, 127.605]]
-sources.VSS = [["M9", 48.712, 40.605], ["M9", 48.712, 46.605], ["M9", 48.712, 52.605], ["M9", 48.712, 90.605], ["M9", 48.712, 96.605], ["M9", 48.712, 102.605], ["M9", 48.712, 140.605], ["M9", 48.712, 146.605], ["M9", 48.712, 152.605], ["M9", 113.512, 40.605], ["M9", 113.512, 46.605], ["M9", 113.512, 52.605], ["M9", 113.512, 90.605], ["M9", 113.512, 96.605], ["M9", 113.512, 102.605], ["M9", 113.512, 140.605], ["M9", 113.512, 146.605], ["M9", 113.512, 152.605], ["M9", 178.312, 40.605], ["M9", 178.312, 46.605], ["M9", 178.312, 52.605], ["M9", 178.312, 90.605], ["M9", 178.312, 96.605], ["M9", 178.312, 102.605], ["M9", 178.312, 140.605], ["M9", 178.312, 146.605], ["M9", 178.312, 152.605]]
+sources.VDD = [["M9", 18.512, 28.08], ["M9", 18.512, 38.08], ["M9", 18.512, 78.08], ["M9", 18.512, 88.08], ["M9", 18.512, 128.08], ["M9", 18.512, 138.08], ["M9", 68.512, 28.08], ["M9", 68.512, 38.08], ["M9", 68.512, 78.08], ["M9", 68.512, 88.08], ["M9", 68.512, 128.08], ["M9", 68.512, 138.08], ["M9", 118.512, 28.08], ["M9", 118.512, 38.08], ["M9", 118.512, 78.08], ["M9", 118.512, 88.08], ["M9", 118.512, 128.08], ["M9", 118.512, 138.08], ["M9", 168.512, 28.08], ["M9", 168.512, 38.08], ["M9", 168.512, 78.08], ["M9", 168.512, 88.08], ["M9", 168.512, 128.08], ["M9", 168.512, 138.08], ["M9", 218.512, 28.08], ["M9", 218.512, 38.08], ["M9", 218.512, 78.08], ["M9", 218.512, 88.08], ["M9", 218.512, 128.08], ["M9", 218.512, 138.08]]
+sources.VSS = [["M9", 43.512, 3.08], ["M9", 43.512, 13.08], ["M9", 43.512, 53.08], ["M9", 43.512, 63.08], ["M9", 43.512, 103.08], ["M9", 43.512, 113.08], ["M9", 43.512, 153.08], ["M9", 43.512, 163.08], ["M9", 93.512, 3.08], ["M9", 93.512, 13.08], ["M9", 93.512, 53.08], ["M9", 93.512, 63.08], ["M9", 93.512, 103.08], ["M9", 93.512, 113.08], ["M9", 93.512, 153.08], ["M9", 93.512, 163.08], ["M9", 143.512, 3.08], ["M9", 143.512, 13.08], ["M9", 143.512, 53.08], ["M9", 143.512, 63.08], ["M9", 143.512, 103.08], ["M9", 143.512, 113.08], ["M9", 143.512, 153.08], ["M9", 143.512, 163.08], ["M9", 193.512, 3.08], ["M9", 193.512, 13.08], ["M9", 193.512, 53.08], ["M9", 193.512, 63.08], ["M9", 193.512, 103.08], ["M9", 193.512, 113.08], ["M9", 193.512, 153.08], ["M9", 193.512, 163.08]]
 workload = "test=workload"
 mode = "func"
