@@ -211,7 +211,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 bench:
-	signoff run signoff/ezhou_ldpc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/ezhou_ldpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Continuous integration: the README's test command
 ci: model-test bench ci-flow
