@@ -91,9 +91,34 @@ skew within 80 ps over every register and SRAM clock pin at SS.
 Power
 -----
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
-and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with macro grids that
-join the SRAMs' M4 supply pins. Static IR drop must stay within 3% on each
-rail, with 2.0 mW on each bank and 3.5 mW on each check-sum SRAM. Every unit
-has its own clock gate, so an idle decoder runs only the clock to the gates,
-the register ring and the core registers.
+Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails under the cell rows, M5 and M6 straps every 5.4 um, M7 straps
+every 10.8 um so that each 16.7 um wide SRAM has a pair over it, and an M8 and
+M9 mesh of 1.8 um straps every 10 um per rail. The SRAM grid joins the macros'
+M4 supply pins with M5 straps every 2.16 um and M6 straps every 2.7 um, tied
+up to M7. Static IR drop must stay within 3% on each rail, with 2.0 mW on each
+bank and 3.5 mW on each check-sum SRAM.
+
+The drop is judged with the supply fed at modelled flip-chip bumps. Each
+rail's bumps lie on a 50 x 50 um grid on that rail's own M9 straps, and the
+two rails form a checkerboard, offset by half a pitch in both directions
+(VDD 5 x 3 bumps, VSS 4 x 4 on the 235.5 x 168.2 um core). A bump stands for a
+16 um pad and is fed at the two points where the M8 straps of its rail cross
+its M9 strap. ``flow/bumps.py`` places them from the final layout.
+
+Every unit has its own clock gate, so an idle decoder runs only the clock to
+the gates, the register ring and the core registers.
+
+Floorplan figures
+-----------------
+
+======================  ======================================  ============
+item                    derivation                              value
+======================  ======================================  ============
+standard cells          synthesis of the two-unit RTL           12,439 um2
+SRAMs                   8 x 702.2 + 2 x 1,404.5                 8,427 um2
+core                    (12,439 + 8,427) / 0.54 at 1.4 : 1      235.5 x 168.2 um
+bank row                8 x 16.72 um wide, 42 um tall, pairs    north edge
+                        facing channels of about 17 um
+check-sum pair          2 x 16.72 um wide, 84 um tall           south-east corner
+======================  ======================================  ============
