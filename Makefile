@@ -5,6 +5,7 @@ BUILD ?= build/ezhou_ldpc
 PYTHON ?= python3
 
 include tools/tools.mk
+include tools/unit.mk
 
 RTL_FILES ?= rtl/ezhou_pkg.sv $(filter-out rtl/ezhou_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/ezhou_ldpc_func.sdc
