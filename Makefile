@@ -31,7 +31,7 @@ SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence equivalence-final equivalence-placed early picture ci-flow ci model-test bench readme-picture clean FORCE
+.PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence equivalence-final equivalence-placed early picture ci-flow ci model-test bench signoff readme-picture clean FORCE
 all: final
 
 # A stage reruns only when the content of its inputs changes, so each signature file is
@@ -213,6 +213,12 @@ model-test:
 
 bench:
 	signoff run signoff/ezhou_ldpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# Whole sign-off from a clean checkout: layout to GDS with its ECO, the
+# sign-off command, then the project's own checks
+signoff: final bumps
+	signoff run signoff/ezhou_ldpc.toml -j 6 --out $(BUILD)/signoff
+	$(MAKE) checks
 
 # Continuous integration: the README's test command
 ci: model-test bench ci-flow

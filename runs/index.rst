@@ -53,3 +53,20 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 77,564
      - 15,404
      - ``003_first_signoff.rst``
+   * - 4
+     - N = 2, at ecda317
+     - GDS, whole sign-off PASS
+     - +25.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 77,243
+     - 15,375
+     - ``004_signoff_pass.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ecda317. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded here.
