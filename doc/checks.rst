@@ -43,23 +43,22 @@ SRAMs use the models in ``tb/models/``.
 Limits and results
 ------------------
 
-The limits are the specification's. The figures are from the last run, on the
-final layout of the two-unit RTL (92,773 standard cells, 22,422 flops). That
-layout was built from a netlist synthesized before ``m_axis_tlast`` got its
-reset, so the netlists still fail the reset check.
+The limits are the specification's. The figures are from the run of
+``make checks`` on the layout of run 4 (92,148 standard cells, 22,422 flops),
+which also passed the whole sign-off.
 
 ==========================  ==================  ===================================  ======
 check                       limit               last figure                          result
 ==========================  ==================  ===================================  ======
 scan shift                  every chain         16 chains, 22,422 flops              pass
-outputs after reset         none unknown        none in the RTL, ``m_axis_tlast``    fail
-                                                unknown in both netlists
-clock insertion, ``clk``    at most 350 ps      306.5 ps                             pass
-clock skew, ``clk``         at most 80 ps       42.9 ps                              pass
-SLVT cells                  at most 32%         4.52% (4,197)                        pass
+outputs after reset         none unknown        none, in the RTL, the synthesized    pass
+                                                and the final netlist
+clock insertion, ``clk``    at most 350 ps      321.6 ps                             pass
+clock skew, ``clk``         at most 80 ps       51.9 ps                              pass
+SLVT cells                  at most 32%         4.68% (4,312)                        pass
 flops behind clock gates    at least 85%        99.73% (22,361 behind 180 gates)     pass
-idle power                  at most 15%         3.07% of full load                   pass
-partial-load power          at most 40%         26.90% of full load                  pass
+idle power                  at most 15%         3.21% of full load                   pass
+partial-load power          at most 40%         26.99% of full load                  pass
 ==========================  ==================  ===================================  ======
 
 A check that misses its limit has a row in ``signoff/pending`` with its figure.
@@ -179,13 +178,13 @@ if full load draws no more than idle or partial load.
 ==========  ==================  =========  =========  ======  =========  ======
 run         window (ns)         cells TT   clock TT   ratio   cells SS   ratio
 ==========  ==================  =========  =========  ======  =========  ======
-workload    2,351 to 35,730     31.753 mW  6.531 mW   100%    26.176 mW  100%
-idle        2,549 to 11,589     0.975 mW   0.601 mW   3.07%   1.485 mW   5.67%
-partial     2,349 to 168,034    8.541 mW   2.032 mW   26.90%  7.607 mW   29.06%
+workload    2,351 to 35,730     31.948 mW  6.902 mW   100%    26.457 mW  100%
+idle        2,549 to 11,589     1.025 mW   0.681 mW   3.21%   1.678 mW   6.34%
+partial     2,349 to 168,034    8.622 mW   2.178 mW   26.99%  7.808 mW   29.51%
 ==========  ==================  =========  =========  ======  =========  ======
 
 Every pin of the netlist was annotated in each run. The macros, which the
-ratios leave out, drew 30.956, 1.289 and 8.663 mW at TT. The SRAM views exist
+ratios leave out, drew 30.953, 1.289 and 8.662 mW at TT. The SRAM views exist
 only for the typical corner, so the macro figures are estimates. Nets that the
 simulation leaves unknown for a whole window count as idle.
 
