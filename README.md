@@ -10,60 +10,63 @@ ring.
 
 ![Layout of the two-unit design](doc/images/ezhou_ldpc.png)
 
-The picture is the routed layout of run 3 (`make readme-picture`): the eight
+The picture is the routed layout of run 4 (`make readme-picture`): the eight
 bank SRAMs along the north edge, the two check-sum SRAMs at the south-east
 corner, the stream pins on the north edge and the ring pins on the west edge.
 
-**Status: not signed off.** The last whole sign-off run (run 3) failed the IR
-drop, one hold group at FF, two SDC items and the record. Fixes for all but the
-IR drop are in the flow since then and are not yet confirmed by a whole run.
-See `runs/` and the open items below.
+**Status: signed off.** Run 4, the whole sign-off command on the layout built
+from commit a4caec4 (RTL frozen at ecda317), gave SIGNOFF PASS with 28 checks
+passed, and every project check passed on the same layout (`doc/checks.rst`).
+`runs/` has the table of runs and a record of each.
 
 ## Targets and results
 
-Figures come from run 3 (whole sign-off on the layout of commit 7a8041e) unless
-the row says otherwise. Timing figures rest on the SRAMs' typical-only views,
-so they are estimates.
+Figures come from run 4 and from `make checks` on the same layout. Timing
+figures rest on the SRAMs' typical-only views, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock `clk` | 889 ps at SS 0.63 V 100 C, 5% OCV | setup slack +29.6 ps | run 3 |
-| hold at SS and FF | 0 ps | -16.2 ps at FF (3 SRAM address pins) | run 3 |
-| hold after the SRAM clock and ECO fix | 0 ps | +9.3 ps at FF (flow figure, not sign-off) | closure build after 11b928c |
-| clock insertion at SS | at most 350 ps | 307.5 ps | run 3 flow report |
-| clock skew at SS, with SRAM clock pins | at most 80 ps | 61.5 ps | run 3 flow report |
-| iteration time x units | at most 6,930 cycles | 3,238 x 2 = 6,476 | bench, run 3 |
-| synthesized cells | about 49,000 planned, at most 98,000 | 77,564 | run 3 |
+| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps | setup slack +25.9 ps | sign-off |
+| hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | sign-off |
+| clock insertion at SS, registers and SRAM pins | at most 350 ps | 321.6 ps (late, derated) | project check |
+| clock skew at SS, registers and SRAM pins | at most 80 ps | 51.9 ps | project check |
+| iteration time x units | at most 6,930 cycles | 3,238 x 2 = 6,476 | bench, sign-off goal |
+| synthesized cells | about 49,000 planned, at most 98,000 | 77,243 | sign-off |
 | starting utilization | 54% | 54.05% | floorplan check |
 | outline aspect | 1.4 | 1.4000 | floorplan check |
-| SLVT share | at most 32% of cells | 5.0% after synthesis | floorplan check |
-| static IR drop | at most 3% per rail | VDD 4.05%, VSS 5.05% | run 3 |
-| idle power / full load | at most 15% | see `doc/checks.rst` | project checks |
-| partial load / full load | at most 40% | see `doc/checks.rst` | project checks |
-| clock gating | at least 85% of flops | see `doc/checks.rst` | project checks |
-| DRC, LVS, routing | no marker | pass | run 3 |
-| testbench, coverage, mutants, gate-level runs | pass | pass (27 of 30, 19 of 20 mutants) | run 3 and later bench runs |
+| SLVT share | at most 32% of cells | 4.68% | project check |
+| flops behind clock gates | at least 85% | 99.73% | project check |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.21% and 1.40% | sign-off |
+| idle standard-cell power | at most 15% of full load | 3.21% | project check |
+| partial-load standard-cell power | at most 40% of full load | 26.99% | project check |
+| scan | 16 chains, every flop | 16 chains shift, 22,422 flops | project check |
+| DRC, LVS, routing, antennas | no marker | pass | sign-off |
+| testbench, gate-level runs, coverage, mutants | pass | pass (27 of 30, 19 of 20 mutants) | sign-off |
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. The main ones:
+`signoff/pending` is empty. What is weak or unchecked:
 
-* IR drop over the bank row is above 3% on both rails.
-* The whole sign-off run has not yet been repeated on the layout with the SRAM
-  clock and hold ECO changes.
-* Global routing leaves about 20 overflowed edges in one unit's deviation
-  search before detailed routing, which then ends clean.
-* The check-node unit is about 28,000 cells, twice the plan's estimate, which
-  is why the design uses two units instead of three (`runs/001_first_synthesis.rst`).
+* The check-node unit is about 28,000 cells, twice the plan's estimate, so
+  the design uses two units instead of three and is 77,243 cells against the
+  planned 49,000 (`runs/001_first_synthesis.rst`).
+* The SRAM clock pins lead their wrapper registers by 0 to 22 ps at SS, less
+  than the plan's one buffer stage (about 40 ps). Hold passes with the ECO's
+  buffers.
+* Three mutants survive (a queued write's address bit with two units, and two
+  that only change idle SRAM reads), listed in `doc/verification.rst`.
+* The equivalence check treats unknowns of the RTL as free (a table read past
+  its end in a state that never occurs), as `tools/README.rst` records.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, testbench and mutants, flow through placement, floorplan and scan check, early sign-off, equivalence |
+| `make ci` | the test command, which `.ci/run` runs step by step: model self-test, testbench, coverage and mutants, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
 | `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios) |
-| `signoff run signoff/ezhou_ldpc.toml` | the whole sign-off run |
+| `make signoff` | the layout to GDS, the whole sign-off run and the project checks |
+| `make unit` | the unit tests of the check-node unit, the ring subsystem and the core |
 
 Each stage reruns only when the content of its inputs changes. `build/` is
 never committed. The flow needs the installed `signoff` command, which is the
