@@ -21,7 +21,12 @@ SPEF                          extracted parasitics of the final layout
 SDC                           the port budgets and clocks by mode
 ============================  ===================================================
 
-``make views`` writes them under ``build/ezhou_ldpc/views/``. Figures that
+``make views`` writes them under ``build/ezhou_ldpc/views/``. Each Liberty
+model is written in a session that loads only its own corner, from the
+functional SDC without its input driving cells, so that the driver's delay is
+not counted into every arc. The SDC files count port budgets from the mean
+clock arrival with the sign-off command's helper, which the top level must
+source or replace with its own arrival figures. Figures that
 rest on the kit's SRAM views are estimates, because those views exist only
 for the typical corner (0.7 V, 25 C) and sign-off derates them by 10%.
 

@@ -66,6 +66,7 @@ figures rest on the SRAMs' typical-only views, so they are estimates.
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
 | `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios) |
 | `make signoff` | the layout to GDS, the whole sign-off run and the project checks |
+| `make views` | the hand-off views under `build/ezhou_ldpc/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make unit` | the unit tests of the check-node unit, the ring subsystem and the core |
 
 Each stage reruns only when the content of its inputs changes. `build/` is
