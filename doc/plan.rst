@@ -107,7 +107,17 @@ two rails form a checkerboard, offset by half a pitch in both directions
 its M9 strap. ``flow/bumps.py`` places them from the final layout.
 
 Every unit has its own clock gate, so an idle decoder runs only the clock to
-the gates, the register ring and the core registers.
+the gates, the register ring and the core registers. It enables no SRAM: a
+macro's enable is raised only for a read or a write that a codeword needs.
+
+A codeword decoded in I iterations enables the SRAMs for exactly
+8 x (512 + 1,536 I) + 2 x (384 I - 192 + N) cycles. Each bank holds 256
+symbols: it writes each once when the codeword is loaded, reads and writes
+each once in each of the three layers of an iteration, and reads each once for
+the output. Each check-sum row is written once an iteration and read in every
+iteration after the first, and the last group of an iteration reads ahead the
+N rows of the next iteration's first group, which a codeword that stops does
+not use. Each check-sum access enables both macros.
 
 Floorplan figures
 -----------------

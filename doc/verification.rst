@@ -21,7 +21,10 @@ example::
     obj_dir/Vezhou_ldpc_tb +test=workload +period_ns=0.889
 
 ``FILES.f`` lists the RTL, the SRAM models in ``tb/models/``, a model of the
-clock-gate cell and the testbench. The plusargs are:
+clock-gate cell and the testbench. The SRAM models count the cycles in which
+any macro is enabled, in the package ``ezhou_ram_activity_pkg`` that the
+models and the bench each declare behind one include guard, so the count
+works the same on the RTL and on the netlists. The plusargs are:
 
 =====================  ============  ===================================================
 plusarg                default       meaning
@@ -144,12 +147,15 @@ take about 11 seconds of Verilator time on the RTL with two check-node units.
    * - ``idle``
      - Loads the table, enables the decoder and sends no codeword for about
        9 us, while ring packets for other nodes pass and ``STATUS`` is read.
-     - idle activity, forwarding
+       No SRAM may be enabled in that time.
+     - idle activity, forwarding, idle SRAM enables
    * - ``partial``
      - Decodes each frame of case ``partial`` (two iterations each) and then
        waits three times the codeword's busy time, so the decoder is busy a
-       quarter of the time.
-     - partial-load activity
+       quarter of the time. Each codeword, with the idle gap after it, must
+       enable the SRAMs for exactly the cycles that the specification (Power)
+       gives for its iteration count.
+     - partial-load activity, SRAM enables per codeword
    * - ``stress``
      - Cases ``early``, ``fifth63``, ``sharedmin`` and ``deviations``, each
        after a core reset, with 30% random gaps on ``s_axis_`` and

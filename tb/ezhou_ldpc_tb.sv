@@ -2,6 +2,15 @@
 
 `timescale 1ns/1ps
 
+// Count of SRAM cycles with the macro enabled, kept by the SRAM models. The bench
+// and each model file declare it, and the first one read defines it.
+`ifndef EZHOU_RAM_ACTIVITY_PKG
+`define EZHOU_RAM_ACTIVITY_PKG
+package ezhou_ram_activity_pkg;
+  longint unsigned enabled_cycles = 0;
+endpackage
+`endif
+
 module ezhou_ldpc_tb;
 
   localparam int CHECK_UNITS = 2;
@@ -1363,34 +1372,63 @@ module ezhou_ldpc_tb;
   endtask
 
   task automatic test_idle();
+    longint unsigned ram_cycles_before;
     power_on(0);
     read_case("workload");
     load_table();
     set_control(1, case_limit);
     ring_wait(20);
+    ram_cycles_before = ezhou_ram_activity_pkg::enabled_cycles;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     idle_traffic(1000);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     if (beats_in != 0 || beats_out != 0) begin
       fail("stream beats moved in the idle run");
     end
+    // An idle decoder keeps every SRAM disabled (the specification's idle power)
+    if (ezhou_ram_activity_pkg::enabled_cycles != ram_cycles_before) begin
+      fail($sformatf("SRAMs were enabled for %0d cycles in the idle run",
+                     ezhou_ram_activity_pkg::enabled_cycles - ram_cycles_before));
+    end
     check_register(ADDR_STATUS);
   endtask
 
+  // SRAM accesses of one codeword decoded in the given number of iterations
+  // (Ezhou-LDPC specification, Power). Each bank holds 256 symbols: one write each when the
+  // codeword is loaded, one read and one write each in every layer (three a
+  // iteration), and one read each for the output. Each check-sum row is written
+  // once an iteration and read in every iteration after the first, and the last
+  // group of an iteration reads ahead the next iteration's first CHECK_UNITS rows;
+  // each access enables both check-sum macros.
+  function automatic longint unsigned ram_accesses(int iterations);
+    longint unsigned bank;
+    longint unsigned check_sum;
+    bank = 256 + 256 + 3 * 2 * 256 * longint'(iterations);
+    check_sum = 192 * longint'(iterations) + 192 * longint'(iterations - 1) + CHECK_UNITS;
+    return 8 * bank + 2 * check_sum;
+  endfunction
+
   task automatic test_partial();
     longint busy_cycles;
+    longint unsigned ram_cycles_before;
     power_on(0);
     read_case("partial");
     load_table();
     set_control(1, case_limit);
     $display("FIGURE partial_start_ns %0d", int'($realtime));
     for (int f = 0; f < frame_count; f++) begin
+      ram_cycles_before = ezhou_ram_activity_pkg::enabled_cycles;
       decode_frames(f, 1);
       busy_cycles = status_cycle[f] - frame_start_cycle[f];
       if (frame_iterations[f] != 2) begin
         fail($sformatf("partial codeword %0d ran %0d iterations, expected 2", f, frame_iterations[f]));
       end
       repeat (3 * busy_cycles) @(negedge clk);
+      // The SRAMs are enabled only for the accesses that the codeword needs, through the idle gap after it
+      if (ezhou_ram_activity_pkg::enabled_cycles - ram_cycles_before != ram_accesses(frame_iterations[f])) begin
+        fail($sformatf("partial codeword %0d enabled the SRAMs for %0d cycles, expected %0d", f,
+                       ezhou_ram_activity_pkg::enabled_cycles - ram_cycles_before, ram_accesses(frame_iterations[f])));
+      end
     end
     $display("FIGURE partial_end_ns %0d", int'($realtime));
     check_register(ADDR_STATUS);

@@ -1,5 +1,15 @@
 // Check-sum SRAM simulation model
 
+// Count of SRAM cycles with the macro enabled, over every model instance, so that
+// a bench can check that an idle decoder enables no SRAM. Each model file and the
+// bench declare it, and the first one read defines it.
+`ifndef EZHOU_RAM_ACTIVITY_PKG
+`define EZHOU_RAM_ACTIVITY_PKG
+package ezhou_ram_activity_pkg;
+  longint unsigned enabled_cycles = 0;
+endpackage
+`endif
+
 module fakeram_256x128 (
   input  logic        clk,
   input  logic        ce_in,
@@ -18,6 +28,13 @@ module fakeram_256x128 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+    end
+  end
+
+  // Count the cycles in which this macro is enabled
+  always @(posedge clk) begin
+    if (ce_in) begin
+      ezhou_ram_activity_pkg::enabled_cycles++;
     end
   end
 
