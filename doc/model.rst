@@ -135,6 +135,12 @@ case            contents                                                    iter
 ``queued``      a table that breaks the no-stall condition at every         4, not converged
                 column for two and three units, 1 codeword at 3.5 dB,
                 limit 4
+``deepqueue``   a table whose only two-unit conflicts fill the queues with   4, not converged
+                writes of column blocks 8 to 11, 1 codeword at 3.5 dB,
+                limit 4
+``stallgaps``   a table of random residues in runs of four columns, whose    4, not converged
+                conflicts stall the reads in short bursts, 1 codeword at
+                3.5 dB, limit 4
 ``confident``   a word that is not a codeword, every symbol at cost 0 with   3, not converged
                 four other values at 63, limit 3
 ``deviations``  4 codewords at 8 dB, one wrong symbol at cost 0 in every    6 each, not

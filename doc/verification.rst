@@ -163,8 +163,8 @@ take about 11 seconds of Verilator time on the RTL with two check-node units.
      - review rows 1, 5, 12 and 18, stream rules under stalls, deviation
        search paths through second minima
    * - ``limit``
-     - Cases ``limit``, ``adversarial``, ``queued`` and ``confident`` with
-       gaps and back-pressure. Then it decodes the ``confident`` word three
+     - Cases ``limit``, ``adversarial``, ``queued``, ``deepqueue``,
+       ``stallgaps`` and ``confident`` with gaps and back-pressure. Then it decodes the ``confident`` word three
        more times while ``CONTROL`` writes are kept: a limit of 0 kept during
        a decode at limit 3, the case limit kept during the decode at limit 0
        (which acts as 1), and a last decode under that kept limit.
@@ -214,7 +214,7 @@ take about 11 seconds of Verilator time on the RTL with two check-node units.
 Added cases
 -----------
 
-Three cases were written for the runs above to reach behaviour that the
+Five cases were written for the runs above to reach behaviour that the
 other cases leave alone.
 
 .. list-table::
@@ -233,6 +233,20 @@ other cases leave alone.
        output. The ``adversarial`` table queues writes only with three
        units, because its residue differences are all 0, which the
        two-unit condition allows.
+   * - ``deepqueue``
+     - A table whose only conflicts with two units are the writes of edges
+       8 to 11 against the next group's reads of edges 28 to 31. Each
+       affected queue takes four writes in four cycles while its bank is
+       read, so it holds three and four entries, all for column blocks 8 to
+       11, whose bank addresses have bit 6 set. The ``queued`` table fills
+       the queues that deep only with writes of column blocks 2 to 7.
+   * - ``stallgaps``
+     - A table of random shift residues, constant over runs of four
+       columns. Its conflicts stall the reads in short bursts, so a unit
+       sometimes holds a lone edge in the first stages of its forward sweep
+       while its search and backward sweep are idle and no edge arrives.
+       That is the only state in which the unit's clock gate depends on
+       those stages alone.
    * - ``confident``
      - A codeword of the reference table with two symbols of one layer-0 row
        replaced, every symbol given at cost 0 with four other values at 63.
@@ -313,12 +327,16 @@ Mutants
 -------
 
 The mutant draw of sign-off is answered with tests, never with changes to
-the design. The table lists every survivor of the last run and why it
-survives.
+the design. The table lists every survivor of the last sign-off run and
+what answers it.
 
-The last run, with two check-node units, caught 27 of 30 in the draw over all
-modules (the bar is 26) and 19 of 20 in control logic (the bar is 14), with
-one more control mutant proved equivalent and replaced.
+The draw of the last sign-off run (run 5) has two survivors that later
+cases now catch, one more that survives, and one control mutant proved
+equivalent and replaced. That run caught 28 of 30 over all modules (the bar
+is 26) and 19 of 20 in control logic (the bar is 14). Mutant 14 was caught
+there by the SRAM enable count of the ``partial`` run. Mutants 9 and 91 were
+then rebuilt by hand in the RTL and fail the ``limit`` run with the cases
+below, but no sign-off run has drawn them against these cases yet.
 
 .. list-table::
    :header-rows: 1
@@ -326,33 +344,35 @@ one more control mutant proved equivalent and replaced.
 
    * - mutant
      - change
-     - why it survives
+     - status
    * - 9
-     - Bit 6 of a queued write's address stuck at 0 in bank 1's posted-write
-       queue, for an entry that moves up in the queue.
-     - With three units the ``queued`` case catches it. With two units
-       neither that case nor nine other tables that break the no-stall
-       conditions (five at every column, four with random shifts) showed
-       it. The reason is not known at the ports. Most likely no two-unit
-       schedule moves a write for column blocks 8 to 15 or 24 to 31 up
-       inside bank 1's queue, but this was not proved.
+     - Bit 6 of the address in slot 2 of bank 1's posted-write queue stuck
+       at 0 whenever the slot is not pushed.
+     - Caught by case ``deepqueue`` in the ``limit`` run (wrong hard
+       decisions from the first output beat). It needs a queue three deep
+       whose third entry has address bit 6 set, and the other tables fill
+       bank 1's queue that deep only with column blocks 2 to 7.
    * - 14
      - Bank 0's macro enable stuck at 1.
-     - The macro then also reads in cycles without a request. Nothing takes
-       that data, so only the macro's pins and its power change, and no
-       port can show it.
+     - Caught by the ``partial`` run, which counts SRAM enables per
+       codeword: 63,300 against the specified 29,828.
    * - 19
      - The check-sum memory's read data is also captured in the cycle after
        a write.
-     - A port can show it only if a word read for a group is still waiting
-       for its unit when the memory is written. No run, including the stalls
-       of the ``queued`` table, brought a write into that window, and no
-       legal stimulus was found that does.
+     - Survives. The read data register is loaded three cycles after a
+       read request and taken into the unit's old-word register on the
+       next edge. A write request that follows a read by one cycle loads it
+       on that same edge, too late to change what the unit takes, and one
+       that comes earlier is overwritten by the read. So no input sequence
+       can show the mutant. This was reasoned from the RTL; the sign-off
+       proof did not decide it within its time.
    * - 91
      - Stages 0 to 3 dropped from the activity signal of unit 0's forward
        sweep.
-     - No run showed a difference at the ports. Its use inside the unit was
-       not studied, because the bench is written from the specification.
+     - Caught by case ``stallgaps`` in the ``limit`` run. The unit's clock
+       gate then closes with a lone edge in stages 0 to 3 when nothing else
+       in the unit is busy, which only the short read stalls of that table
+       brought about among the cases.
 
 Not covered
 -----------

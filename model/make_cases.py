@@ -359,6 +359,62 @@ def queued_case():
     return case
 
 
+def deep_queue_table(seed=1414):
+    """Shifts whose only conflicts with two units are the writes of edges 8 to 11 against the next group's
+    reads of edges 28 to 31, so that the queues fill four deep with writes of column blocks 8 to 11."""
+    rng = random.Random(seed)
+    residues = [0] * 8 + [2] * 4 + [0] * 8 + [2] * 4 + [0] * 8
+    table = []
+    for _ in range(model.NUM_LAYERS):
+        offset = rng.randrange(8)
+        for column in range(model.NUM_COLUMNS):
+            shift = 8 * rng.randrange(8) + (residues[column] + offset) % 8
+            table.append((rng.randrange(1, 16) << 6) | shift)
+    for layer in range(model.NUM_LAYERS):
+        shifts = [entry & 63 for entry in table[32 * layer:32 * layer + 32]]
+        broken = [(earlier, later) for earlier, later, allowed in code_table.residue_constraints((2,))
+                  if (shifts[later] - shifts[earlier]) % 8 not in allowed]
+        assert broken == [(k, k + 20) for k in range(8, 12)]
+    return table
+
+
+def deep_queue_case():
+    table = deep_queue_table()
+    source = codewords.CodewordSource(table)
+    case = Case("deepqueue", table, 4, "A table whose only conflicts with two units are the writes of edges 8 to "
+                "11 against the reads of edges 28 to 31 of the next group (seed 1414), so that the posted-write "
+                "queues fill to three and four entries with writes of column blocks 8 to 11, whose addresses "
+                "have bit 6 set. One codeword of that code at Eb/N0 = %.1f dB (seed 1313) that does not converge "
+                "within the iteration limit of 4, so a misdirected write reaches the output." % QUEUED_EBN0)
+    draw_codewords(source, 1313, QUEUED_EBN0, 1, lambda ok, it, conv: not conv, case)
+    return case
+
+
+def stall_gap_table(seed=11):
+    """Random shift residues, constant over runs of four columns, whose conflicts stall the reads in short
+    bursts, so that a unit can hold a lone edge in its forward sweep while nothing else in it is busy."""
+    rng = random.Random(seed)
+    table = []
+    for _ in range(model.NUM_LAYERS):
+        runs = [rng.randrange(8) for _ in range(8)]
+        for column in range(model.NUM_COLUMNS):
+            shift = 8 * rng.randrange(8) + runs[column // 4]
+            table.append((rng.randrange(1, 16) << 6) | shift)
+    return table
+
+
+def stall_gap_case(seed=11):
+    table = stall_gap_table(seed)
+    source = codewords.CodewordSource(table)
+    case = Case("stallgaps", table, 4, "A table of random shift residues, constant over runs of four columns "
+                "(seed %d), whose bank conflicts stall the reads in short bursts, so that a check-node unit "
+                "sometimes holds one or two edges in the first stages of its forward sweep with no other "
+                "work in flight. One codeword of that code at Eb/N0 = %.1f dB (seed 1313) that does not "
+                "converge within the iteration limit of 4." % (seed, QUEUED_EBN0))
+    draw_codewords(source, 1313, QUEUED_EBN0, 1, lambda ok, it, conv: not conv, case)
+    return case
+
+
 def deviation_words(table, symbols, words, rng):
     """Give one symbol of every row in each layer a wrong hard decision, with the sent value and two
     other deviations cheap behind it, so that many two-deviation paths meet on one edge."""
@@ -516,6 +572,8 @@ def main():
         "malformed": lambda: malformed_case(table, source),
         "confident": lambda: confident_case(table, source),
         "queued": queued_case,
+        "deepqueue": deep_queue_case,
+        "stallgaps": stall_gap_case,
         "deviations": lambda: deviations_case(table, source),
     }
     names = arguments.names or list(builders) + ["rows"]

@@ -1473,6 +1473,8 @@ module ezhou_ldpc_tb;
     run_case("limit", 15, 75);
     case_after_reset("adversarial", 15, 75);
     case_after_reset("queued", 15, 75);
+    case_after_reset("deepqueue", 15, 75);
+    case_after_reset("stallgaps", 15, 75);
     case_after_reset("confident", 15, 75);
 
     // Keep a limit of 0, then decode under it while the case limit is kept. A limit of 0 runs one
