@@ -22,7 +22,7 @@ unit-ring:
 # Decoder core on the model cases, with the real check-node units
 unit-core:
 	mkdir -p $(UNIT_BUILD)/core
-	for name in workload queued malformed; do \
+	for name in workload queued deepqueue stallgaps malformed; do \
 		poppy sim -F tests/unit/core/core.f rtl/ezhou_gf16_pkg.sv $(filter rtl/ezhou_cnu%,$(sort $(wildcard rtl/*.sv))) \
 			tests/unit/core/tb_core_cases.sv --top tb_core_cases --seed 7 --threads 4 +seed=7 +valid=80 +ready=50 \
 			+case=tests/cases/$$name > $(UNIT_BUILD)/core/$$name.log 2>&1 || { tail -20 $(UNIT_BUILD)/core/$$name.log; exit 1; }; \
