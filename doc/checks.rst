@@ -43,9 +43,10 @@ SRAMs use the models in ``tb/models/``.
 Limits and results
 ------------------
 
-The limits are the specification's. The figures are from the run of
-``make checks`` on the layout of run 4 (92,148 standard cells, 22,422 flops),
-which also passed the whole sign-off.
+The limits are the specification's. The figures are from the runs of
+``make checks`` on the layout of runs 4 to 6 (92,148 standard cells, 22,422
+flops), rebuilt unchanged in runs 5 and 6, which also passed the whole
+sign-off. Each of the three runs gave the same figures.
 
 ==========================  ==================  ===================================  ======
 check                       limit               last figure                          result

@@ -327,16 +327,13 @@ Mutants
 -------
 
 The mutant draw of sign-off is answered with tests, never with changes to
-the design. The table lists every survivor of the last sign-off run and
-what answers it.
+the design.
 
-The draw of the last sign-off run (run 5) has two survivors that later
-cases now catch, one more that survives, and one control mutant proved
-equivalent and replaced. That run caught 28 of 30 over all modules (the bar
-is 26) and 19 of 20 in control logic (the bar is 14). Mutant 14 was caught
-there by the SRAM enable count of the ``partial`` run. Mutants 9 and 91 were
-then rebuilt by hand in the RTL and fail the ``limit`` run with the cases
-below, but no sign-off run has drawn them against these cases yet.
+The last sign-off run (run 6) caught 29 of 30 mutants over all modules (the
+bar is 26) and 20 of 20 in control logic (the bar is 14), with one more
+control mutant proved equivalent and replaced. The table lists mutant 19,
+which survives, and the three survivors of run 4 and run 5 that later checks
+and cases catch.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +345,14 @@ below, but no sign-off run has drawn them against these cases yet.
    * - 9
      - Bit 6 of the address in slot 2 of bank 1's posted-write queue stuck
        at 0 whenever the slot is not pushed.
-     - Caught by case ``deepqueue`` in the ``limit`` run (wrong hard
-       decisions from the first output beat). It needs a queue three deep
+     - Caught in run 6 by case ``deepqueue`` in the ``limit`` run (wrong
+       hard decisions from the first output beat). It needs a queue three deep
        whose third entry has address bit 6 set, and the other tables fill
        bank 1's queue that deep only with column blocks 2 to 7.
    * - 14
      - Bank 0's macro enable stuck at 1.
-     - Caught by the ``partial`` run, which counts SRAM enables per
-       codeword: 63,300 against the specified 29,828.
+     - Caught in runs 5 and 6 by the ``partial`` run, which counts SRAM
+       enables per codeword: 63,300 against the specified 29,828.
    * - 19
      - The check-sum memory's read data is also captured in the cycle after
        a write.
@@ -369,7 +366,7 @@ below, but no sign-off run has drawn them against these cases yet.
    * - 91
      - Stages 0 to 3 dropped from the activity signal of unit 0's forward
        sweep.
-     - Caught by case ``stallgaps`` in the ``limit`` run. The unit's clock
+     - Caught in run 6 by case ``stallgaps`` in the ``limit`` run. The unit's clock
        gate then closes with a lone edge in stages 0 to 3 when nothing else
        in the unit is busy, which only the short read stalls of that table
        brought about among the cases.

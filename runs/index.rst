@@ -64,6 +64,28 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 77,243
      - 15,375
      - ``004_signoff_pass.rst``
+   * - 5
+     - N = 2, at ecda317
+     - clean rebuild, whole sign-off PASS
+     - +25.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 77,243
+     - 15,375
+     - ``005_clean_rebuild.rst``
+   * - 6
+     - N = 2, at ecda317
+     - whole sign-off PASS, new cases
+     - +25.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 77,243
+     - 15,375
+     - ``006_mutant_cases.rst``
 
 RTL freeze
 ----------

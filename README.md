@@ -10,19 +10,22 @@ ring.
 
 ![Layout of the two-unit design](doc/images/ezhou_ldpc.png)
 
-The picture is the routed layout of run 4 (`make readme-picture`): the eight
-bank SRAMs along the north edge, the two check-sum SRAMs at the south-east
-corner, the stream pins on the north edge and the ring pins on the west edge.
+The picture is the routed layout of runs 4 to 6, which is the same in each
+(`make readme-picture`): the eight bank SRAMs along the north edge, the two
+check-sum SRAMs at the south-east corner, the stream pins on the north edge
+and the ring pins on the west edge.
 
-**Status: signed off.** Run 4, the whole sign-off command on the layout built
-from commit a4caec4 (RTL frozen at ecda317), gave SIGNOFF PASS with 28 checks
-passed, and every project check passed on the same layout (`doc/checks.rst`).
-`runs/` has the table of runs and a record of each.
+**Status: signed off.** Run 6, the whole sign-off command on the layout
+rebuilt from an empty build folder at commit 63995f8 (layout scripts of run
+4, RTL frozen at ecda317), gave SIGNOFF PASS with 29 checks passed, and every
+project check passed on the same layout (`doc/checks.rst`). `runs/` has the
+table of runs and a record of each.
 
 ## Targets and results
 
-Figures come from run 4 and from `make checks` on the same layout. Timing
-figures rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from run 6 and from `make checks` on the same layout, at commit
+63995f8. Timing figures rest on the SRAMs' typical-only views, so they are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -41,7 +44,7 @@ figures rest on the SRAMs' typical-only views, so they are estimates.
 | partial-load standard-cell power | at most 40% of full load | 26.99% | project check |
 | scan | 16 chains, every flop | 16 chains shift, 22,422 flops | project check |
 | DRC, LVS, routing, antennas | no marker | pass | sign-off |
-| testbench, gate-level runs, coverage, mutants | pass | pass (27 of 30, 19 of 20 mutants) | sign-off |
+| testbench, gate-level runs, coverage, mutants | pass | pass (29 of 30, 20 of 20 mutants) | sign-off |
 
 ## Open items
 
@@ -53,10 +56,16 @@ figures rest on the SRAMs' typical-only views, so they are estimates.
 * The SRAM clock pins lead their wrapper registers by 0 to 22 ps at SS, less
   than the plan's one buffer stage (about 40 ps). Hold passes with the ECO's
   buffers.
-* Three mutants survive (a queued write's address bit with two units, and two
-  that only change idle SRAM reads), listed in `doc/verification.rst`.
+* One mutant survives (mutant 19, a capture of the check-sum read data after
+  a write). By reasoning over the RTL it cannot change any output, but no
+  tool has proved that (`doc/verification.rst`, Mutants).
 * The equivalence check treats unknowns of the RTL as free (a table read past
   its end in a state that never occurs), as `tools/README.rst` records.
+* In the placement step that swaps in the scan flops, the crossing
+  `set_max_delay` and hold `set_false_path` lists read before the swap are
+  dropped for the rest of that step (a warning names the replaced
+  synchronizer flop). Later steps read the constraints again, and sign-off
+  reads them from the SDC files.
 
 ## Using the repository
 
