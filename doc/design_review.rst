@@ -36,8 +36,9 @@ the same way and gets its own row.
      - The shift condition covers both overlaps, and the posted-write queues
        absorb conflicts, with a read stall when a queue could overflow.
      - bench run ``workload`` (no stall with the reference table), bench run
-       ``limit`` with case ``queued``, which fills the queues with two units
-       (the ``adversarial`` table does so only with three)
+       ``limit`` with cases ``queued``, ``deepqueue`` and ``stallgaps``,
+       which fill the queues and stall the reads with two units (the
+       ``adversarial`` table does so only with three)
    * - 3
      - With N = 4 no table is free of conflicts.
      - Four reads and four writes a cycle occupy all eight banks.
