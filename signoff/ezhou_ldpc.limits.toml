@@ -85,3 +85,9 @@ top_layer = "M7"
 figure = "unit_iteration_cycles"
 value = "bench_iteration_cycles * bench_check_units"
 max = 6930
+
+# Outline fixed at RTL freeze: 54% starting utilization at 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 39500
+max = 39700
