@@ -195,6 +195,17 @@ module ezhou_scheduler
     assign table_entry[index] = entry;
   end
 
+  // Lookup by layer code and column, where the unused fourth layer code reads zero
+  logic [TABLE_BITS-1:0] table_lookup [4 * NUM_COLUMNS];
+
+  for (genvar index = 0; index < 4 * NUM_COLUMNS; index++) begin : g_lookup
+    if (index < TABLE_ENTRIES) begin : g_entry
+      assign table_lookup[index] = table_entry[index];
+    end else begin : g_unused
+      assign table_lookup[index] = '0;
+    end
+  end
+
   // Table read-back, registered; the core registers wait for it to follow the index
   always_ff @(posedge clk) begin
     if (table_read_index < 7'(TABLE_ENTRIES)) begin
@@ -261,7 +272,7 @@ module ezhou_scheduler
   logic                     parity_clean;
   logic                     decisions_changed;
 
-  assign fetch_entry = table_entry[{count_layer, count_column}];
+  assign fetch_entry = table_lookup[{count_layer, count_column}];
 
   // Every write of the previous layer has left the queues and reached its bank
   assign drain_done = (groups_in_flight == 2'd0) & ~(issue_valid & issue_group_end) & ~writes_busy;
@@ -478,7 +489,7 @@ module ezhou_scheduler
     end
   end
 
-  assign walk_shift = table_entry[{walk_layer, walk_column}][SHIFT_BITS-1:0];
+  assign walk_shift = table_lookup[{walk_layer, walk_column}][SHIFT_BITS-1:0];
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
