@@ -18,9 +18,8 @@ endef
 # drives and the RTL ties off (scan_out), and the inputs to hold (scan_en: 0).
 EQCHECK := eqcheck
 
-# The scheduler indexes its 96-entry table by layer and column, and the unused fourth layer reads
-# past the end (SV-276), so the reference holds x there. golden_x is dont_care to let the netlist
-# take any value in that case, because under free the search found no answer in 30 minutes.
+# Unknowns of the reference are free inputs (golden_x: free), so the netlist must agree with the
+# RTL for every value they take. The checker's default would let the netlist choose them.
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	PORTS="$(6)" perl -0pe 'for $$port (split " ", $$ENV{PORTS}) { \
@@ -39,7 +38,7 @@ define run_equivalence
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  $(if $(7),echo "constants: {$(7)}";) \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
