@@ -7,8 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.54
-ASPECT = 1.4
+# Outline fixed at RTL freeze (Floorplan figures in the plan)
+CORE_WIDTH = 232.470
+CORE_HEIGHT = 166.050
 
 # ASAP7 grid
 SITE_WIDTH = 0.054
@@ -110,10 +111,12 @@ def main():
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if m not in (BANK_MASTER, CHECK_MASTER))
     log(f"{len(instances)} instances, cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
 
-    # Size the core for the starting utilization at the outline's aspect
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = round(math.sqrt(core_area / ASPECT) / ROW_HEIGHT) * ROW_HEIGHT
-    core_width = round(core_height * ASPECT / SITE_WIDTH) * SITE_WIDTH
+    # Take the fixed outline and report how full it starts
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
+    if abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6 \
+            or abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6:
+        sys.exit("floorplan: the core is off the site and row grid")
     die_width = core_width + 2 * MARGIN_X
     die_height = core_height + 2 * MARGIN_Y
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)

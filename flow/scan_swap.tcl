@@ -39,3 +39,6 @@ puts "scan: swapped $swapped flops"
 
 # Join the new flops to the supplies
 global_connect
+
+# Read the constraints again, because destroying a flop drops every exception list that names it
+read_sdc $::env(EZHOU_SDC)
