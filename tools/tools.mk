@@ -64,3 +64,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 # Pictures come from the open tool, since the router draws none
 PICTURE_EXE := openroad
 PICTURE := QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_splash -exit
+
+# Tools that the flow and its checks call, looked up on the path
+FLOW_TOOLS := signoff verilator yosys openroad sta klayout $(SYNTH_TOOL) $(PNR_EXE) $(PICTURE_EXE) $(EQCHECK) poppy
+.PHONY: tool-check
+tool-check:
+	@for tool in $(FLOW_TOOLS); do \
+		command -v $$tool >/dev/null || { echo "tool-check: missing $$tool"; exit 1; }; \
+	done; echo "tool-check: $(words $(FLOW_TOOLS)) tools found"
