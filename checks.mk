@@ -14,8 +14,8 @@ POWER_RUNS := workload idle partial
 
 include tools/checks.mk
 
-.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults
-checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power
+.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults report-sram
+checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power report-sram
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -83,7 +83,7 @@ check-power:
 	done
 	$(MAKE) --no-print-directory check-power-report ACTIVITY_DIR=$(CHECKS)/power
 
-# Power of the three activity files at TT, which sign-off judges, and at SS for information
+# Power of the three activity files at SS and TT, each judged against the limits
 check-power-report:
 	for corner in typical slow; do \
 		LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(TYPICAL_LIBS); fi)" \
@@ -91,8 +91,8 @@ check-power-report:
 		ACTIVITY_DIR=$(ACTIVITY_DIR) RUNS="$(POWER_RUNS)" \
 			$(CHECK_TIMER) scripts/check_power.tcl 2>&1 | grep -v "^Warning" > $(ACTIVITY_DIR)/$$corner.log || true; \
 	done
-	$(PYTHON) scripts/check_power.py judge --activity-dir $(ACTIVITY_DIR) --report $(ACTIVITY_DIR)/typical.log \
-		--slow-report $(ACTIVITY_DIR)/slow.log --out $(ACTIVITY_DIR)/power.json
+	$(PYTHON) scripts/check_power.py judge --activity-dir $(ACTIVITY_DIR) --slow-report $(ACTIVITY_DIR)/slow.log \
+		--typical-report $(ACTIVITY_DIR)/typical.log --out $(ACTIVITY_DIR)/power.json
 
 # Each check must fail on its bad input, with the failure that the input was made for
 define expect_failure
@@ -133,3 +133,16 @@ check-faults:
 	$(PYTHON) scripts/check_faults.py swap-activity --activity-dir $(CHECKS)/power --out $(CHECKS)/faults/power
 	-$(MAKE) --no-print-directory check-power-report ACTIVITY_DIR=$(CHECKS)/faults/power > $(CHECKS)/faults/power.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/power.log,^FAIL power: idle,power)
+
+# SRAM clock lead at SS, hold and setup slack at the SRAM inputs, and hold buffers in front of them
+SRAM_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+report-sram:
+	@mkdir -p $(CHECKS)/sram
+	LIBS="$(SLOW_LIBS)" NETLIST=$(CHECK_NETLIST) SDC=$(FUNC_SDC) SPEF=$(SRAM_SPEF_DIR)/SS.spef CORNER=SS \
+		OUT=$(CHECKS)/sram/slow.txt $(CHECK_TIMER) scripts/report_sram_clock.tcl > $(CHECKS)/sram/slow.log 2>&1 \
+		|| { tail -5 $(CHECKS)/sram/slow.log; exit 1; }
+	LIBS="$(FAST_LIBS)" NETLIST=$(CHECK_NETLIST) SDC=$(FUNC_SDC) SPEF=$(SRAM_SPEF_DIR)/FF.spef CORNER=FF \
+		OUT=$(CHECKS)/sram/fast.txt $(CHECK_TIMER) scripts/report_sram_clock.tcl > $(CHECKS)/sram/fast.log 2>&1 \
+		|| { tail -5 $(CHECKS)/sram/fast.log; exit 1; }
+	$(PYTHON) scripts/report_sram_clock.py --def $(FINAL_DIR)/ezhou_ldpc.def --slow $(CHECKS)/sram/slow.txt \
+		--fast $(CHECKS)/sram/fast.txt --out $(CHECKS)/sram/sram.json

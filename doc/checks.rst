@@ -169,29 +169,57 @@ instance names in the SAIF, which the timer does not match, so
 ``scripts/check_power.py normalize`` rewrites them before the files are read.
 ``scripts/check_power.tcl`` then reads the three activity files into the
 router's timer with the final netlist, the functional SDC and the final SPEF,
-and reports power at the typical corner, which the sign-off power check uses,
-and at SS for information.
-``scripts/check_power.py`` takes standard-cell power as the total less the
-macros, and divides each run's by the workload's. It also fails if an activity
-file does not cover its window, if less than 95% of the pins are annotated, or
-if full load draws no more than idle or partial load.
+and reports power twice, with the SS Liberty files and with the TT ones. Each
+report lists the libraries that it read. A report that lacks one of its
+corner's fifteen standard-cell libraries, or reads one of another corner,
+fails the check.
 
-==========  ==================  =========  =========  ======  =========  ======
-run         window (ns)         cells TT   clock TT   ratio   cells SS   ratio
-==========  ==================  =========  =========  ======  =========  ======
-workload    2,351 to 35,730     31.948 mW  6.902 mW   100%    26.457 mW  100%
-idle        2,549 to 11,589     1.025 mW   0.681 mW   3.21%   1.678 mW   6.34%
-partial     2,349 to 168,034    8.622 mW   2.178 mW   26.99%  7.808 mW   29.51%
-==========  ==================  =========  =========  ======  =========  ======
+``scripts/check_power.py`` takes standard-cell power as the total less the
+macros, and divides each run's by the workload's. It judges the idle and the
+partial-load ratio at SS, where the specification sets the limits, and at TT,
+and fails if either corner misses either limit. It also fails if either
+corner's report is missing or cannot be parsed, if an activity file does not
+cover its window, if less than 95% of the pins are annotated, or if full load
+draws no more than idle or partial load. The ``PASS`` or ``FAIL`` line gives
+both ratios at both corners, and a ``FAIL`` line names each miss and its
+corners first::
+
+    FAIL power: idle over 5.0% at SS; idle 6.34% at SS and 3.21% at TT (at most 5.0%), partial 29.51% at SS and 26.99% at TT (at most 40.0%) of full load
+
+``build/checks/power/power.json`` holds the limits, and each corner's power
+by run, ratios, annotation and misses. To try the check against a lower
+limit, you can give ``scripts/check_power.py judge`` the option
+``--max-idle-pct`` or ``--max-partial-pct``.
+
+The figures below are from run 6. Its activity files were reported and judged
+again at both corners by the current check, which gave the same figures and
+passed.
+
+==========  ==================  =========  =========  ======  =========  =========  ======
+run         window (ns)         cells SS   clock SS   ratio   cells TT   clock TT   ratio
+==========  ==================  =========  =========  ======  =========  =========  ======
+workload    2,351 to 35,730     26.457 mW  6.171 mW   100%    31.948 mW  6.902 mW   100%
+idle        2,549 to 11,589     1.678 mW   1.058 mW   6.34%   1.025 mW   0.681 mW   3.21%
+partial     2,349 to 168,034    7.808 mW   2.283 mW   29.51%  8.622 mW   2.178 mW   26.99%
+==========  ==================  =========  =========  ======  =========  =========  ======
 
 Every pin of the netlist was annotated in each run. The macros, which the
-ratios leave out, drew 30.953, 1.289 and 8.662 mW at TT. The SRAM views exist
-only for the typical corner, so the macro figures are estimates. Nets that the
-simulation leaves unknown for a whole window count as idle.
+ratios leave out, drew 30.953, 1.289 and 8.662 mW at TT, and within 1 uW of
+that at SS. The SRAM views exist only for the typical corner, and both
+reports read them for the macros' own power and for the loads and slews at
+the macro pins. The macro figures rest on those views alone, and the SS
+report uses them away from their corner, so the macro figures and the SS
+columns are estimates. Nets that the simulation leaves unknown for a whole
+window count as idle.
 
 The bad input is the three activity files with the workload's and the idle
 run's swapped (``scripts/check_faults.py swap-activity``). The check then
-fails on the idle ratio.
+fails on the idle ratio at both corners (1,577% at SS and 3,118% at TT on
+run 6's activity), and on the partial-load ratio and full load as well. On
+run 6's reports it also failed with the idle limit lowered to 5% (SS alone
+missed), with an SS report whose idle or partial-load total was raised over
+its limit, with the SS report missing, empty, cut short, missing a row or
+holding an unreadable figure, and with the TT report given as the SS one.
 
 Bad inputs
 ----------

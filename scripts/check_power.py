@@ -11,6 +11,7 @@ import check_common as common
 
 RUNS = ("workload", "idle", "partial")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CORNERS = {"slow": "SS", "typical": "TT"}
 
 
 def window(arguments):
@@ -49,17 +50,36 @@ def read_saif_duration(path):
     return int(match.group(1))
 
 
-def read_report(path):
+def read_report(path, corner):
     text = common.read_text(path)
     if "power: design, constraints and parasitics read" not in text:
         raise common.CheckError(f"the power run did not read the design, see {path}")
+
+    # Require every cell library of the corner and none of another
+    code = CORNERS[corner]
+    found = set()
+    for name in re.findall(r"^power: library (\S+)$", text, re.M):
+        match = re.match(r"asap7sc7p5t_([A-Z]+)_([A-Z]+)_([A-Z]+)_", name)
+        if match is None:
+            continue
+        if match.group(3) != code:
+            raise common.CheckError(f"{path} reads {name} where the {code} libraries belong")
+        found.add((match.group(1), match.group(2)))
+    missing = [f"{group} {flavour}" for flavour in common.FLAVOURS for group in common.CELL_GROUPS
+               if (group, flavour) not in found]
+    if missing:
+        raise common.CheckError(f"{path} lacks the {code} libraries {', '.join(missing)}")
+
     results = {}
     for run, body in re.findall(r"^power run (\w+)\n(.*?)^power end \1", text, re.M | re.S):
         groups = {}
         for line in body.splitlines():
             fields = line.split()
             if fields and fields[0] in GROUPS and len(fields) >= 5:
-                groups[fields[0]] = float(fields[4])
+                try:
+                    groups[fields[0]] = float(fields[4])
+                except ValueError:
+                    raise common.CheckError(f"unparsed line '{line.strip()}' for {run} in {path}")
         if set(GROUPS) - set(groups):
             raise common.CheckError(f"unparsed power report for {run} in {path}")
         results[run] = groups
@@ -74,6 +94,8 @@ def read_report(path):
 
 
 def judge(arguments):
+    out = Path(arguments.out)
+    out.unlink(missing_ok=True)
     try:
         windows = {}
         for run in RUNS:
@@ -82,46 +104,59 @@ def judge(arguments):
             if abs(duration - (end - start)) > 2000:
                 raise common.CheckError(f"{run} activity covers {duration} ps, its window {end - start} ps")
             windows[run] = (start, end)
-        corners = {}
-        for corner, path in (("typical", arguments.report), ("slow", arguments.slow_report)):
-            if path:
-                corners[corner] = read_report(path)
+        corners = {"slow": read_report(arguments.slow_report, "slow"),
+                   "typical": read_report(arguments.typical_report, "typical")}
     except common.CheckError as error:
         common.fail(f"power: {error}")
 
-    figures = {"windows_ns": {run: [start / 1000, end / 1000] for run, (start, end) in windows.items()}}
+    limits = {"idle": arguments.max_idle_pct, "partial": arguments.max_partial_pct}
+    figures = {"windows_ns": {run: [start / 1000, end / 1000] for run, (start, end) in windows.items()},
+               "limits_pct": {"idle": limits["idle"], "partial": limits["partial"],
+                              "annotated_min": arguments.min_annotated_pct}}
+    misses = []
     for corner, results in corners.items():
+        code = CORNERS[corner]
         cells = {run: (results[run]["Total"] - results[run]["Macro"]) * 1e3 for run in RUNS}
+        if cells["workload"] <= 0:
+            common.fail(f"power: no standard-cell power at full load at {code}")
+        ratios = {run: 100.0 * cells[run] / cells["workload"] for run in limits}
+        for run in RUNS:
+            common.progress(f"power: {code} {run:8s} {windows[run][0] / 1000:9.0f} to {windows[run][1] / 1000:9.0f} ns, "
+                            f"cells {cells[run]:8.3f} mW (clock {results[run]['Clock'] * 1e3:7.3f}), "
+                            f"macros {results[run]['Macro'] * 1e3:7.3f} mW, "
+                            f"{results[run]['annotated_pct']:.1f}% of pins annotated")
+        common.progress(f"power: {code} idle {ratios['idle']:.2f}% and partial {ratios['partial']:.2f}% of full load")
+
+        # Collect this corner's misses
+        corner_misses = [f"{run} over {limit}%" for run, limit in limits.items() if ratios[run] > limit]
+        for run in RUNS:
+            if results[run]["annotated_pct"] < arguments.min_annotated_pct:
+                corner_misses.append(f"{run} activity annotates {results[run]['annotated_pct']:.2f}% of pins, "
+                                     f"at least {arguments.min_annotated_pct}% needed")
+        if cells["workload"] <= max(cells["idle"], cells["partial"]):
+            corner_misses.append("full load draws no more than idle or partial load")
+        misses += [(miss, code) for miss in corner_misses]
+
         figures[corner] = {
             "standard_cell_mw": {run: round(value, 4) for run, value in cells.items()},
             "macro_mw": {run: round(results[run]["Macro"] * 1e3, 4) for run in RUNS},
             "clock_mw": {run: round(results[run]["Clock"] * 1e3, 4) for run in RUNS},
-            "idle_pct": round(100.0 * cells["idle"] / cells["workload"], 2),
-            "partial_pct": round(100.0 * cells["partial"] / cells["workload"], 2),
-            "annotated_pct": {run: round(results[run]["annotated_pct"], 2) for run in RUNS}}
-        for run in RUNS:
-            common.progress(f"power: {corner:7s} {run:8s} {windows[run][0] / 1000:9.0f} to {windows[run][1] / 1000:9.0f} ns, "
-                            f"cells {cells[run]:8.3f} mW (clock {results[run]['Clock'] * 1e3:7.3f}), "
-                            f"macros {results[run]['Macro'] * 1e3:7.3f} mW, "
-                            f"{results[run]['annotated_pct']:.1f}% of pins annotated")
-        common.progress(f"power: {corner:7s} idle {figures[corner]['idle_pct']}% and partial "
-                        f"{figures[corner]['partial_pct']}% of full load")
-    Path(arguments.out).write_text(json.dumps(figures, indent=2) + "\n")
+            "idle_pct": round(ratios["idle"], 2),
+            "partial_pct": round(ratios["partial"], 2),
+            "annotated_pct": {run: round(results[run]["annotated_pct"], 2) for run in RUNS},
+            "misses": corner_misses}
+    out.write_text(json.dumps(figures, indent=2) + "\n")
 
-    typical = figures["typical"]
-    misses = [f"{run} activity annotates {pct}% of pins, at least {arguments.min_annotated_pct}% needed"
-              for run, pct in typical["annotated_pct"].items() if pct < arguments.min_annotated_pct]
-    if typical["idle_pct"] > arguments.max_idle_pct:
-        misses.append(f"idle {typical['idle_pct']}% of full load, limit {arguments.max_idle_pct}%")
-    if typical["partial_pct"] > arguments.max_partial_pct:
-        misses.append(f"partial load {typical['partial_pct']}% of full load, limit {arguments.max_partial_pct}%")
-    if typical["standard_cell_mw"]["workload"] <= max(typical["standard_cell_mw"]["idle"],
-                                                       typical["standard_cell_mw"]["partial"]):
-        misses.append("full load draws no more than idle or partial load")
+    # Name both corners in the verdict, whichever missed
+    summary = ", ".join(f"{run} {figures['slow'][run + '_pct']}% at SS and {figures['typical'][run + '_pct']}% at TT "
+                        f"(at most {limit}%)" for run, limit in limits.items()) + " of full load"
     if misses:
-        common.fail("power: " + "; ".join(misses))
-    print(f"PASS power: idle {typical['idle_pct']}% (at most {arguments.max_idle_pct}%), "
-          f"partial {typical['partial_pct']}% (at most {arguments.max_partial_pct}%) of full load")
+        grouped = {}
+        for miss, code in misses:
+            grouped.setdefault(miss, []).append(code)
+        reasons = [f"{miss} at {' and '.join(codes)}" for miss, codes in grouped.items()]
+        common.fail("power: " + "; ".join(reasons) + "; " + summary)
+    print(f"PASS power: {summary}")
 
 
 def main():
@@ -135,8 +170,8 @@ def main():
     step.add_argument("--out", required=True)
     step = commands.add_parser("judge")
     step.add_argument("--activity-dir", required=True)
-    step.add_argument("--report", required=True)
-    step.add_argument("--slow-report")
+    step.add_argument("--slow-report", required=True)
+    step.add_argument("--typical-report", required=True)
     step.add_argument("--max-idle-pct", type=float, default=15.0)
     step.add_argument("--max-partial-pct", type=float, default=40.0)
     step.add_argument("--min-annotated-pct", type=float, default=95.0)

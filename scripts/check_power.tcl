@@ -2,6 +2,7 @@
 
 foreach library $::env(LIBS) {
     read_liberty $library
+    puts "power: library [file tail $library]"
 }
 read_verilog $::env(NETLIST)
 link_design ezhou_ldpc
