@@ -61,8 +61,10 @@ Floorplan
 
 The floorplan follows the data flow from the north edge, where both streams
 sit, to the check-node units in the south half. The outline is a rectangle
-1.4 times as wide as tall, sized for 54% starting utilization of standard
-cells and macros over the core.
+1.4 times as wide as tall, sized once for 54% starting utilization of the
+frozen netlist's standard cells and macros over the core. It is a fixed
+figure from then on, and a later synthesis only changes how full the core
+starts.
 
 * The eight banks form a row along the north edge in four mirrored pairs,
   with the pins of each pair facing a shared channel.
@@ -102,7 +104,7 @@ bank and 3.5 mW on each check-sum SRAM.
 The drop is judged with the supply fed at modelled flip-chip bumps. Each
 rail's bumps lie on a 50 x 50 um grid on that rail's own M9 straps, and the
 two rails form a checkerboard, offset by half a pitch in both directions
-(VDD 5 x 3 bumps, VSS 4 x 4 on the 235.5 x 168.2 um core). A bump stands for a
+(VDD 5 x 3 bumps, VSS 4 x 4 on the 235.5 x 168.2 um die). A bump stands for a
 16 um pad and is fed at the two points where the M8 straps of its rail cross
 its M9 strap. ``flow/bumps.py`` places them from the final layout.
 
@@ -125,9 +127,14 @@ Floorplan figures
 ======================  ======================================  ============
 item                    derivation                              value
 ======================  ======================================  ============
-standard cells          synthesis of the two-unit RTL           12,439 um2
+standard cells          synthesis of the RTL frozen at ecda317  12,439 um2
 SRAMs                   8 x 702.2 + 2 x 1,404.5                 8,427 um2
-core                    (12,439 + 8,427) / 0.54 at 1.4 : 1      235.5 x 168.2 um
+core                    (12,439 + 8,427) / 0.54 at 1.4 : 1,     232.47 x 166.05 um
+                        rounded to 615 rows of 0.27 um and
+                        4,305 sites of 0.054 um
+die                     core with 1.512 um (28 sites) east and  235.494 x 168.210 um,
+                        west and 1.08 um (4 rows) north and     39,612 um2
+                        south
 bank row                8 x 16.72 um wide, 42 um tall, pairs    north edge
                         facing channels of about 17 um
 check-sum pair          2 x 16.72 um wide, 84 um tall           south-east corner
