@@ -199,11 +199,10 @@ $(BUILD)/picture/ezhou_ldpc.png: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
 		$(PICTURE) flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
 
 # Small picture for the README, committed with the figures it shows
-readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
+readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/readme_picture.py
 	mkdir -p doc/images
-	DEF=$(FINAL_DIR)/ezhou_ldpc.def PNG=doc/images/ezhou_ldpc.png WIDTH=560 \
-		LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
-		$(PICTURE) flow/picture.tcl > $(BUILD)/readme-picture.log 2>&1 || { tail -20 $(BUILD)/readme-picture.log; exit 1; }
+	$(PYTHON) flow/readme_picture.py --def $(FINAL_DIR)/ezhou_ldpc.def \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out doc/images/ezhou_ldpc_units.png
 
 ci-flow: place check-floorplan early equivalence equivalence-placed
 
