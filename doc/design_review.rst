@@ -101,9 +101,10 @@ the same way and gets its own row.
      - The view asks 50 ps of hold, and a wrapper register drives its pin in
        about 42 ps.
      - medium
-     - SRAM clock pins sit one buffer stage ahead of their wrapper registers,
-       and the bank channels keep room for hold buffers.
-     - sign-off hold at FF, clock skew script
+     - SRAM clock pins hang on the tree below their unit's gate as early as
+       a branch from its first buffer allows (Clock tree in the plan), and
+       hold buffers in the bank channels make up the rest.
+     - sign-off hold at FF, clock skew script, ``make report-sram``
    * - 12
      - The next iteration can write before the termination decision.
      - A write after termination changes the posteriors.

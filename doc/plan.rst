@@ -74,7 +74,8 @@ starts.
 * The two check-sum SRAMs face each other across one pin channel at the
   south-east corner.
 * The check-node units stand side by side to the west of the check-sum
-  SRAMs, below the crossbar, unit 0 to the west.
+  SRAMs, below the crossbar. No fence holds them, so the placer chooses
+  which of the two lies to the west.
 * The ring node and the layer scheduler sit on the west side, between the
   ``ring_`` and ``status_`` pins and the units.
 * ``clk`` enters at the south-west corner, ``ring_clk`` on the west edge, and
@@ -85,10 +86,22 @@ Clock tree
 
 The core tree runs from the south-west pin on a trunk of wide buffers on the
 upper layers to the middle of the die, and then as a balanced tree to the
-clock gates and the leaves. SRAM clock pins hang on the register tree one
-buffer stage ahead of their wrapper registers, because the SRAM view asks
-50 ps of hold on every input. Insertion delay must stay within 350 ps and
+clock gates and the leaves. Insertion delay must stay within 350 ps and
 skew within 80 ps over every register and SRAM clock pin at SS.
+
+The SRAM view asks 50 ps of hold on every input, so each SRAM clock pin hangs
+on the register tree below its unit's clock gate, on a branch of two or
+three buffers from the tap whose arrival comes nearest to one buffer stage
+(40 ps) ahead of its wrapper registers. The earliest tap under a gate is the
+first buffer below it. The crossbar's gate stands in the crossbar band, 60
+to 150 um from the bank clock pins, and a branch over that distance takes
+as long at SS as the tree below the gate, so the banks are clocked with
+their registers rather than ahead of them: the far banks up to about 30 ps
+later and the check-sum pair, near its gate, about 10 ps earlier. Hold
+buffers in front of the SRAM inputs make up the rest of the 50 ps. A full
+stage of lead would need a clock gate of its own beside each SRAM, which the
+flow does not build. The lead that each layout reaches is reported by
+``make report-sram`` and recorded with its run.
 
 Power
 -----
