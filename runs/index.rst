@@ -92,3 +92,19 @@ RTL freeze
 
 The RTL is frozen at commit ecda317. Later RTL changes need a reason from a
 report, a review or a failing test, and each is recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 73ac444
+     - The scheduler reads its code table through a 128-entry view, in which
+       the unused fourth layer code reads zero.
+     - The fetch and walk stages read past the 96 entries with that code,
+       which made the equivalence check read every unknown of the RTL as
+       don't-care and so weakened each of its proofs. No legal run reaches
+       the code. The synthesized netlist now
+       proves equal to the RTL with unknowns free, and the netlist grew by 88
+       cells (77,331).
