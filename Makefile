@@ -230,3 +230,6 @@ include checks.mk
 
 # Hand-off views and their checks
 include views.mk
+
+# Formal proofs of mutants
+include formal.mk

@@ -356,13 +356,16 @@ and cases catch.
    * - 19
      - The check-sum memory's read data is also captured in the cycle after
        a write.
-     - Survives. The read data register is loaded three cycles after a
-       read request and taken into the unit's old-word register on the
-       next edge. A write request that follows a read by one cycle loads it
-       on that same edge, too late to change what the unit takes, and one
-       that comes earlier is overwritten by the read. So no input sequence
-       can show the mutant. This was reasoned from the RTL; the sign-off
-       proof did not decide it within its time.
+     - Survives; proved equivalent at the scheduler's outputs
+       (``make formal-mutant19``, k-induction of depth 8 in SymbiYosys with
+       smtbmc and Yices; see below). After a ``unit_clk`` edge with reset
+       high, every word that the scheduler takes into a unit's old-word
+       register is the same with and without the mutant, so
+       ``old_check_word`` agrees from its first clear or load on, and at all
+       times if reset is high from power-up. The read data register itself
+       does differ: a write request one cycle before a read loads the old
+       word, which the read overwrites before it is taken. The sign-off
+       proof did not decide the mutant within its time.
    * - 91
      - Stages 0 to 3 dropped from the activity signal of unit 0's forward
        sweep.
@@ -370,6 +373,34 @@ and cases catch.
        gate then closes with a lone edge in stages 0 to 3 when nothing else
        in the unit is busy, which only the short read stalls of that table
        brought about among the cases.
+
+Mutant 19's proof (``tests/formal/mutant19``, target in ``formal.mk``) is
+on the scheduler, whose output ``old_check_word`` is what the units take.
+The mutated RTL is written at run time from ``rtl/ezhou_check_ram.sv``.
+Yosys checks in both designs that the fan-out of ``read_pending`` reaches
+only ``read_data``, ``old_check_word`` and that output, and no SRAM macro,
+clock gate or input of the kept logic; so everything else is the same in
+both. The proof keeps the check-sum wrapper's registers and the return
+pipeline and old-word registers, all clocked by ``unit_clk``, and feeds
+both designs the same free values in every ``unit_clk`` cycle: request,
+write, address, unit, write word, ``decode_start``, ``reset`` and one read
+word for both macros, whose inputs it proves equal. The only assumption is
+that registers outside the fan-out power up alike, being the same
+registers; the all-times claim adds reset at the first edge and the whole
+cut powering up alike. No input is constrained, and any pattern of
+``unit_clk`` edges is covered, so the claim holds for any ``scan_en`` and
+clock gate enable, and for a core reset that arrives, as in the bench,
+only after edges from an unknown power-up. Depth 4 is enough; ABC's
+``pdr`` also proves both claims. A cover shows that the read data
+registers come to differ and that a word is taken after that. Without a
+reset the mutant does show: a power-up with a write in flight and
+``return_valid`` set takes different words (task ``no_reset``, which is
+expected to fail). The proof is two-valued, and with ``MUTANT19_STUCK=0``
+it fails on ``~macro_write`` stuck at 0. One gap is left: if ``unit_clk``
+runs edges from an unknown power-up before reset, ``old_check_word`` can
+still differ after reset until its first clear or load, and the proof does
+not show that such a word never reaches a core output, although the RTL
+reloads those registers before any iteration uses them.
 
 Not covered
 -----------

@@ -1,0 +1,21 @@
+// Library cell views for the mutant 19 proof
+
+(* blackbox *)
+module fakeram_256x128 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module ICGx2_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule
