@@ -66,7 +66,7 @@ PICTURE_EXE := openroad
 PICTURE := QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_splash -exit
 
 # Tools that the flow and its checks call, looked up on the path
-FLOW_TOOLS := signoff verilator yosys openroad sta klayout $(SYNTH_TOOL) $(PNR_EXE) $(PICTURE_EXE) $(EQCHECK) poppy
+FLOW_TOOLS := signoff verilator yosys sby yices-smt2 openroad sta klayout $(SYNTH_TOOL) $(PNR_EXE) $(PICTURE_EXE) $(EQCHECK) poppy
 .PHONY: tool-check
 tool-check:
 	@for tool in $(FLOW_TOOLS); do \
