@@ -220,7 +220,7 @@ signoff: final bumps
 	$(MAKE) checks
 
 # Continuous integration: the README's test command
-ci: model-test bench ci-flow
+ci: model-test bench formal-mutant19 ci-flow
 
 clean:
 	rm -rf $(BUILD)
