@@ -233,3 +233,6 @@ include views.mk
 
 # Formal proofs of mutants
 include formal.mk
+
+# Tables of the integration notes, generated from the layout
+include integration.mk
