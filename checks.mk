@@ -15,7 +15,7 @@ POWER_RUNS := workload idle partial
 include tools/checks.mk
 
 .PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults report-sram
-checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power report-sram
+checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
