@@ -35,7 +35,8 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 all: final
 
 # A stage reruns only when the content of its inputs changes, so each signature file is
-# rewritten only when the sums differ and its date then moves.
+# rewritten only when the sums differ and its date then moves. Each layout stage also signs
+# the previous stage's signature, since a hook can change a database and leave its DEF alike.
 define signature
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) | sed 's| .*/| |' > $@.new
@@ -69,7 +70,7 @@ floorplan: $(FLOORPLAN_DIR)/ezhou_ldpc.def
 
 # Scan flops, first placement and chains
 $(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(FLOORPLAN_DIR)/ezhou_ldpc.def flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.mk)
+	$(call signature,$(FLOORPLAN_DIR)/inputs.sha $(FLOORPLAN_DIR)/ezhou_ldpc.def flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.mk)
 
 $(SCAN_DIR)/ezhou_ldpc.def: $(SCAN_DIR)/inputs.sha
 	mkdir -p $(SCAN_DIR)
@@ -81,7 +82,7 @@ scan: $(SCAN_DIR)/ezhou_ldpc.def
 
 # Global placement, scan enable tree, resizing and legalization
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/place_padding.tcl flow/config.mk)
+	$(call signature,$(SCAN_DIR)/inputs.sha $(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/place_padding.tcl flow/config.mk)
 
 # Global placement is followed by the stock resizing and legalization, so that the
 # keep-out and supply checks see cells on their rows.
@@ -112,7 +113,7 @@ endef
 
 # Clock tree, with timing repaired behind it
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/report_stage.tcl flow/config.mk)
+	$(call signature,$(PLACE_DIR)/inputs.sha $(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/report_stage.tcl flow/config.mk)
 
 $(CTS_DIR)/ezhou_ldpc.def: $(CTS_DIR)/inputs.sha
 	$(ORFS) do-4_1_cts do-4_cts
@@ -123,7 +124,7 @@ cts: $(CTS_DIR)/ezhou_ldpc.def
 
 # Global and detailed routing, with filler and decap cells
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(CTS_DIR)/ezhou_ldpc.def flow/config.mk)
+	$(call signature,$(CTS_DIR)/inputs.sha $(CTS_DIR)/ezhou_ldpc.def flow/config.mk)
 
 $(ROUTE_DIR)/ezhou_ldpc.def: $(ROUTE_DIR)/inputs.sha
 	$(ORFS) do-5_1_grt
@@ -136,7 +137,7 @@ route: $(ROUTE_DIR)/ezhou_ldpc.def
 
 # Timing ECO on the routed database, which the fill and GDS then take as 5_route.odb
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(ROUTE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/eco.tcl)
+	$(call signature,$(ROUTE_DIR)/inputs.sha $(ROUTE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/eco.tcl)
 
 $(ECO_DIR)/ezhou_ldpc.def: $(ECO_DIR)/inputs.sha
 	ROUTED_ODB=$(ROUTE_DIR)/ezhou_ldpc.odb ECO_ODB=$(RESULTS)/5_route.odb ECO_DIR=$(ECO_DIR) \
@@ -150,7 +151,7 @@ eco: $(ECO_DIR)/ezhou_ldpc.def
 
 # Final report and GDS merge, copied to where sign-off reads them
 $(FINAL_DIR)/inputs.sha: $(ECO_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(ECO_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl flow/config.mk)
+	$(call signature,$(ECO_DIR)/inputs.sha $(ECO_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl flow/config.mk)
 
 $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -214,9 +215,11 @@ bench:
 	signoff run signoff/ezhou_ldpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Whole sign-off from a clean checkout: layout to GDS with its ECO, the
-# sign-off command, then the project's own checks
+# sign-off command, then the project's own checks. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: final bumps
-	signoff run signoff/ezhou_ldpc.toml -j 6 --out $(BUILD)/signoff
+	signoff run signoff/ezhou_ldpc.toml -j 6 --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # Continuous integration: the README's test command

@@ -96,3 +96,14 @@ while {[llength $loads] > $fanout} {
 
 # Join the new buffers to the supplies
 global_connect
+
+# Hold every port net other than the clocks, so that the repairs before routing, which take
+# out buffers to save area, keep a buffer between each port and the logic
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk ring_clk} || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+    incr held
+}
+puts "ports: $held port nets held"
