@@ -35,8 +35,9 @@ proc report_slack {stage} {
 extract_wires routed
 report_slack routed
 
-# Hold is repaired to 5 ps, which covers the small spread between this extraction and sign-off
-set hold_margin 5
+# Hold is repaired to 10 ps. Sign-off reads hold up to 1.5 ps worse than this extraction, and
+# flat timing at the top level reads a block's hold some 4 to 6 ps worse than the block alone.
+set hold_margin 10
 set setup_missed [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_missed [expr {[sta::worst_slack_cmd min] * 1e12 < $hold_margin}]
 set block [ord::get_db_block]
