@@ -98,10 +98,12 @@ to 150 um from the bank clock pins, and a branch over that distance takes
 as long at SS as the tree below the gate, so the banks are clocked with
 their registers rather than ahead of them: the far banks up to about 30 ps
 later and the check-sum pair, near its gate, about 10 ps earlier. Hold
-buffers in front of the SRAM inputs make up the rest of the 50 ps. A full
-stage of lead would need a clock gate of its own beside each SRAM, which the
-flow does not build. The lead that each layout reaches is reported by
-``make report-sram`` and recorded with its run.
+buffers in front of the SRAM inputs make up the rest of the 50 ps. A copy of
+the unit gate beside each SRAM, fed from the tree above the gate, does not
+reach a full stage either, because that part of the tree stands near the
+middle of the die, 120 to 235 um from the SRAMs (run 7). The lead that each
+layout reaches is reported by ``make report-sram`` and recorded with its
+run.
 
 Power
 -----
