@@ -1,19 +1,56 @@
 # Ezhou-LDPC hand-off views
 
-# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. The
-# timing models come from an SDC without the input driving cells, which the
-# model would otherwise count into every arc.
 VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views-work
+VIEWS_TIMER := sta -no_splash -exit
+VIEWS_FILES := ezhou_ldpc.gds ezhou_ldpc.lef ezhou_ldpc_SS.lib ezhou_ldpc_FF.lib ezhou_ldpc.v ezhou_ldpc.spef \
+	ezhou_ldpc_func_SS.sdc ezhou_ldpc_func_FF.sdc ezhou_ldpc_shift_SS.sdc ezhou_ldpc_shift_FF.sdc
+views_libs = $$(if [ $$corner = SS ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)
+
 views: $(FINAL_DIR)/ezhou_ldpc.gds
-	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/views_func.sdc
-	for corner in slow fast; do \
-		CORNER=$$corner ODB=$(RESULTS)/6_final.odb SDC=$(VIEWS_DIR)/views_func.sdc \
-			LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
-			LIB=$(VIEWS_DIR)/ezhou_ldpc_$$corner.lib LEF=$(VIEWS_DIR)/ezhou_ldpc.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-			$(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+
+	# Write a stand-alone SDC of each mode and corner from the project SDC, read on the final layout
+	for mode in func shift; do for corner in SS FF; do \
+		LIBS="$(views_libs)" NETLISTS=$(FINAL_DIR)/ezhou_ldpc.v TOP=ezhou_ldpc SPEF=$(RESULTS)/6_final.spef \
+			SDC=constraints/ezhou_ldpc_$$mode.sdc CORNER=$$corner STANDALONE_SDC=$(VIEWS_DIR)/ezhou_ldpc_$${mode}_$$corner.sdc \
+			FIGURES=$(VIEWS_WORK)/$${mode}_$${corner}_project.tsv \
+			$(VIEWS_TIMER) -threads $(THREADS) flow/check_views.tcl > $(VIEWS_WORK)/$${mode}_$${corner}_project.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/$${mode}_$${corner}_project.log; exit 1; }; \
+		grep "^views sdc:" $(VIEWS_WORK)/$${mode}_$${corner}_project.log; \
+	done; done
+
+	# Write the timing models a corner per session, from the functional SDC without the input driving cells,
+	# which the model writer would count into every arc, and add guard bands for the port wires
+	for corner in SS FF; do \
+		grep -v set_driving_cell $(VIEWS_DIR)/ezhou_ldpc_func_$$corner.sdc > $(VIEWS_WORK)/model_$$corner.sdc; \
+		CORNER=$$corner LIBS="$(views_libs)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+			SDC=$(VIEWS_WORK)/model_$$corner.sdc LIB=$(VIEWS_WORK)/ezhou_ldpc_$$corner.raw.lib LEF=$(VIEWS_DIR)/ezhou_ldpc.lef \
+			$(PNR) -exit flow/views.tcl > $(VIEWS_WORK)/model_$$corner.raw.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/model_$$corner.raw.log; exit 1; }; \
+		$(PYTHON) scripts/write_views_lib.py --raw $(VIEWS_WORK)/ezhou_ldpc_$$corner.raw.lib \
+			--out $(VIEWS_DIR)/ezhou_ldpc_$$corner.lib --spef $(RESULTS)/6_final.spef \
+			--def $(FINAL_DIR)/ezhou_ldpc.def --sdc $(FUNC_SDC) || exit 1; \
 	done
+
+	# Copy the layout, netlist and parasitics as built
 	cp $(FINAL_DIR)/ezhou_ldpc.gds $(FINAL_DIR)/ezhou_ldpc.v $(VIEWS_DIR)/
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/ezhou_ldpc.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+
+	# Check the views against the layout
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --netlist $(FINAL_DIR)/ezhou_ldpc.v \
+		--spef $(RESULTS)/6_final.spef --def $(FINAL_DIR)/ezhou_ldpc.def --sdc $(FUNC_SDC) \
+		--slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" \
+		--timer "$(VIEWS_TIMER) -threads 1" --script flow/check_views.tcl --jobs $(THREADS)
+
+	# List the views with their sizes, sums and the commit that built them
+	{ echo "# Ezhou-LDPC hand-off views"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  changed=$$(git status --porcelain | wc -l); \
+	  if [ $$changed -eq 0 ]; then echo "work tree clean"; else echo "work tree not clean, $$changed paths changed"; fi; \
+	  echo; \
+	  cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \
+		printf '%12s  %s\n' $$(stat -c %s $$file) "$$(sha256sum $$file)"; \
+	  done; } > $(VIEWS_DIR)/MANIFEST.txt
+	cat $(VIEWS_DIR)/MANIFEST.txt

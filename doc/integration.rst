@@ -10,11 +10,6 @@ The tables in these notes are written from the layout by
 ``scripts/integration_tables.py`` (``make integration-tables``), and each
 names the run and commit of the layout that its figures come from.
 
-Hand-off views
---------------
-
-The hand-off views are built by ``make views``.
-
 Pins and placement
 ------------------
 
@@ -61,9 +56,9 @@ Port budgets
 Every stream port meets a register next to its pin, and the budgets leave
 about 450 ps inside the macro for an input and about 400 ps for an output
 (``doc/plan.rst``, Clocks and timing budgets). The constraints count each
-input and output delay from the mean clock arrival at the macro's registers,
-through the sign-off command's helper, which you source or replace with your
-own arrival figures. For a flop of the channel data buffer clocked at that
+input and output delay from the mean clock arrival at the macro's registers.
+The delivered SDC files give that arrival as numbers for each corner
+(Hand-off views), so they read with no other file. For a flop of the channel data buffer clocked at that
 mean arrival, the path to an input pin may take up to the input delay, and
 the path from an output pin up to the output delay, setup included. A flop
 clocked earlier or later gains or loses the difference.
@@ -269,3 +264,296 @@ floorplan's input sums, and the sign-off run's parasitics, report and drop
 logs. It fails, and writes no table, when one of them is missing, when a
 figure can't be parsed, or when the DEF, the constraints or the grid script
 differ from those that the layout and its sign-off were made from.
+
+Hand-off views
+--------------
+
+Ezhou-LDPC goes to the top level as one hard macro, described by ten files
+that ``make views`` writes from the final layout in ``$(BUILD)``. The same
+target checks each view against that layout and writes the manifest only
+when every check has passed, so a views folder without ``MANIFEST.txt`` must
+not be handed on. The target reads only the outputs of the final stage, and
+takes about 9 minutes with 4 threads.
+
+The figures in these notes come from the layout of run 6 (commit 63995f8),
+with the views built at commit d948e90. They rest on the SRAMs' typical-only
+views, so they are estimates.
+
+Delivered files
+~~~~~~~~~~~~~~~
+
+``build/ezhou_ldpc/views/`` holds these files. The check sessions and their
+logs stay in ``build/ezhou_ldpc/views-work/`` and are not handed on.
+
+============================  ==========================================================
+file                          content
+============================  ==========================================================
+``ezhou_ldpc.gds``            the merged layout
+``ezhou_ldpc.lef``            abstract with outline, pins and obstructions
+``ezhou_ldpc_SS.lib``         timing model at SS 0.63 V 100 C, for setup
+``ezhou_ldpc_FF.lib``         timing model at FF, for hold
+``ezhou_ldpc.v``              final netlist with the scan chains stitched
+``ezhou_ldpc.spef``           parasitics of the final layout, from the flow's extraction
+``ezhou_ldpc_func_SS.sdc``    functional mode, with the clock arrivals at SS
+``ezhou_ldpc_func_FF.sdc``    functional mode, with the clock arrivals at FF
+``ezhou_ldpc_shift_SS.sdc``   scan shift mode, with the clock arrivals at SS
+``ezhou_ldpc_shift_FF.sdc``   scan shift mode, with the clock arrivals at FF
+``MANIFEST.txt``              size and SHA-256 of each file above
+============================  ==========================================================
+
+The manifest also gives the commit that built the views (``git rev-parse
+HEAD``) and whether the work tree was clean. None of these files is ever
+committed.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count every port budget from the mean clock
+arrival at the macro's registers. They do so through the sign-off command's
+helper, whose ``at_mean_arrival`` picks the register whose clock arrival lies
+nearest the mean, and the timer then adds that register's arrival to each
+delay given with it. You do not have the helper, so each delivered SDC holds
+the arrivals as numbers for one corner and reads with no other file.
+
+``make views`` reads each project SDC onto the final netlist and SPEF, in a
+timer session that loads one corner's libraries, and takes the register that
+the helper chose there. Its early and late rising clock arrivals go into the
+delays in the way that the timer uses a reference pin.
+
+=========  =====  ==========================
+delay      side   written value
+=========  =====  ==========================
+input      max    budget plus late arrival
+input      min    budget plus early arrival
+output     max    budget minus late arrival
+output     min    budget minus early arrival
+=========  =====  ==========================
+
+The helper also makes every clock propagated when it measures the tree, so
+the written files call ``set_propagated_clock [all_clocks]`` themselves. The
+clocks, uncertainties, case analysis, drivers, loads, exceptions and derates
+are copied as they are. Each file names its reference registers in a comment.
+
+=====  ======  ============  =====================================================  =========  ========
+mode   corner  clock         reference register                                     early      late
+=====  ======  ============  =====================================================  =========  ========
+func   SS      ``clk``       ``u_core.u_output.m_axis_tdata[57]$_DFFE_PP_``         262.644    304.121
+func   SS      ``ring_clk``  ``u_ring.u_node.pushed[3]$_SDFFE_PP0P_``               114.100    134.709
+func   FF      ``clk``       ``u_core.g_unit[0].u_cnu.u_forward.stage0_valid...``   165.297    191.277
+func   FF      ``ring_clk``  ``u_ring.u_fifo.entries[1][5]$_DFFE_PP_``              70.669     82.389
+shift  SS      ``clk``       ``u_core.u_scheduler.table_read_data[3]$_DFF_P_``      259.672    298.736
+shift  SS      ``ring_clk``  ``u_core_reset_in_ring.reset$_DFF_P_``                 117.388    134.594
+shift  FF      ``clk``       ``u_core.u_scheduler.table_read_data[4]$_DFF_P_``      165.713    190.343
+shift  FF      ``ring_clk``  ``u_ring_reset.u_sync.first_stage$_DFF_P_``            75.674     85.650
+=====  ======  ============  =====================================================  =========  ========
+
+Arrivals are in ps and include the 5% derate. The register is chosen anew for
+each layout, mode and corner, so these names change when the layout does.
+
+Each written SDC is then read into a fresh timer session that holds only the
+kit's libraries, the final netlist and the SPEF. It must read without any
+warning or error, and give the same worst setup and hold slack as the
+project's SDC at that corner for every path group, every port group and every
+port, within 0.5 ps. The largest difference in run 6 was 0.001 ps, which is
+the rounding of the written figures.
+
+=====  ======  ===============  ==============  ====================  ===================  ================
+mode   corner  ``clk`` setup    ``clk`` hold    ``ring_clk`` setup    ``ring_clk`` hold    maximum delays
+=====  ======  ===============  ==============  ====================  ===================  ================
+func   SS      16.726           26.760          4,367.918             32.113               483.274
+func   FF      258.247          7.387           4,672.568             9.298                644.482
+shift  SS      4,575.987        50.305          4,531.971             69.719               488.659
+shift  FF      4,756.777        13.427          4,739.577             25.754               645.415
+=====  ======  ===============  ==============  ====================  ===================  ================
+
+Slacks are in ps, from the delivered SPEF. The sign-off command extracts its
+own parasitics, so its figures differ slightly (``clk`` setup at SS is 25.9 ps
+there).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner, from the
+delivered functional SDC of that corner without its ``set_driving_cell``
+lines. With several corners loaded, the fast model would get the slow
+clock-to-output delays and hide hold at the top. The model writer also counts
+the clock port's driver into every arc, which is why the drivers are left out.
+The FF model's clock-to-output delays are at most 0.62 of the SS model's,
+which the check confirms table by table.
+
+The model writer derates the setup and hold arcs with the SDC's 5% on-chip
+variation, but leaves the clock-to-output arcs and the clock tree delays
+underated. Apply your own cell delay derate to the macro's instance as to
+your other cells, and no check derate. The delivered SDC does so when you
+read it at the top. Leave out its four exceptions between registers there,
+since they match nothing outside the macro.
+
+``make views`` then changes each written model in three ways
+(``scripts/write_views_lib.py``).
+
+* The cell's area becomes the outline, 235.494 x 168.210 um or
+  39,612.446 um2. The writer gave the area of the cells, 23,630.566 um2.
+* Every arc gets a guard band for the port wires. Your timer sees each port
+  net as the pin's capacitance alone and ignores the wire's resistance. The
+  error that this makes is taken to be at most the net's Elmore delay ``t``
+  from the pin to its farthest load, because the Elmore delay bounds the 50%
+  delay of an RC tree. Setup and hold arcs of an input grow by ``t`` of the
+  input plus ``t`` of its clock. Late clock-to-output arcs grow by ``t`` of
+  the clock, and early ones shrink by it.
+* The setup arcs of ``rst_n`` and ``ring_rst_n`` get the model's largest
+  clock tree delay added back. The SDC bounds a reset path to one period
+  without clock latency, but the writer subtracted the latency of the
+  synchronizer's clock, which made the arcs 107 to 110 ps optimistic against
+  that bound at SS. A reset timed synchronously at your level now reads
+  pessimistic, never optimistic.
+
+=====================  ===========================  ===========
+port wire              inputs                       ``t`` (ps)
+=====================  ===========================  ===========
+clock                  ``clk``                      7.65
+clock                  ``ring_clk``                 1.29
+input stream           ``s_axis_*``                 up to 5.02
+output stream          ``m_axis_tready``            0.24
+ring in                ``ring_in_*``                up to 8.24
+scan in                ``scan_in[*]``               up to 10.85
+resets                 ``rst_n``, ``ring_rst_n``    10.81, 0.58
+=====================  ===========================  ===========
+
+Model check
+~~~~~~~~~~~
+
+``scripts/check_views.py`` writes a top netlist that holds only the macro,
+with its ports wired straight out, and reads it with the kit's libraries and
+the model of one corner. It applies the delivered functional SDC of that
+corner, without the four exceptions between registers, which have no object
+outside the macro. It then compares each port's and each port group's worst
+setup slack at SS, and worst hold slack at FF, with the flat timing of the
+final netlist and SPEF under the same SDC, one corner to a session. The
+groups are those of the SDC: input stream, output stream, ring in, ring out
+and status, scan in, scan out and resets.
+
+A model fails when a port that the layout times has no path through it, when
+it has a path that the layout lacks, or when any port or group reads better
+through the model than flat by more than the 0.001 ps of rounding. It also
+fails when it reads worse than the tolerance below.
+
+The error that lumping leaves lies between ``-(t_in + t_clock)`` and
+``t_in + t_clock``, and the guard band adds ``t_in + t_clock``. The model can
+therefore read up to ``2 (t_in + t_clock)`` worse than flat at an input, and
+``2 t_clock`` at an output. To that comes the error of linear interpolation
+in the model's tables, ``h^2 / 8`` times the curvature over each index step
+``h``, taken from the tables' own second differences. That is at most
+3.94 ps in the SS model and 2.19 ps in the FF model. A reset pin adds the
+largest clock tree delay less 0.95 of the smallest, since the synchronizer's
+derated latency lies between them. A group's tolerance is the largest of its
+ports'.
+
+===================  =========  =========  =========  =========  =======  ========  =========  =========
+group                SS flat    SS model   pessimism  tolerance  FF flat  FF model  pessimism  tolerance
+===================  =========  =========  =========  =========  =======  ========  =========  =========
+input stream         117.076    104.457    12.619     29.27      12.807   0.478     12.329     27.52
+output stream        37.983     32.087     5.896      19.72      28.811   18.151    10.660     17.97
+ring in              4,367.918  4,367.048  0.870      23.01      9.298    5.856     3.442      21.26
+ring out and status  4,667.287  4,665.042  2.245      6.52       58.682   57.922    0.760      4.78
+scan in              234.411    228.613    5.798      34.13      14.307   -0.444    14.751     32.38
+scan out             250.735    240.293    10.442     19.23      42.748   38.011    4.737      17.48
+resets               483.274    399.695    83.579     148.02     none     none
+===================  =========  =========  =========  =========  =======  ========  =========  =========
+
+Slacks are setup at SS and hold at FF, in ps. Each of the 272 ports timed for
+setup and 270 timed for hold passed alone as well. Resets have no hold check,
+since the SDC takes hold off them.
+
+Without the guard bands the same models read up to 2.3 ps optimistic for
+setup at SS and 3.8 ps for hold at FF, both on ``scan_in``. The largest
+error at any port was 0.49 of its bound ``t_in + t_clock`` (``scan_in[15]``,
+hold at SS, 5.9 ps against 12.1 ps).
+
+The guard band costs hold margin at FF. Through the model, ``scan_in`` reads
+-0.4 ps and the input stream 0.5 ps, where the flat layout has 14.3 ps and
+12.8 ps. Time such a port with the netlist and SPEF before you add a hold
+buffer for it.
+
+Abstract
+~~~~~~~~
+
+The LEF comes from the router's abstract writer, which blocks every layer in
+use over the whole die. The check compares it with the final DEF.
+
+* ``SIZE`` is the die, 235.494 by 168.210 um, with the origin at 0 0.
+* Every one of the 303 signal pins lies on the edge and layer below, and its
+  shape equals the DEF pin's.
+* ``VDD`` has 23 and ``VSS`` 24 pin shapes on M9, one on each M9 strap of
+  its net in the DEF. Your bumps land on these straps (``doc/plan.rst``,
+  Power).
+* Obstructions cover the whole die on M1 to M9, every metal layer that the
+  DEF's wiring and pins use.
+
+======================================  =====  =====  ==================================
+pins                                    edge   layer  placement
+======================================  =====  =====  ==================================
+``s_axis_*``                            north  M5     west half
+``m_axis_*``                            north  M5     east half
+``clk``                                 west   M4     within 5 um of the south-west corner
+``rst_n``, ``ring_*``, ``status_*``     west   M4
+``scan_*``                              south  M5
+======================================  =====  =====  ==================================
+
+The edges are those of the specification (``doc/plan.rst``, Floorplan). The
+layers follow from the edge, with the vertical M5 on the north and south
+edges and the horizontal M4 on the west edge.
+
+Pins and area
+~~~~~~~~~~~~~
+
+The check also holds the views to each other. The SS and FF models, the LEF
+and the netlist have the same 303 signal pins with the same directions, and
+the models and the netlist have the same six buses (``m_axis_tdata[63:0]``,
+``ring_in_data[31:0]``, ``ring_out_data[31:0]``, ``s_axis_tdata[127:0]``,
+``scan_in[15:0]``, ``scan_out[15:0]``). Both models name ``VDD`` as primary
+power and ``VSS`` as primary ground, as the LEF does. The area of both models,
+the LEF's outline and the DEF's die agree within 0.001 um2. A netlist has no
+area, so it takes no part in that comparison.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was seen to fail once on a copy of the run 6 views with one fault
+put in by hand.
+
+============================  ==============================================  ===================================================
+check                         bad input                                       failure
+============================  ==============================================  ===================================================
+SDC stands alone              project SDC delivered as ``func_SS``            3 lines that need the helper
+SDC reads cleanly             ``set_load`` replaced by the unknown            invalid command name, the session stops and the
+                              ``set_output_load`` in ``func_FF``              check fails
+SDC slacks                    one ``-min`` input delay of ``shift_FF``        input stream hold and its ports off by 3.000 ps
+                              raised by 3 ps
+model arcs                    setup arc of ``s_axis_tvalid`` removed (SS)     1 port without a model path (``s_axis_tvalid``)
+model optimism                setup arcs of ``s_axis_tdata`` lowered by       100 ports optimistic, input stream 18.5 ps
+                              25 ps (SS)                                      optimistic
+FF clock to output            SS model as written delivered as FF             236 tables not faster than SS, FF hold
+                                                                              optimistic on 119 ports
+area                          SS model as written delivered as FF             FF area 23,630.566 um2
+abstract pin edges and        ``clk`` moved 20 um north in the LEF            ``clk`` off its corner and away from its DEF shape
+positions
+abstract obstructions         M7 obstruction removed                          M7 not covered
+============================  ==============================================  ===================================================
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The GDS is copied from the final layout and not compared with the LEF or
+  the DEF. For run 6 it is the file on which sign-off's DRC and LVS passed.
+* The SPEF is the one that the checks time with, but it was not compared with
+  sign-off's own extraction.
+* Only functional-mode models are delivered. Scan shift at the top must be
+  timed with the netlist, SPEF and the shift SDC.
+* The minimum period and pulse width arcs of the models, and their clock tree
+  delays, are not compared with the layout.
+* The models carry no power, noise or typical-corner data.
+* The guard band rests on the Elmore bound, which the check confirms for the
+  characterization driver of the SDC (``BUFx4_ASAP7_75t_L``) and its loads. A
+  stronger driver or a larger load at your level was not tried.
+* The pin layers are the floorplan's, since the specification names the edges
+  only.

@@ -4,16 +4,13 @@ foreach library $::env(LIBS) {
     read_liberty $library
 }
 read_db $::env(ODB)
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(SPEF)
 
 # Write one corner's model, in a session of its own, so that no other corner's delays enter it
 write_timing_model -library_name ezhou_ldpc_$::env(CORNER) -cell_name ezhou_ldpc $::env(LIB)
 
 # Write the abstract once, with the slow corner
-if {$::env(CORNER) eq "slow"} {
+if {$::env(CORNER) eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
