@@ -133,6 +133,11 @@ check-faults:
 	$(PYTHON) scripts/check_faults.py swap-activity --activity-dir $(CHECKS)/power --out $(CHECKS)/faults/power
 	-$(MAKE) --no-print-directory check-power-report ACTIVITY_DIR=$(CHECKS)/faults/power > $(CHECKS)/faults/power.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/power.log,^FAIL power: idle,power)
+	@echo "fault: placement session that never reads the SDC again after the scan swap"
+	rm -rf $(CHECKS)/faults/logs && mkdir -p $(CHECKS)/faults/logs && cp $(EXCEPTION_LOGS)/*.log $(CHECKS)/faults/logs/
+	sed -i '/constraints\/ezhou_ldpc_layout\.sdc/d' $(CHECKS)/faults/logs/3_1_place_gp_skip_io.log
+	-$(MAKE) --no-print-directory check-exceptions EXCEPTION_LOGS=$(CHECKS)/faults/logs > $(CHECKS)/faults/exceptions.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: 3_1,exceptions)
 
 # SRAM clock lead at SS, hold and setup slack at the SRAM inputs, and hold buffers in front of them
 SRAM_SPEF_DIR ?= $(BUILD)/signoff/parasitics
