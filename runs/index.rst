@@ -86,6 +86,28 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 77,243
      - 15,375
      - ``006_mutant_cases.rst``
+   * - 7
+     - N = 2, at 73ac444
+     - whole sign-off FAIL (port buffer, record)
+     - +42.9
+     - 0
+     - +9.1 (FF)
+     - 39 edges
+     - 0
+     - 77,331
+     - 15,521
+     - ``007_closure_fixes.rst``
+   * - 8
+     - N = 2, at 73ac444
+     - clean rebuild, whole sign-off PASS
+     - +43.1
+     - 0
+     - +10.9 (FF)
+     - 12 edges
+     - 0
+     - 77,331
+     - 15,523
+     - ``008_closure_signoff.rst``
 
 RTL freeze
 ----------
