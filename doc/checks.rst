@@ -2,9 +2,11 @@ Project checks
 ==============
 
 The sign-off command does not measure every target of the specification.
-Five short checks cover the rest on the final layout: scan shift, the
+Six short checks cover the rest on the final layout: scan shift, the
 four-state state of the control outputs after reset, the clock tree, the
-threshold mix and clock gating, and the idle and partial-load power ratios.
+threshold mix and clock gating, the idle and partial-load power ratios, and
+the exception lists through the layout sessions. A report of the SRAM clock
+lead and of hold at the SRAM inputs runs with them.
 Each check prints its progress, ends with a line that begins with ``PASS`` or
 ``FAIL``, and fails whenever it cannot run. A missing file, a line that it
 cannot parse, a crash or a time-out is a failure, never a pass.
@@ -16,7 +18,7 @@ The checks read the layout stages' outputs and write only under
 ``build/checks/``. You run them all, or one at a time, from the project root::
 
     make checks
-    make check-scan check-reset check-clock-tree check-cells check-power
+    make check-scan check-reset check-clock-tree check-cells check-power check-exceptions report-sram
 
 ``make check-faults`` runs each check once more on a bad input and passes only
 when every check fails on it with the failure that the input was made for.
@@ -54,12 +56,14 @@ check                       limit               last figure                     
 scan shift                  every chain         16 chains, 22,422 flops              pass
 outputs after reset         none unknown        none, in the RTL, the synthesized    pass
                                                 and the final netlist
-clock insertion, ``clk``    at most 350 ps      321.6 ps                             pass
-clock skew, ``clk``         at most 80 ps       51.9 ps                              pass
-SLVT cells                  at most 32%         4.68% (4,312)                        pass
+clock insertion, ``clk``    at most 350 ps      293.7 ps                             pass
+clock skew, ``clk``         at most 80 ps       33.5 ps                              pass
+SLVT cells                  at most 32%         6.67% (6,302)                        pass
 flops behind clock gates    at least 85%        99.73% (22,361 behind 180 gates)     pass
-idle power                  at most 15%         3.21% of full load                   pass
-partial-load power          at most 40%         26.99% of full load                  pass
+idle power                  at most 15%         5.95% at SS, 3.02% at TT             pass
+partial-load power          at most 40%         29.35% at SS, 26.86% at TT           pass
+exception lists             none dropped        27 session logs, 4 lists dropped     pass
+                                                and read again
 ==========================  ==================  ===================================  ======
 
 A check that misses its limit has a row in ``signoff/pending`` with its figure.
@@ -124,13 +128,13 @@ tree.
 =============  =====  ======  =========  ========  ============  ==========
 clock          sinks  SRAMs   insertion  skew      midway skew   sink slew
 =============  =====  ======  =========  ========  ============  ==========
-``clk``        22201  10      306.5 ps   42.9 ps   37.7 ps       69.9 ps
-``ring_clk``   231    0       123.0 ps   1.8 ps    3.5 ps        24.4 ps
+``clk``        22201  10      293.7 ps   33.5 ps   30.7 ps       63.6 ps
+``ring_clk``   231    0       118.3 ps   2.2 ps    1.8 ps        22.2 ps
 =============  =====  ======  =========  ========  ============  ==========
 
 The midway figures take each sink halfway between its early and late arrival,
-as the flow's own stage report does. The SRAM clock pins arrive from 263.6 to
-291.1 ps, ahead of the latest register at 306.5 ps.
+as the flow's own stage report does. The SRAM clock pins arrive from 260.2 to
+291.0 ps, ahead of the latest register at 293.7 ps.
 
 The constraints set no clock-path slew limit (``set_max_transition
 -clock_path``), so slew is reported at SS for information only. The sign-off
@@ -139,7 +143,7 @@ command holds clock-pin slew to 60 ps at the typical corner.
 The bad input is the final netlist with the clock pin of the first bank SRAM
 moved from its tree net to the ``clk`` port (``scripts/check_faults.py
 sram-clock``). That SRAM then arrives at 40.4 ps, and the check fails on a
-skew of 313.0 ps.
+skew of 299.7 ps.
 
 Threshold mix and clock gating
 ------------------------------
@@ -147,8 +151,8 @@ Threshold mix and clock gating
 ``scripts/check_cells.py`` counts the final netlist's standard cells by their
 threshold flavour (the ``_L``, ``_R`` and ``_SL`` suffixes). It then follows
 each flop's clock pin back through buffers and inverters until it reaches an
-``ICG`` output, which counts as gated, or a clock port. Of the 92,773 cells,
-11,003 are LVT, 77,573 RVT and 4,197 SLVT. Of the 22,422 flops, the 61 that
+``ICG`` output, which counts as gated, or a clock port. Of the 94,417 cells,
+9,388 are LVT, 78,727 RVT and 6,302 SLVT. Of the 22,422 flops, the 61 that
 are not gated hang on the ``clk`` and ``ring_clk`` trees directly, and
 ``build/checks/cells/ungated.txt`` lists them.
 
@@ -184,27 +188,25 @@ draws no more than idle or partial load. The ``PASS`` or ``FAIL`` line gives
 both ratios at both corners, and a ``FAIL`` line names each miss and its
 corners first::
 
-    FAIL power: idle over 5.0% at SS; idle 6.34% at SS and 3.21% at TT (at most 5.0%), partial 29.51% at SS and 26.99% at TT (at most 40.0%) of full load
+    FAIL power: idle over 5.0% at SS; idle 5.95% at SS and 3.02% at TT (at most 5.0%), partial 29.35% at SS and 26.86% at TT (at most 40.0%) of full load
 
 ``build/checks/power/power.json`` holds the limits, and each corner's power
 by run, ratios, annotation and misses. To try the check against a lower
 limit, you can give ``scripts/check_power.py judge`` the option
 ``--max-idle-pct`` or ``--max-partial-pct``.
 
-The figures below are from run 6. Its activity files were reported and judged
-again at both corners by the current check, which gave the same figures and
-passed.
+The figures below are from run 8.
 
 ==========  ==================  =========  =========  ======  =========  =========  ======
 run         window (ns)         cells SS   clock SS   ratio   cells TT   clock TT   ratio
 ==========  ==================  =========  =========  ======  =========  =========  ======
-workload    2,351 to 35,730     26.457 mW  6.171 mW   100%    31.948 mW  6.902 mW   100%
-idle        2,549 to 11,589     1.678 mW   1.058 mW   6.34%   1.025 mW   0.681 mW   3.21%
-partial     2,349 to 168,034    7.808 mW   2.283 mW   29.51%  8.622 mW   2.178 mW   26.99%
+workload    2,351 to 35,730     26.784 mW  5.968 mW   100%    32.419 mW  6.865 mW   100%
+idle        2,549 to 11,589     1.593 mW   0.850 mW   5.95%   0.980 mW   0.596 mW   3.02%
+partial     2,349 to 168,034    7.861 mW   2.081 mW   29.35%  8.709 mW   2.112 mW   26.86%
 ==========  ==================  =========  =========  ======  =========  =========  ======
 
 Every pin of the netlist was annotated in each run. The macros, which the
-ratios leave out, drew 30.953, 1.289 and 8.662 mW at TT, and within 1 uW of
+ratios leave out, drew 30.965, 1.289 and 8.665 mW at TT, and within 1 uW of
 that at SS. The SRAM views exist only for the typical corner, and both
 reports read them for the macros' own power and for the loads and slews at
 the macro pins. The macro figures rest on those views alone, and the SS
@@ -214,12 +216,42 @@ window count as idle.
 
 The bad input is the three activity files with the workload's and the idle
 run's swapped (``scripts/check_faults.py swap-activity``). The check then
-fails on the idle ratio at both corners (1,577% at SS and 3,118% at TT on
-run 6's activity), and on the partial-load ratio and full load as well. On
+fails on the idle ratio at both corners (1,681% at SS and 3,309% at TT on
+run 8's activity), and on the partial-load ratio and full load as well. On
 run 6's reports it also failed with the idle limit lowered to 5% (SS alone
 missed), with an SS report whose idle or partial-load total was raised over
 its limit, with the SS report missing, empty, cut short, missing a row or
 holding an unreadable figure, and with the TT report given as the SS one.
+
+Exception lists
+---------------
+
+The scan swap destroys each plain flop and makes a scan flop under the same
+name, and the timer drops every exception list that names a destroyed flop.
+The swap therefore reads the SDC again at once. ``make check-exceptions``
+(recipe in ``tools/checks.mk``, since it reads the router's messages) goes
+through every session log of the layout, from the floorplan to the final
+report. It fails if a session warns of an exception for any other reason, or
+drops a list and never reads the project's SDC after the last drop. In run 8
+the placement session after the swap dropped four lists (the crossing
+``set_max_delay`` and hold ``set_false_path`` lists) and read them back two
+lines later, and no other session dropped one. The bad input is that
+session's log with the read removed, and run 6's logs, from before the fix,
+fail the same way.
+
+SRAM clock and hold
+-------------------
+
+``make report-sram`` measures, on the final netlist with sign-off's SS and
+FF parasitics, how far each SRAM's clock pin is ahead of the mean arrival at
+its wrapper registers at SS, the worst hold slack at FF and setup slack at SS
+on the SRAM inputs, and the hold buffers in the final DEF, counting those
+that stand in front of an SRAM input. It judges no limit, because the plan
+(Clock tree) gives the lead as a goal that the tree reaches only in part, but
+it fails if a report is missing or a line cannot be parsed. In run 8 the
+SRAMs were clocked 8.0 ps behind to 13.5 ps ahead of their registers, hold
+at the SRAM inputs was +12.9 ps at FF and setup +408.7 ps at SS, and 330 of
+the 9,802 hold buffers stood in front of SRAM inputs.
 
 Bad inputs
 ----------
@@ -233,11 +265,14 @@ scan shift          scan input of flop 1,000 of chain 7      chain 7 wrong in 98
                     tied low                                 15 chains clean
 reset               ``output_valid_without_reset.patch``     ``m_axis_tvalid`` unknown in 2,442 of 2,450
                                                              samples
-clock tree          bank 0 SRAM clocked from the ``clk``     skew 313.0 ps
+clock tree          bank 0 SRAM clocked from the ``clk``     skew 299.7 ps
                     port
 threshold mix       every cell moved to SLVT                 SLVT 100% of cells
 clock gating        every clock gate replaced by a buffer    0% of flops gated
-power               workload and idle activity swapped       idle 3,258% of full load
+power               workload and idle activity swapped       idle 1,681% at SS and 3,309% at TT of full
+                                                             load
+exceptions          placement log with the SDC read after    3_1_place_gp_skip_io.log drops 4 exception
+                    the scan swap removed                    lists and never reads the SDC again
 ==================  =======================================  ==============================================
 
 ``make checks`` took about 8 minutes on the last layout, most of it in the
