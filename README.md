@@ -8,82 +8,106 @@ AXI4-Stream and returns hard decisions and a status word on a 64-bit
 AXI4-Stream. Registers and the code table are reached over a 100 MHz register
 ring.
 
-![Layout of the two-unit design](doc/images/ezhou_ldpc.png)
+![Placed cells of run 8 by unit](doc/images/ezhou_ldpc_units.png)
 
-The picture is the routed layout of runs 4 to 6, which is the same in each
-(`make readme-picture`): the eight bank SRAMs along the north edge, the two
-check-sum SRAMs at the south-east corner, the stream pins on the north edge
-and the ring pins on the west edge.
+The picture is the placed layout of run 8 with the routing left out and the
+standard cells coloured by unit (`make readme-picture`). The eight bank
+SRAMs stand along the north edge under the stream pins, with the crossbar
+band below them and the output unit under the `m_axis` pins. The loader's
+few cells lie in the crossbar band. The check-sum SRAM pair sits at the
+south-east corner. The ring node and registers and the scheduler's code
+table sit on the west edge beside the ring pins, and the check-node units
+fill the south half. No fence holds the two units, and the placer put part
+of unit 1 inside unit 0's area. Registers carry their unit in their names,
+and each unnamed logic cell takes the unit of most of its neighbours on
+signal nets. Clock tree, tap cells and the buffers that the flow adds are
+grey, and fill and decap cells light grey. The routed layout of run 6 is in
+`doc/images/ezhou_ldpc.png`.
 
-**Status: signed off.** Run 6, the whole sign-off command on the layout
-rebuilt from an empty build folder at commit 63995f8 (layout scripts of run
-4, RTL frozen at ecda317), gave SIGNOFF PASS with 29 checks passed, and every
-project check passed on the same layout (`doc/checks.rst`). `runs/` has the
-table of runs and a record of each.
+**Status: signed off.** Run 8, the whole sign-off command on the layout
+rebuilt from an empty build folder in a fresh clone at commit 7b17fea, gave
+SIGNOFF PASS with 28 checks passed, and every project check passed on the
+same layout (`doc/checks.rst`). It also renewed `runs/signoff.csv`. The RTL
+was frozen at ecda317 and changed once since, at 73ac444, for the reason in
+`runs/index.rst`. `runs/` has the table of runs and a record of each.
 
 ## Targets and results
 
-Figures come from run 6 and from `make checks` on the same layout, at commit
-63995f8. Timing figures rest on the SRAMs' typical-only views, so they are
-estimates.
+Figures come from run 8 and from `make checks` and `make report-sram` on the
+same layout. Timing and power figures rest on the SRAMs' typical-only views,
+so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps | setup slack +25.9 ps | sign-off |
-| hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | sign-off |
-| clock insertion at SS, registers and SRAM pins | at most 350 ps | 321.6 ps (late, derated) | project check |
-| clock skew at SS, registers and SRAM pins | at most 80 ps | 51.9 ps | project check |
+| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps | setup slack +43.1 ps | sign-off |
+| hold at SS and FF, both modes | 0 ps | +10.9 ps (FF) | sign-off |
+| clock insertion at SS, registers and SRAM pins | at most 350 ps | 293.7 ps (late, derated) | project check |
+| clock skew at SS, registers and SRAM pins | at most 80 ps | 33.5 ps | project check |
+| SRAM clock pins ahead of their registers at SS | about 40 ps (plan, restated) | -8.0 to +13.5 ps | `make report-sram` |
 | iteration time x units | at most 6,930 cycles | 3,238 x 2 = 6,476 | bench, sign-off goal |
-| synthesized cells | about 49,000 planned, at most 98,000 | 77,243 | sign-off |
-| starting utilization | 54% | 54.05% | floorplan check |
+| synthesized cells | about 49,000 planned, at most 98,000 | 77,331 | sign-off |
+| die area | 39,500 to 39,700 um2 | 39,612 um2 (235.494 x 168.210 um) | sign-off goal |
+| starting utilization | 54% | 54.02% | floorplan check |
 | outline aspect | 1.4 | 1.4000 | floorplan check |
-| SLVT share | at most 32% of cells | 4.68% | project check |
+| SLVT share | at most 32% of cells | 6.67% | project check |
 | flops behind clock gates | at least 85% | 99.73% | project check |
-| static IR drop, VDD and VSS | at most 3% per rail | 1.21% and 1.40% | sign-off |
-| idle standard-cell power | at most 15% of full load | 3.21% | project check |
-| partial-load standard-cell power | at most 40% of full load | 26.99% | project check |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.20% and 1.42% | sign-off |
+| idle standard-cell power at SS (TT beside) | at most 15% of full load | 5.95% (TT 3.02%) | project check |
+| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 29.35% (TT 26.86%) | project check |
 | scan | 16 chains, every flop | 16 chains shift, 22,422 flops | project check |
 | DRC, LVS, routing, antennas | no marker | pass | sign-off |
-| testbench, gate-level runs, coverage, mutants | pass | pass (29 of 30, 20 of 20 mutants) | sign-off |
+| testbench, gate-level runs, coverage, mutants | pass | pass (29 of 30, 20 of 20 mutants; mutant 19 proved equivalent) | sign-off, `make formal-mutant19` |
+| equivalence of synthesized, placed and final netlists | proved, unknowns free | proved | equivalence jobs |
 
 ## Open items
 
 `signoff/pending` is empty. What is weak or unchecked:
 
 * The check-node unit is about 28,000 cells, twice the plan's estimate, so
-  the design uses two units instead of three and is 77,243 cells against the
+  the design uses two units instead of three and is 77,331 cells against the
   planned 49,000 (`runs/001_first_synthesis.rst`).
-* The SRAM clock pins lead their wrapper registers by 0 to 22 ps at SS, less
-  than the plan's one buffer stage (about 40 ps). Hold passes with the ECO's
-  buffers.
-* One mutant survives (mutant 19, a capture of the check-sum read data after
-  a write). By reasoning over the RTL it cannot change any output, but no
-  tool has proved that (`doc/verification.rst`, Mutants).
-* The equivalence check treats unknowns of the RTL as free (a table read past
-  its end in a state that never occurs), as `tools/README.rst` records.
-* In the placement step that swaps in the scan flops, the crossing
-  `set_max_delay` and hold `set_false_path` lists read before the swap are
-  dropped for the rest of that step (a warning names the replaced
-  synchronizer flop). Later steps read the constraints again, and sign-off
-  reads them from the SDC files.
+* The SRAM clock pins are clocked with their wrapper registers, 8.0 ps
+  behind to 13.5 ps ahead, not one buffer stage (40 ps) ahead. The plan
+  (Clock tree) now says why, and hold buffers make up the SRAM inputs' 50 ps
+  of hold (330 of them, +12.9 ps at FF). A gate of its own beside each SRAM
+  was tried and did not reach the lead either (`runs/007_closure_fixes.rst`).
+* Mutant 19 survives the sign-off draw. It is proved equivalent at the
+  scheduler by k-induction from any reset, but not from a power-up that
+  clocks the unit before reset (`doc/verification.rst`, Mutants).
+* The check-node units are not fenced, and the placer interleaves them.
+  Global routing ended with 12 overflowing edges, which the detailed router
+  cleared.
+* The placement step that swaps in the scan flops drops the crossing
+  exception lists when it destroys the plain flops, and reads the SDC again
+  before it places. `make check-exceptions` checks that every session of
+  the flow does so.
+* The hand-off timing models carry guard bands for the port wires, so a few
+  ports read up to about 15 ps pessimistic through the model
+  (`doc/integration.rst`, Hand-off views).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs step by step: model self-test, testbench, coverage and mutants, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists |
+| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
-| `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios) |
-| `make signoff` | the layout to GDS, the whole sign-off run and the project checks |
-| `make views` | the hand-off views under `build/ezhou_ldpc/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios at SS and TT, exception lists) and the SRAM clock and hold report |
+| `make check-faults` | each project check on a bad input, which it must fail |
+| `make signoff` | the layout to GDS, the whole sign-off run and the project checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | the hand-off views under `build/ezhou_ldpc/views/`, checked against the layout, with their manifest |
+| `make integration-tables` | the tables of `doc/integration.rst`, written from the layout |
+| `make readme-picture` | the picture above |
+| `make equivalence`, `equivalence-placed`, `equivalence-final` | the netlists proved equal to the RTL |
+| `make formal-mutant19` | the proof that mutant 19 changes no word that the units take |
 | `make unit` | the unit tests of the check-node unit, the ring subsystem and the core |
 
 Each stage reruns only when the content of its inputs changes. `build/` is
 never committed. The flow needs the installed `signoff` command, which is the
 project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, Verilator, Yosys and KLayout. The synthesis, place-and-route,
-simulation and equivalence tools and the step that each runs are listed in
-`tools/README.rst`.
+`$FLOW_HOME`, OpenSTA, Verilator, Yosys with SymbiYosys and Yices, and
+KLayout. The synthesis, place-and-route, simulation and equivalence tools
+and the step that each runs are listed in `tools/README.rst`, and
+`make tool-check` looks them all up.
 
 ## Documents
 
