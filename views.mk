@@ -22,16 +22,23 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 	done; done
 
 	# Write the timing models a corner per session, from the functional SDC without the input driving cells,
-	# which the model writer would count into every arc, and add guard bands for the port wires
+	# which the model writer would count into every arc. Time the flat layout with the writer's own timer
+	# and the delivered SDC as well, since the guard bands count the ports where it reads better than the
+	# timer of the checks.
 	for corner in SS FF; do \
 		grep -v set_driving_cell $(VIEWS_DIR)/ezhou_ldpc_func_$$corner.sdc > $(VIEWS_WORK)/model_$$corner.sdc; \
 		CORNER=$$corner LIBS="$(views_libs)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 			SDC=$(VIEWS_WORK)/model_$$corner.sdc LIB=$(VIEWS_WORK)/ezhou_ldpc_$$corner.raw.lib LEF=$(VIEWS_DIR)/ezhou_ldpc.lef \
 			$(PNR) -exit flow/views.tcl > $(VIEWS_WORK)/model_$$corner.raw.log 2>&1 \
 			|| { tail -20 $(VIEWS_WORK)/model_$$corner.raw.log; exit 1; }; \
+		LIBS="$(views_libs)" ODB=$(RESULTS)/6_final.odb TOP=ezhou_ldpc SPEF=$(RESULTS)/6_final.spef \
+			SDC=$(VIEWS_DIR)/ezhou_ldpc_func_$$corner.sdc FIGURES=$(VIEWS_WORK)/func_$${corner}_writer.tsv \
+			$(PNR) -exit flow/check_views.tcl > $(VIEWS_WORK)/func_$${corner}_writer.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/func_$${corner}_writer.log; exit 1; }; \
 		$(PYTHON) scripts/write_views_lib.py --raw $(VIEWS_WORK)/ezhou_ldpc_$$corner.raw.lib \
 			--out $(VIEWS_DIR)/ezhou_ldpc_$$corner.lib --spef $(RESULTS)/6_final.spef \
-			--def $(FINAL_DIR)/ezhou_ldpc.def --sdc $(FUNC_SDC) || exit 1; \
+			--def $(FINAL_DIR)/ezhou_ldpc.def --sdc $(FUNC_SDC) --libs "$(views_libs)" \
+			--reference $(VIEWS_WORK)/func_$${corner}_project.tsv --writer $(VIEWS_WORK)/func_$${corner}_writer.tsv || exit 1; \
 	done
 
 	# Copy the layout, netlist and parasitics as built

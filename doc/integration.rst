@@ -275,9 +275,10 @@ when every check has passed, so a views folder without ``MANIFEST.txt`` must
 not be handed on. The target reads only the outputs of the final stage, and
 takes about 9 minutes with 4 threads.
 
-The figures in these notes come from the layout of run 6 (commit 63995f8),
-with the views built at commit d948e90. They rest on the SRAMs' typical-only
-views, so they are estimates.
+The figures in these notes come from the layout of run 8 (commit 7b17fea),
+with the views built at commit b05e86f from a work tree that was not clean.
+Where a figure comes from the earlier layout of run 6, the text says so. The
+figures rest on the SRAMs' typical-only views, so they are estimates.
 
 Delivered files
 ~~~~~~~~~~~~~~~
@@ -334,18 +335,18 @@ the written files call ``set_propagated_clock [all_clocks]`` themselves. The
 clocks, uncertainties, case analysis, drivers, loads, exceptions and derates
 are copied as they are. Each file names its reference registers in a comment.
 
-=====  ======  ============  =====================================================  =========  ========
-mode   corner  clock         reference register                                     early      late
-=====  ======  ============  =====================================================  =========  ========
-func   SS      ``clk``       ``u_core.u_output.m_axis_tdata[57]$_DFFE_PP_``         262.644    304.121
-func   SS      ``ring_clk``  ``u_ring.u_node.pushed[3]$_SDFFE_PP0P_``               114.100    134.709
-func   FF      ``clk``       ``u_core.g_unit[0].u_cnu.u_forward.stage0_valid...``   165.297    191.277
-func   FF      ``ring_clk``  ``u_ring.u_fifo.entries[1][5]$_DFFE_PP_``              70.669     82.389
-shift  SS      ``clk``       ``u_core.u_scheduler.table_read_data[3]$_DFF_P_``      259.672    298.736
-shift  SS      ``ring_clk``  ``u_core_reset_in_ring.reset$_DFF_P_``                 117.388    134.594
-shift  FF      ``clk``       ``u_core.u_scheduler.table_read_data[4]$_DFF_P_``      165.713    190.343
-shift  FF      ``ring_clk``  ``u_ring_reset.u_sync.first_stage$_DFF_P_``            75.674     85.650
-=====  ======  ============  =====================================================  =========  ========
+=====  ======  ============  ===================================================================  =======  =======
+mode   corner  clock         reference register                                                   early    late
+=====  ======  ============  ===================================================================  =======  =======
+func   SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_buffer.g_entry[10].stored[105]$_DFF_P_``  235.692  280.812
+func   SS      ``ring_clk``  ``u_ring.u_node.stage_data[22]$_DFFE_PP_``                           98.152   117.467
+func   FF      ``clk``       ``u_core.g_unit[1].u_cnu.u_buffer.g_entry[21].stored[41]$_DFF_P_``   153.939  181.206
+func   FF      ``ring_clk``  ``u_ring.u_fifo.entries[2][4]$_DFFE_PP_``                            60.094   70.859
+shift  SS      ``clk``       ``u_core.u_scheduler.output_start$_SDFF_PP0_``                       234.457  271.797
+shift  SS      ``ring_clk``  ``u_core_reset_in_ring.u_sync.first_stage$_DFF_P_``                  100.938  116.312
+shift  FF      ``clk``       ``u_core.u_scheduler.limit[2]$_DFFE_PP_``                            157.982  181.604
+shift  FF      ``ring_clk``  ``u_ring_reset.reset$_DFF_P_``                                       64.048   73.107
+=====  ======  ============  ===================================================================  =======  =======
 
 Arrivals are in ps and include the 5% derate. The register is chosen anew for
 each layout, mode and corner, so these names change when the layout does.
@@ -354,21 +355,21 @@ Each written SDC is then read into a fresh timer session that holds only the
 kit's libraries, the final netlist and the SPEF. It must read without any
 warning or error, and give the same worst setup and hold slack as the
 project's SDC at that corner for every path group, every port group and every
-port, within 0.5 ps. The largest difference in run 6 was 0.001 ps, which is
-the rounding of the written figures.
+port, within 0.5 ps. The largest difference was 0.001 ps, which is the
+rounding of the written figures.
 
-=====  ======  ===============  ==============  ====================  ===================  ================
-mode   corner  ``clk`` setup    ``clk`` hold    ``ring_clk`` setup    ``ring_clk`` hold    maximum delays
-=====  ======  ===============  ==============  ====================  ===================  ================
-func   SS      16.726           26.760          4,367.918             32.113               483.274
-func   FF      258.247          7.387           4,672.568             9.298                644.482
-shift  SS      4,575.987        50.305          4,531.971             69.719               488.659
-shift  FF      4,756.777        13.427          4,739.577             25.754               645.415
-=====  ======  ===============  ==============  ====================  ===================  ================
+=====  ======  =============  ============  ==================  =================  ==============
+mode   corner  ``clk`` setup  ``clk`` hold  ``ring_clk`` setup  ``ring_clk`` hold  maximum delays
+=====  ======  =============  ============  ==================  =================  ==============
+func   SS      32.810         32.024        4,296.676           37.818             513.773
+func   FF      267.111        11.142        4,631.863           11.466             656.633
+shift  SS      4,553.291      55.059        4,593.236           60.958             522.788
+shift  FF      4,732.712      15.148        4,763.508           20.302             656.235
+=====  ======  =============  ============  ==================  =================  ==============
 
 Slacks are in ps, from the delivered SPEF. The sign-off command extracts its
-own parasitics, so its figures differ slightly (``clk`` setup at SS is 25.9 ps
-there).
+own parasitics, so its figures differ (``clk`` setup at SS is 43.1 ps there,
+``runs/008_closure_signoff.rst``).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -378,7 +379,7 @@ delivered functional SDC of that corner without its ``set_driving_cell``
 lines. With several corners loaded, the fast model would get the slow
 clock-to-output delays and hide hold at the top. The model writer also counts
 the clock port's driver into every arc, which is why the drivers are left out.
-The FF model's clock-to-output delays are at most 0.62 of the SS model's,
+The FF model's clock-to-output delays are at most 0.64 of the SS model's,
 which the check confirms table by table.
 
 The model writer derates the setup and hold arcs with the SDC's 5% on-chip
@@ -392,32 +393,77 @@ since they match nothing outside the macro.
 (``scripts/write_views_lib.py``).
 
 * The cell's area becomes the outline, 235.494 x 168.210 um or
-  39,612.446 um2. The writer gave the area of the cells, 23,630.566 um2.
-* Every arc gets a guard band for the port wires. Your timer sees each port
-  net as the pin's capacitance alone and ignores the wire's resistance. The
-  error that this makes is taken to be at most the net's Elmore delay ``t``
-  from the pin to its farthest load, because the Elmore delay bounds the 50%
-  delay of an RC tree. Setup and hold arcs of an input grow by ``t`` of the
-  input plus ``t`` of its clock. Late clock-to-output arcs grow by ``t`` of
-  the clock, and early ones shrink by it.
+  39,612.446 um2. The writer gave the area of the cells, 23,778.728 um2.
+* Every setup, hold and clock-to-output arc gets a guard band, the sum of the
+  four terms below. Setup and hold arcs and late clock-to-output arcs grow by
+  it, and early clock-to-output arcs shrink by it.
 * The setup arcs of ``rst_n`` and ``ring_rst_n`` get the model's largest
   clock tree delay added back. The SDC bounds a reset path to one period
   without clock latency, but the writer subtracted the latency of the
-  synchronizer's clock, which made the arcs 107 to 110 ps optimistic against
-  that bound at SS. A reset timed synchronously at your level now reads
-  pessimistic, never optimistic.
+  synchronizer's clock, which in run 6 made the arcs 107 to 110 ps optimistic
+  against that bound at SS. A reset timed synchronously at your level now
+  reads pessimistic, never optimistic.
 
-=====================  ===========================  ===========
-port wire              inputs                       ``t`` (ps)
-=====================  ===========================  ===========
-clock                  ``clk``                      7.65
-clock                  ``ring_clk``                 1.29
-input stream           ``s_axis_*``                 up to 5.02
-output stream          ``m_axis_tready``            0.24
-ring in                ``ring_in_*``                up to 8.24
-scan in                ``scan_in[*]``               up to 10.85
-resets                 ``rst_n``, ``ring_rst_n``    10.81, 0.58
-=====================  ===========================  ===========
+==============  ==================================================  ===========  ===========
+term            value                                               largest SS   largest FF
+==============  ==================================================  ===========  ===========
+port wires      ``1.05 (t_in + t_clock)``, at an output             15.02 ps     15.46 ps
+                ``1.05 t_clock``
+interpolation   bound ``e`` of the arc's own tables                 3.92 ps      2.44 ps
+rounding        half the last digit of the writer's tables          0.005 ps     0.005 ps
+writer's timer  ``max(0, d)`` at the arc's port and side            0.20 ps      0.07 ps
+==============  ==================================================  ===========  ===========
+
+Your timer sees each port net as one capacitance at the pin and ignores its
+resistance. The error that this makes is taken to be at most the net's Elmore
+delay ``t`` from the pin to its farthest load, because the Elmore delay bounds
+the 50% delay of an RC tree. The Elmore delay counts every capacitance of the
+tree, so ``t`` adds the load pin's input capacitance from the kit's Liberty at
+the model's corner (the largest of its rise, fall and range values) to the
+wire's own capacitance from the SPEF. This matters where a short net ends at
+a large input. In run 8 ``clk`` reaches a ``BUFx16f_ASAP7_75t_SL`` through
+0.13 fF of wire, which alone gives 0.01 ps, while the buffer's 2.34 fF input
+brings ``t`` to 0.26 ps. The flat timing at SS has that clock 0.20 ps later
+than the top does with the lumped pin. Wires and drivers carry the SDC's 5%
+late derate in the flat timing, so the term is ``1.05 t``.
+
+The table gives ``t`` at SS. At FF it is up to 0.4 ps larger.
+
+=============  =========================  ===========
+port wire      inputs                     ``t`` (ps)
+=============  =========================  ===========
+clock          ``clk``                    0.26
+clock          ``ring_clk``               2.16
+input stream   ``s_axis_*``               up to 9.08
+output stream  ``m_axis_tready``          4.89
+ring in        ``ring_in_*``              up to 9.03
+scan in        ``scan_in[14:0]``          up to 0.16
+scan in        ``scan_in[15]``            7.00
+resets         ``rst_n``, ``ring_rst_n``  12.15, 0.63
+=============  =========================  ===========
+
+Your timer interpolates each table linearly between its index points. The
+error is at most ``h^2 / 8`` times the curvature over an index step ``h``,
+with the curvature taken from the table's own second differences at the ends
+of the step. Each arc takes the largest bound over all steps of its tables
+rather than the bound of the step in use. A clock-to-output delay bends most
+at the first load step, where the wire inside the macro shields the load,
+and the second differences there understate the curvature. In run 8,
+interpolation alone made the SS clock-to-output delay of ``m_axis_tdata[43]``
+at a 5 fF load 0.6 ps too short, against a bound of 1.76 ps for its tables.
+
+The writer gives each table value to 0.01 ps, so rounding moves a value by
+up to 0.005 ps. ``make views`` rounds its own results outward.
+
+The models are written by the router's timer, while the checks below time
+the flat layout with OpenSTA, as sign-off does. The two timers differ. The
+router lets inputs of a gate that carry one signal switch together, which
+shortens the gate's early delay and lengthens its late one, and elsewhere
+their delays differ by about 0.1 ps. ``make views`` therefore also times the
+flat layout with the router under the delivered functional SDC, and takes
+``d``, the router's worst slack at each port and side less OpenSTA's. Where
+``d`` is positive, the model would carry that optimism, so it joins the guard
+band.
 
 Model check
 ~~~~~~~~~~~
@@ -437,42 +483,48 @@ it has a path that the layout lacks, or when any port or group reads better
 through the model than flat by more than the 0.001 ps of rounding. It also
 fails when it reads worse than the tolerance below.
 
-The error that lumping leaves lies between ``-(t_in + t_clock)`` and
-``t_in + t_clock``, and the guard band adds ``t_in + t_clock``. The model can
-therefore read up to ``2 (t_in + t_clock)`` worse than flat at an input, and
-``2 t_clock`` at an output. To that comes the error of linear interpolation
-in the model's tables, ``h^2 / 8`` times the curvature over each index step
-``h``, taken from the tables' own second differences. That is at most
-3.94 ps in the SS model and 2.19 ps in the FF model. A reset pin adds the
-largest clock tree delay less 0.95 of the smallest, since the synchronizer's
-derated latency lies between them. A group's tolerance is the largest of its
-ports'.
+Let ``B`` be the port-wire, interpolation and rounding terms of an arc. At
+a port, the model's slack differs from OpenSTA's flat slack by ``d`` and an
+error between ``-B`` and ``B``, and the guard band takes ``B + max(0, d)``
+off it. The model therefore never reads better than flat, and reads worse by
+at most ``2 B + max(0, -d)``. That is the port's tolerance, over its arcs of
+the checked side. A reset pin adds the largest clock tree delay less 0.95 of
+the smallest, since the synchronizer's derated latency lies between them. A
+group's tolerance is the largest of its ports'.
+
+On the arcs checked, ``max(0, -d)`` was at most 0.43 ps for setup at SS and
+9.86 ps for hold at FF. The large values are hold on the input stream
+(``s_axis_tlast`` 9.86 ps, ``s_axis_tdata`` up to 7.74 ps), whose early paths
+cross gates that the router times with their inputs switching together.
 
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
 group                SS flat    SS model   pessimism  tolerance  FF flat  FF model  pessimism  tolerance
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
-input stream         117.076    104.457    12.619     29.27      12.807   0.478     12.329     27.52
-output stream        37.983     32.087     5.896      19.72      28.811   18.151    10.660     17.97
-ring in              4,367.918  4,367.048  0.870      23.01      9.298    5.856     3.442      21.26
-ring out and status  4,667.287  4,665.042  2.245      6.52       58.682   57.922    0.760      4.78
-scan in              234.411    228.613    5.798      34.13      14.307   -0.444    14.751     32.38
-scan out             250.735    240.293    10.442     19.23      42.748   38.011    4.737      17.48
-resets               483.274    399.695    83.579     148.02     none     none
+input stream         78.276     68.202     10.074     23.09      18.945   11.407    7.538      32.49
+output stream        77.535     69.460     8.075      13.79      20.223   14.108    6.115      13.55
+ring in              4,296.676  4,291.123  5.553      27.73      11.466   3.157     8.309      26.85
+ring out and status  4,656.285  4,649.066  7.219      12.38      58.533   55.595    2.938      8.30
+scan in              240.348    237.339    3.009      25.70      19.660   17.614    2.046      24.72
+scan out             135.410    131.911    3.499      8.36       42.384   40.063    2.321      6.86
+resets               513.773    443.627    70.146     119.38     none     none
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
 
 Slacks are setup at SS and hold at FF, in ps. Each of the 272 ports timed for
-setup and 270 timed for hold passed alone as well. Resets have no hold check,
-since the SDC takes hold off them.
+setup and 270 timed for hold passed alone as well. No port read better
+through the model than flat, and the least pessimism was 1.77 ps at SS and
+1.17 ps at FF. Resets have no hold check, since the SDC takes hold off them.
+The layout of run 6 passes the same check with its own guard bands.
 
-Without the guard bands the same models read up to 2.3 ps optimistic for
-setup at SS and 3.8 ps for hold at FF, both on ``scan_in``. The largest
-error at any port was 0.49 of its bound ``t_in + t_clock`` (``scan_in[15]``,
-hold at SS, 5.9 ps against 12.1 ps).
+Without the guard bands the same models read up to 0.36 ps optimistic for
+setup at SS (``m_axis_tdata[43]``) and 2.29 ps for hold at FF
+(``scan_in[15]``). After ``d``, the largest error at any port was 0.29 of its
+``B`` (``scan_in[15]``, setup at SS, 3.7 ps against 12.9 ps).
 
-The guard band costs hold margin at FF. Through the model, ``scan_in`` reads
--0.4 ps and the input stream 0.5 ps, where the flat layout has 14.3 ps and
-12.8 ps. Time such a port with the netlist and SPEF before you add a hold
-buffer for it.
+The guard band costs hold margin at FF. Through the model, the ring inputs
+read 3.2 ps and the input stream 11.4 ps, where the flat layout has 11.5 ps
+and 18.9 ps. On the layout of run 6, ``scan_in`` read -7.3 ps and the input
+stream -6.0 ps through the model against 14.3 ps and 12.8 ps flat. Time such
+a port with the netlist and SPEF before you add a hold buffer for it.
 
 Abstract
 ~~~~~~~~
@@ -518,33 +570,43 @@ area, so it takes no part in that comparison.
 Bad inputs
 ~~~~~~~~~~
 
-Each check was seen to fail once on a copy of the run 6 views with one fault
-put in by hand.
+Each check was seen to fail once on a copy of the views with one fault put
+in by hand. The checks of the models were seen to fail again on the views of
+run 8, with the guard bands and tolerances above. The other checks are
+unchanged and were made to fail on the views of run 6.
 
-============================  ==============================================  ===================================================
-check                         bad input                                       failure
-============================  ==============================================  ===================================================
-SDC stands alone              project SDC delivered as ``func_SS``            3 lines that need the helper
-SDC reads cleanly             ``set_load`` replaced by the unknown            invalid command name, the session stops and the
+============================  ==============================================  ====================================================  ===
+check                         bad input                                       failure                                               run
+============================  ==============================================  ====================================================  ===
+SDC stands alone              project SDC delivered as ``func_SS``            3 lines that need the helper                          6
+SDC reads cleanly             ``set_load`` replaced by the unknown            invalid command name, the session stops and the       6
                               ``set_output_load`` in ``func_FF``              check fails
-SDC slacks                    one ``-min`` input delay of ``shift_FF``        input stream hold and its ports off by 3.000 ps
+SDC slacks                    one ``-min`` input delay of ``shift_FF``        input stream hold and its ports off by 3.000 ps       6
                               raised by 3 ps
-model arcs                    setup arc of ``s_axis_tvalid`` removed (SS)     1 port without a model path (``s_axis_tvalid``)
-model optimism                setup arcs of ``s_axis_tdata`` lowered by       100 ports optimistic, input stream 18.5 ps
-                              25 ps (SS)                                      optimistic
-FF clock to output            SS model as written delivered as FF             236 tables not faster than SS, FF hold
-                                                                              optimistic on 119 ports
-area                          SS model as written delivered as FF             FF area 23,630.566 um2
-abstract pin edges and        ``clk`` moved 20 um north in the LEF            ``clk`` off its corner and away from its DEF shape
+model arcs                    setup arc of ``s_axis_tvalid`` removed (SS)     1 port without a model path (``s_axis_tvalid``),      8
+                                                                              input stream 53.9 ps optimistic
+model optimism                setup arcs of ``s_axis_tdata`` lowered by       100 ports optimistic, ``s_axis_tdata[0]`` by 17.9 ps  8
+                              25 ps (SS)
+model tolerance               hold arcs of ``s_axis_tdata`` raised by         100 ports beyond their bound, ``s_axis_tdata[0]``     8
+                              25 ps (FF)                                      35.6 ps against 15.9 ps
+writer's timer                one port line removed from the router's flat    the check cannot run: the two timers time different   8
+                              figures (FF)                                    ports
+port wires                    the SLVT buffer library left out of the model   no input capacitance of ``BUFx16f_ASAP7_75t_SL``      8
+                              writer's libraries (SS)                         pin A, no model is written
+FF clock to output            SS model as written delivered as FF             236 tables not faster than SS, FF hold optimistic on  6
+                                                                              119 ports
+area                          SS model as written delivered as FF             FF area 23,630.566 um2                                6
+abstract pin edges and        ``clk`` moved 20 um north in the LEF            ``clk`` off its corner and away from its DEF shape    6
 positions
-abstract obstructions         M7 obstruction removed                          M7 not covered
-============================  ==============================================  ===================================================
+abstract obstructions         M7 obstruction removed                          M7 not covered                                        6
+============================  ==============================================  ====================================================  ===
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 * The GDS is copied from the final layout and not compared with the LEF or
-  the DEF. For run 6 it is the file on which sign-off's DRC and LVS passed.
+  the DEF. Sign-off's DRC and LVS passed on the same layout of run 8, built in
+  a clean folder of its own, and this copy was not compared with that one.
 * The SPEF is the one that the checks time with, but it was not compared with
   sign-off's own extraction.
 * Only functional-mode models are delivered. Scan shift at the top must be
@@ -552,8 +614,10 @@ What was not checked
 * The minimum period and pulse width arcs of the models, and their clock tree
   delays, are not compared with the layout.
 * The models carry no power, noise or typical-corner data.
-* The guard band rests on the Elmore bound, which the check confirms for the
-  characterization driver of the SDC (``BUFx4_ASAP7_75t_L``) and its loads. A
+* The guard band rests on the Elmore bound and on a curvature taken from the
+  tables' own second differences, which can understate it at the ends of an
+  index range. The check confirms both only for the SDC's driver
+  (``BUFx4_ASAP7_75t_L``) and loads, and ``d`` is measured there too. A
   stronger driver or a larger load at your level was not tried.
 * The pin layers are the floorplan's, since the specification names the edges
   only.

@@ -1,16 +1,21 @@
 # Hand-off view timing
 
-# Load the flat layout or a top around the macro's model. The kit's own Liberty warnings (1212)
-# are silenced, since they would bury those of the constraints.
+# Load the flat layout, from its netlist or the router's database, or a top around the macro's
+# model. The kit's own Liberty warnings (1212) are silenced, since they would bury those of the
+# constraints.
 suppress_msg 1212
 foreach library $::env(LIBS) {
     read_liberty $library
 }
 unsuppress_msg 1212
-foreach netlist $::env(NETLISTS) {
-    read_verilog $netlist
+if {[info exists ::env(ODB)]} {
+    read_db $::env(ODB)
+} else {
+    foreach netlist $::env(NETLISTS) {
+        read_verilog $netlist
+    }
+    link_design $::env(TOP)
 }
-link_design $::env(TOP)
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 }

@@ -10,8 +10,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from write_views_lib import (CHECK_TYPES, OUTPUT_TYPES, clock_tree_delay, interpolate, latency_free_ports,
-                             port_wire_delays, read_liberty, table_values, templates, timing_arcs)
+from write_views_lib import (OUTPUT_TYPES, arc_terms, clock_tree_delay, interpolate, late_derate, latency_free_ports,
+                             port_wire_delays, read_liberty, table_rounding, table_values, templates, timer_differences,
+                             timing_arcs)
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -31,6 +32,7 @@ PORT_GROUPS = {
     "resets": ("rst_n", "ring_rst_n"),
 }
 READ_MESSAGES = re.compile(r"warning|error|unknown|invalid|not found|cannot", re.I)
+FILE_NOTE = re.compile(r"^read \S+ generated-by: ")
 
 
 class Check:
@@ -77,7 +79,8 @@ def read_messages(log):
     end = text.find("check views: constraints read")
     if start < 0 or end < 0:
         raise RuntimeError(f"{log} lacks the constraint markers")
-    return [line for line in text[start:end].splitlines()[1:] if READ_MESSAGES.search(line)]
+    # The router notes the origin of each file that it reads, which is no message about the constraints
+    return [line for line in text[start:end].splitlines()[1:] if READ_MESSAGES.search(line) and not FILE_NOTE.match(line)]
 
 
 def text_of(value):
@@ -220,41 +223,6 @@ def liberty_pins(text, root):
     return pins, buses, power, area
 
 
-def interpolation_bound(text, root):
-    """Largest error of linear interpolation in the model's tables, from their own curvature"""
-    shapes = templates(text, root)
-    worst = 0.0
-    for _, _, tables in timing_arcs(text, root):
-        for table in tables:
-            if table.argument not in shapes:
-                continue
-            rows, _, _ = table_values(text, table)
-            axes = shapes[table.argument]
-            if len(axes) == 1:
-                bound = axis_bound(axes[0][1], rows[0])
-            else:
-                bound = max(axis_bound(axes[0][1], [row[j] for row in rows]) for j in range(len(rows[0])))
-                bound += max(axis_bound(axes[1][1], row) for row in rows)
-            worst = max(worst, bound)
-    return worst
-
-
-def axis_bound(points, values):
-    # h^2/8 times the curvature, taken at the ends of each interval
-    worst = 0.0
-    if len(points) < 3:
-        return worst
-    curvature = [None] * len(points)
-    for i in range(1, len(points) - 1):
-        left, right = points[i] - points[i - 1], points[i + 1] - points[i]
-        curvature[i] = abs(2 * ((values[i + 1] - values[i]) / right - (values[i] - values[i - 1]) / left) / (left + right))
-    for i in range(len(points) - 1):
-        ends = [c for c in (curvature[i], curvature[i + 1]) if c is not None]
-        if ends:
-            worst = max(worst, (points[i + 1] - points[i]) ** 2 / 8 * max(ends))
-    return worst
-
-
 def output_delays(text, root):
     """First value of each clock-to-output table, by pin, clock, side and edge"""
     delays = {}
@@ -274,22 +242,26 @@ def group_of(pin):
     return None
 
 
-def tolerances(text, root, wire, free, interpolation):
-    """Largest pessimism that the guard bands and the lumped port wires can give each port"""
+def tolerances(text, root, wire, free, derate, differences, checked):
+    """Largest pessimism that the guard bands and the errors they cover can give each port and side"""
     shapes = templates(text, root)
+    rounding = table_rounding(text, root)
     found = {}
-    for pin, attributes, _ in timing_arcs(text, root):
-        kind = attributes.get("timing_type")
-        if kind not in CHECK_TYPES + OUTPUT_TYPES:
-            continue
+    largest = {"port wires": 0.0, "interpolation": 0.0, "writer's timer": 0.0}
+    for pin, attributes, _, side, _, lumped, interpolation in arc_terms(text, root, shapes, wire, derate):
         clock = attributes["related_pin"]
-        bound = 2 * (wire.get(pin, 0.0) + wire[clock]) if kind in CHECK_TYPES else 2 * wire[clock]
-        if kind.startswith("setup") and pin in free:
-            points, largest = clock_tree_delay(text, root, shapes, clock)
+        writer = max(0.0, -differences.get((pin, side), 0.0))
+        bound = 2 * (lumped + interpolation + rounding) + writer
+        if attributes["timing_type"].startswith("setup") and pin in free:
+            points, largest_tree = clock_tree_delay(text, root, shapes, clock)
             smallest = min_tree_delay(text, root, shapes, clock, points)
-            bound += max(high - EARLY_DERATE * low for high, low in zip(largest, smallest))
-        found[pin] = max(found.get(pin, 0.0), bound + interpolation)
-    return found
+            bound += max(high - EARLY_DERATE * low for high, low in zip(largest_tree, smallest))
+        found[(pin, side)] = max(found.get((pin, side), 0.0), bound)
+        if side != checked:
+            continue
+        for name, value in (("port wires", lumped), ("interpolation", interpolation), ("writer's timer", writer)):
+            largest[name] = max(largest[name], value)
+    return found, largest
 
 
 def min_tree_delay(text, root, shapes, clock, points):
@@ -338,17 +310,23 @@ def check_sdc(check, work, views):
                 check.expect(keys and not unmatched and worst <= SDC_TOLERANCE_PS, f"sdc {name} {label}", detail)
 
 
-def check_models(check, work, views, wire, free):
+def check_models(check, work, views, spef, libraries, sdc):
+    free = latency_free_ports(sdc)
+    derate = late_derate(sdc)
     for corner in CORNERS:
         side = MODEL_CHECK[corner]
         text, root = read_liberty(views / f"ezhou_ldpc_{corner}.lib")
-        interpolation = interpolation_bound(text, root)
-        limits = tolerances(text, root, wire, free, interpolation)
+        wire = port_wire_delays(spef, libraries[corner].split())
+        differences = timer_differences(work / f"func_{corner}_flat.tsv", work / f"func_{corner}_writer.tsv")
+        limits, largest = tolerances(text, root, wire, free, derate, differences, side)
         flat = read_figures(work / f"func_{corner}_flat.tsv")
         model = read_figures(work / f"model_{corner}.tsv")
         messages = read_messages(work / f"model_{corner}.log")
         check.expect(not messages, f"model {corner} top reads cleanly", f"{len(messages)} messages while reading the SDC"
                      + (f": {messages[0].strip()}" if messages else ""))
+        messages = read_messages(work / f"func_{corner}_writer.log")
+        check.expect(not messages, f"model {corner} writer's flat timing reads cleanly",
+                     f"{len(messages)} messages while reading the SDC" + (f": {messages[0].strip()}" if messages else ""))
 
         # Every port that the layout times has a path through the model, and no other
         timed = {key[1] for key in flat if key[0] == "port" and key[2] == side}
@@ -364,20 +342,21 @@ def check_models(check, work, views, wire, free):
             pessimism = flat[("port", port, side)] - model[("port", port, side)]
             if pessimism < -ROUNDING_PS:
                 optimistic.append(f"{port} {pessimism:.3f}")
-            elif pessimism > limits.get(port, 0.0):
-                loose.append(f"{port} {pessimism:.3f} of {limits.get(port, 0.0):.2f}")
+            elif pessimism > limits.get((port, side), 0.0):
+                loose.append(f"{port} {pessimism:.3f} of {limits.get((port, side), 0.0):.2f}")
         check.expect(timed and not optimistic and not loose, f"model {corner} {side} ports",
                      f"{len(timed & modelled)} ports, {len(optimistic)} optimistic, {len(loose)} beyond their bound"
                      + (f": {(optimistic + loose)[0]} ps" if optimistic or loose else ""))
 
-        print(f"model {corner}: worst {side} slack in ps, flat against model; interpolation bound {interpolation:.2f} ps", flush=True)
+        print(f"model {corner}: worst {side} slack in ps, flat against model; largest terms "
+              + ", ".join(f"{name} {value:.2f}" for name, value in largest.items()) + " ps", flush=True)
         for group in PORT_GROUPS:
             key = ("group", group, side)
             if key not in flat or key not in model:
                 check.expect(False, f"model {corner} {group}", "no figure from one of the sessions")
                 continue
             first, second = flat[key], model[key]
-            limit = max((limits.get(port, 0.0) for port in timed if group_of(port) == group), default=0.0)
+            limit = max((limits.get((port, side), 0.0) for port in timed if group_of(port) == group), default=0.0)
             if first is None or second is None:
                 ok = first is None and second is None
                 detail = f"flat {text_of(first)}, model {text_of(second)}"
@@ -567,9 +546,7 @@ def main():
                 fail(str(error))
 
     check_sdc(check, work, views)
-    wire = port_wire_delays(args.spef)
-    free = latency_free_ports(args.sdc)
-    check_models(check, work, views, wire, free)
+    check_models(check, work, views, args.spef, libraries, args.sdc)
     check_corners(check, views)
     design = read_def(args.def_path)
     lef = check_pins(check, views, args.netlist, design)
