@@ -329,9 +329,10 @@ Mutants
 The mutant draw of sign-off is answered with tests, never with changes to
 the design.
 
-The last sign-off run (run 6) caught 29 of 30 mutants over all modules (the
-bar is 26) and 20 of 20 in control logic (the bar is 14), with one more
-control mutant proved equivalent and replaced. The table lists mutant 19,
+The last sign-off runs (runs 8 and 9, as run 6 before the scheduler's table
+change) caught 29 of 30 mutants over all modules (the bar is 26) and 20 of
+20 in control logic (the bar is 14), with one more control mutant proved
+equivalent and replaced. The table lists mutant 19,
 which survives, and the three survivors of run 4 and run 5 that later checks
 and cases catch.
 

@@ -108,6 +108,28 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 77,331
      - 15,523
      - ``008_closure_signoff.rst``
+   * - 9
+     - N = 2, at 73ac444
+     - clean rebuild, whole sign-off PASS, record equal
+     - +43.1
+     - 0
+     - +10.9 (FF)
+     - 12 edges
+     - 0
+     - 77,331
+     - 15,523
+     - ``009_release.rst``
+   * - 10
+     - N = 2, at 73ac444
+     - release run on run 9's build
+     - +43.1
+     - 0
+     - +10.9 (FF)
+     - 12 edges
+     - 0
+     - 77,331
+     - 15,523
+     - ``009_release.rst``
 
 RTL freeze
 ----------

@@ -1,0 +1,93 @@
+Release 1.0
+===========
+
+Release 1.0 is the Ezhou-LDPC decoder macro as signed off by run 10
+at commit 5d7b9eb. Its RTL is that of commit 73ac444, frozen at
+ecda317 with the one change that ``runs/index.rst`` records. Its layout is
+the one of runs 8 and 9, which each rebuilt it from an empty build folder
+and gave the same figures, and run 10 read run 9's build.
+
+Sign-off
+--------
+
+The release was built in a fresh clone with an empty build folder:
+
+#. At commit b05e86f, ``make signoff`` rebuilt the layout, ran the whole
+   sign-off command (run 9) and then every project check. Its record check
+   found all 24 figures equal to ``runs/signoff.csv``, which run 8 wrote.
+#. The clone was then brought to commit 5d7b9eb. It differs from b05e86f
+   only in the view scripts (``views.mk``, ``flow/check_views.tcl`` and
+   two files in ``scripts/``) and the integration notes, which neither the
+   layout stages nor the sign-off command read, so no stage ran again.
+   ``make views`` wrote the hand-off views, checked them against the layout
+   and wrote their manifest.
+#. ``signoff run signoff/ezhou_ldpc.toml --release`` ran the whole sign-off
+   command again at 5d7b9eb with the release bars (run 10).
+
+Run 10 read the design, constraint and flow files of 5d7b9eb, and the
+commits after it change only documents.
+
+Run 9 and run 10 both ended::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ezhou_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+Every project check passed on the layout of run 9 (``runs/009_release.rst``),
+and ``signoff/pending`` is empty. The figures are those of the README's
+table, from run 8, which runs 9 and 10 reproduced.
+
+Contents
+--------
+
+The repository holds everything that rebuilds the macro: the RTL (``rtl/``),
+the constraints (``constraints/``), the layout flow (``flow/`` and the
+``Makefile``), the sign-off configuration and limits (``signoff/``), the
+testbench and its cases (``tb/``, ``tests/``), the reference model
+(``model/``), the project checks (``scripts/``, ``checks.mk``) and the tool
+layer (``tools/``). The documents are listed in the README.
+
+Hand-off views
+--------------
+
+The views are never committed. ``make views`` writes them into
+``build/ezhou_ldpc/views/`` from the final layout, and
+``doc/integration.rst`` (Hand-off views) describes each file, how its
+figures were obtained and how it was checked. The manifest of the release
+build:
+
+::
+
+  # Ezhou-LDPC hand-off views
+  commit 5d7b9eb9bbd396db1a34731e30b511dd9efc4da1
+  work tree clean
+
+     133942824  2f6f46134e3018a75f1c33e010a6a83eba23b1d7a743b9ba741ba9a56cfb03d6  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        762279  3e98caddb0cce163f826ad0b945deeaeb38c9e8fb554b13e886649bf9d55c28e  ezhou_ldpc_SS.lib
+        758448  6337d407dd211b7e3921bbd3d0fb2471cd1e1af04af35ce53c88a8b0aed1fbef  ezhou_ldpc_FF.lib
+      13466533  1450ba1ab59bc3530a1ce72751b35febbf76f1dd6ec531a4a038121aa82d1d95  ezhou_ldpc.v
+     119262015  cf3484c4b900a0d574c4e8e853ddda0b5ce2947421157f35c74410ab445db26f  ezhou_ldpc.spef
+          5188  d62847339e2fe08d19009ebeb83bc287b33355c16c4ae7504fd122a990900c5d  ezhou_ldpc_func_SS.sdc
+          5184  ca18d50f392800fee5e215a46f9ed7c8bb187e8e253b5cac83f2f55fceec1b19  ezhou_ldpc_func_FF.sdc
+          5158  f2785e69dbb5cb6a2d365099386d26aa85488b27acc6fbb1540e50fb202f606b  ezhou_ldpc_shift_SS.sdc
+          5124  41f65d8ae2937fac4ba07a8735677ea086b7e661a5cb5d500be936c87ae6dfe4  ezhou_ldpc_shift_FF.sdc
+
+Open and unchecked
+------------------
+
+* The design is 77,331 cells against the plan's 49,000, because each
+  check-node unit is twice its estimate, and it uses two units instead of
+  three (within the 98,000-cell limit and the iteration-time limit).
+* The SRAM clock pins are clocked with their wrapper registers instead of
+  one buffer stage ahead. The plan (Clock tree) states the lead that the
+  flow reaches, and hold buffers meet the SRAM inputs' hold.
+* Mutant 19 survives the sign-off draw and is proved equivalent at the
+  scheduler from any reset, not from a power-up that clocks the unit first.
+* Every timing, power and drop figure that involves an SRAM rests on its
+  typical-only view and is an estimate. The SS and FF timing views of the
+  macro carry that estimate into the top level.
+* The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's
+  metal and vias to the cells' pins and extracted no device.
+* The check-node units are not fenced, and the placer interleaves them.

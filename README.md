@@ -24,17 +24,20 @@ signal nets. Clock tree, tap cells and the buffers that the flow adds are
 grey, and fill and decap cells light grey. The routed layout of run 6 is in
 `doc/images/ezhou_ldpc.png`.
 
-**Status: signed off.** Run 8, the whole sign-off command on the layout
-rebuilt from an empty build folder in a fresh clone at commit 7b17fea, gave
-SIGNOFF PASS with 28 checks passed, and every project check passed on the
-same layout (`doc/checks.rst`). It also renewed `runs/signoff.csv`. The RTL
-was frozen at ecda317 and changed once since, at 73ac444, for the reason in
-`runs/index.rst`. `runs/` has the table of runs and a record of each.
+**Status: release 1.0, signed off.** Release 1.0 is commit 5d7b9eb
+(`doc/release.rst`). In a fresh clone with an empty build folder, `make
+signoff` rebuilt the layout and gave SIGNOFF PASS with 29 checks (run 9, its
+record equal to run 8's figures), every project check passed, `make views`
+passed all its checks and wrote the manifest, and `signoff run
+signoff/ezhou_ldpc.toml --release` at 5d7b9eb gave SIGNOFF PASS with 29
+checks and nothing open (run 10). The RTL was frozen at ecda317 and changed
+once since, at 73ac444, for the reason in `runs/index.rst`. `runs/` has the
+table of runs and a record of each.
 
 ## Targets and results
 
-Figures come from run 8 and from `make checks` and `make report-sram` on the
-same layout. Timing and power figures rest on the SRAMs' typical-only views,
+Figures come from run 8 (commit 7b17fea) and from `make checks` and `make
+report-sram` on the same layout, which runs 9 and 10 reproduced. Timing and power figures rest on the SRAMs' typical-only views,
 so they are estimates.
 
 | target | limit | measured | source |
@@ -118,4 +121,5 @@ and the step that each runs are listed in `tools/README.rst`, and
 * `doc/verification.rst`, `doc/checks.rst`: the testbench and the project's checks.
 * `doc/design_review.rst`: faults found in the plan and what covers each.
 * `doc/integration.rst`: notes for the top level.
+* `doc/release.rst`: release 1.0, its sign-off runs and the manifest of its views.
 * `runs/`: the table of runs and a record of each run that decided something.
