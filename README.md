@@ -84,9 +84,11 @@ so they are estimates.
   exception lists when it destroys the plain flops, and reads the SDC again
   before it places. `make check-exceptions` checks that every session of
   the flow does so.
-* The hand-off timing models carry guard bands for the port wires, so a few
-  ports read up to about 15 ps pessimistic through the model
-  (`doc/integration.rst`, Hand-off views).
+* The hand-off timing models carry guard bands for the port wires and for
+  the router's timing of inputs that switch together, so the port groups
+  read 2 to 10 ps pessimistic through the models (70 ps on the resets), and
+  the ring inputs keep only 3.2 ps of hold at FF through the model against
+  11.5 ps flat (`doc/integration.rst`, Hand-off views).
 
 ## Using the repository
 
