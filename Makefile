@@ -1,7 +1,20 @@
 # Ezhou-LDPC build
 
 PROJECT_DIR := $(abspath .)
-BUILD ?= build/ezhou_ldpc
+
+# Speed grade. Empty builds release 1.0 at 1,125 MHz; GRADE=1250 builds the 1,250 MHz grade of the
+# same RTL, outline and pins. Each grade has its own level name, build folder, sign-off configuration
+# and design description. The constraints take the core period from EZHOU_CORE_PERIOD_PS, and the
+# crossing and reset bounds with it; the grade's own layout settings are in flow/grade_GRADE.mk.
+GRADE ?=
+LEVEL := ezhou_ldpc$(if $(GRADE),_$(GRADE))
+BUILD ?= build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+ifneq ($(GRADE),)
+export EZHOU_GRADE := $(GRADE)
+export EZHOU_CORE_PERIOD_PS := $(shell echo $$(( (1000000 + $(GRADE) / 2) / $(GRADE) )))
+endif
+FLOW_CONFIG := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk)
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -39,13 +52,13 @@ all: final
 # the previous stage's signature, since a hook can change a database and leave its DEF alike.
 define signature
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sed 's| .*/| |' > $@.new
+	@{ sha256sum $(1) | sed 's| .*/| |'; $(if $(2),echo "$(2)";) } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "$@ changed"; }
 endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call signature,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl)
+	$(call signature,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,core period $(or $(EZHOU_CORE_PERIOD_PS),889) ps)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(words $(RTL_FILES)) sources"
@@ -56,7 +69,7 @@ synth: $(NETLIST)
 
 # Floorplan, macros, taps and power grid
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	$(call signature,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SDC) flow/floorplan.py flow/config.mk flow/pdn.tcl)
+	$(call signature,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SDC) flow/floorplan.py $(FLOW_CONFIG) flow/pdn.tcl)
 
 $(FLOORPLAN_DIR)/ezhou_ldpc.def: $(FLOORPLAN_DIR)/inputs.sha
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out $(FLOORPLAN_DIR)
@@ -70,7 +83,7 @@ floorplan: $(FLOORPLAN_DIR)/ezhou_ldpc.def
 
 # Scan flops, first placement and chains
 $(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(FLOORPLAN_DIR)/inputs.sha $(FLOORPLAN_DIR)/ezhou_ldpc.def flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.mk)
+	$(call signature,$(FLOORPLAN_DIR)/inputs.sha $(FLOORPLAN_DIR)/ezhou_ldpc.def flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_CONFIG))
 
 $(SCAN_DIR)/ezhou_ldpc.def: $(SCAN_DIR)/inputs.sha
 	mkdir -p $(SCAN_DIR)
@@ -82,7 +95,7 @@ scan: $(SCAN_DIR)/ezhou_ldpc.def
 
 # Global placement, scan enable tree, resizing and legalization
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(SCAN_DIR)/inputs.sha $(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/place_padding.tcl flow/config.mk)
+	$(call signature,$(SCAN_DIR)/inputs.sha $(SCAN_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(LAYOUT_SDC) flow/scan_enable.tcl flow/place_padding.tcl $(FLOW_CONFIG))
 
 # Global placement is followed by the stock resizing and legalization, so that the
 # keep-out and supply checks see cells on their rows.
@@ -113,7 +126,7 @@ endef
 
 # Clock tree, with timing repaired behind it
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(PLACE_DIR)/inputs.sha $(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/report_stage.tcl flow/config.mk)
+	$(call signature,$(PLACE_DIR)/inputs.sha $(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/report_stage.tcl $(FLOW_CONFIG))
 
 $(CTS_DIR)/ezhou_ldpc.def: $(CTS_DIR)/inputs.sha
 	$(ORFS) do-4_1_cts do-4_cts
@@ -124,7 +137,7 @@ cts: $(CTS_DIR)/ezhou_ldpc.def
 
 # Global and detailed routing, with filler and decap cells
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(CTS_DIR)/inputs.sha $(CTS_DIR)/ezhou_ldpc.def flow/config.mk)
+	$(call signature,$(CTS_DIR)/inputs.sha $(CTS_DIR)/ezhou_ldpc.def $(FLOW_CONFIG))
 
 $(ROUTE_DIR)/ezhou_ldpc.def: $(ROUTE_DIR)/inputs.sha
 	$(ORFS) do-5_1_grt
@@ -151,7 +164,7 @@ eco: $(ECO_DIR)/ezhou_ldpc.def
 
 # Final report and GDS merge, copied to where sign-off reads them
 $(FINAL_DIR)/inputs.sha: $(ECO_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(ECO_DIR)/inputs.sha $(ECO_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl flow/config.mk)
+	$(call signature,$(ECO_DIR)/inputs.sha $(ECO_DIR)/ezhou_ldpc.def flow/final_setup.tcl flow/report_stage.tcl $(FLOW_CONFIG))
 
 $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -164,7 +177,7 @@ final: $(FINAL_DIR)/ezhou_ldpc.gds
 
 # Bump feed points for the drop analysis, placed on the final M9 straps
 bumps: $(FINAL_DIR)/ezhou_ldpc.gds
-	$(PYTHON) flow/bumps.py --def $(FINAL_DIR)/ezhou_ldpc.def --toml signoff/ezhou_ldpc.toml
+	$(PYTHON) flow/bumps.py --def $(FINAL_DIR)/ezhou_ldpc.def --toml signoff/ezhou_ldpc_common.toml
 
 # Checks against the floorplan and scan targets
 check-floorplan: $(PLACE_DIR)/ezhou_ldpc.def
@@ -190,7 +203,7 @@ equivalence-placed: $(PLACE_DIR)/ezhou_ldpc.def
 
 # Constraints and taps before routing
 early: $(PLACE_DIR)/ezhou_ldpc.def
-	signoff run signoff/ezhou_ldpc.toml --early $(PLACE_DIR)/ezhou_ldpc.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/ezhou_ldpc.def
 
 # Layout picture
 picture: $(BUILD)/picture/ezhou_ldpc.png
@@ -207,19 +220,28 @@ readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/readme_picture.py
 
 ci-flow: place check-floorplan early equivalence equivalence-placed
 
+# Design description of the grade, written from design.json with the grade's core period
+.PHONY: grade-design check-grade-design
+grade-design:
+	@test -n "$(GRADE)" || { echo "grade-design: give GRADE"; exit 1; }
+	$(PYTHON) scripts/write_grade_design.py --period-ps $(EZHOU_CORE_PERIOD_PS) --out design_$(GRADE).json
+check-grade-design:
+	@test -n "$(GRADE)" || { echo "check-grade-design: give GRADE"; exit 1; }
+	$(PYTHON) scripts/write_grade_design.py --period-ps $(EZHOU_CORE_PERIOD_PS) --out design_$(GRADE).json --check
+
 # Model self-test, testbench and mutants on the RTL
 model-test:
 	$(PYTHON) model/test_model.py
 
 bench:
-	signoff run signoff/ezhou_ldpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Whole sign-off from a clean checkout: layout to GDS with its ECO, the
 # sign-off command, then the project's own checks. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: final bumps
-	signoff run signoff/ezhou_ldpc.toml -j 6 --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # Continuous integration: the README's test command
@@ -239,3 +261,20 @@ include formal.mk
 
 # Tables of the integration notes, generated from the layout
 include integration.mk
+
+# Worst setup endpoints of a stage at SS, grouped by where they start and end
+# (STAGE=3_place, 4_cts, 5_1_grt or 6_final; the stage's database must exist)
+ENDPOINT_STAGE ?= 4_cts
+ENDPOINT_COUNT ?= 200
+.PHONY: report-endpoints
+report-endpoints:
+	@mkdir -p $(BUILD)/endpoints
+	LIBS="$(SLOW_LIBS)" ODB=$(RESULTS)/$(ENDPOINT_STAGE).odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		PARASITICS=$(if $(filter 6_final,$(ENDPOINT_STAGE)),extraction,placement) \
+		PROPAGATED=$(if $(filter 3_%,$(ENDPOINT_STAGE)),0,1) COUNT=$(ENDPOINT_COUNT) \
+		OUT=$(BUILD)/endpoints/$(ENDPOINT_STAGE).json.raw \
+		$(PNR) -exit scripts/report_endpoints.tcl > $(BUILD)/endpoints/$(ENDPOINT_STAGE).log 2>&1 \
+		|| { tail -20 $(BUILD)/endpoints/$(ENDPOINT_STAGE).log; exit 1; }
+	$(PYTHON) scripts/report_endpoints.py --paths $(BUILD)/endpoints/$(ENDPOINT_STAGE).json.raw \
+		--log $(BUILD)/endpoints/$(ENDPOINT_STAGE).log --stage "$(LEVEL) $(ENDPOINT_STAGE)" --count $(ENDPOINT_COUNT) \
+		--out $(BUILD)/endpoints/$(ENDPOINT_STAGE).json | tee $(BUILD)/endpoints/$(ENDPOINT_STAGE).txt

@@ -1,6 +1,6 @@
 # Project checks beyond the sign-off command
 
-CHECKS := build/checks
+CHECKS := build/checks$(if $(GRADE),_$(GRADE))
 CHECK_NETLIST ?= $(FINAL_DIR)/ezhou_ldpc.v
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(SCAN_DIR)/chains.txt

@@ -3,7 +3,7 @@
 # Tables of doc/integration.rst, written from the layout and sign-off run in $(BUILD).
 # LAYOUT_RUN and LAYOUT_COMMIT name that layout in the tables' first line, so they must
 # be given, for example LAYOUT_RUN=7 LAYOUT_COMMIT=abc1234.
-INTEGRATION_WORK ?= build/integration
+INTEGRATION_WORK ?= build/integration$(if $(GRADE),_$(GRADE))
 INTEGRATION_TABLES ?= doc/tables
 
 .PHONY: integration-tables

@@ -2,8 +2,16 @@
 
 # Times in ps, loads in fF
 
+# Core period of the speed grade: 889 ps at 1,125 MHz, unless the grade's configuration sets
+# EZHOU_CORE_PERIOD_PS. The crossing and reset bounds are one core period, so they follow it.
+if {[info exists ::env(EZHOU_CORE_PERIOD_PS)]} {
+    set core_period $::env(EZHOU_CORE_PERIOD_PS)
+} else {
+    set core_period 889
+}
+
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -60,17 +68,17 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # Each reset reaches only two-flop synchronizers, so its path is bounded to one core period without clock latency.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A reset edge has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Clock-domain crossings
 # Ring-to-core paths end at synchronizers or at FIFO entries that are read only after a synchronized
 # Gray pointer has moved, so they are bounded to one core period without clock latency.
-set_max_delay 889 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 # Core-to-ring paths end at synchronizers or at mirror bits that are read only after a synchronized
 # toggle, so they get the same bound.
-set_max_delay 889 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 # The clocks are asynchronous, so a ring-to-core crossing has no hold relation.
 set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 # Nor has a core-to-ring crossing.

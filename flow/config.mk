@@ -74,3 +74,8 @@ export SKIP_REPORT_METRICS = 1
 
 # Final report, with resistance on the power mesh layers
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_setup.tcl
+
+# A faster speed grade keeps everything above and adds its own settings
+ifneq ($(EZHOU_GRADE),)
+include $(FLOW_DIR)grade_$(EZHOU_GRADE).mk
+endif
