@@ -244,8 +244,11 @@ signoff: final bumps
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
-# Continuous integration: the README's test command
+# Continuous integration: the README's test command, release 1.0's steps and then the
+# 1,250 MHz grade's design description, flow through placement, floorplan and scan check
+# and early sign-off
 ci: model-test bench formal-mutant19 ci-flow
+	$(MAKE) GRADE=1250 check-grade-design place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

@@ -14,8 +14,8 @@ POWER_RUNS := workload idle partial
 
 include tools/checks.mk
 
-.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults report-sram
-checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram
+.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults report-sram report-hold
+checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-hold
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -151,3 +151,8 @@ report-sram:
 		|| { tail -5 $(CHECKS)/sram/fast.log; exit 1; }
 	$(PYTHON) scripts/report_sram_clock.py --def $(FINAL_DIR)/ezhou_ldpc.def --slow $(CHECKS)/sram/slow.txt \
 		--fast $(CHECKS)/sram/fast.txt --out $(CHECKS)/sram/sram.json
+
+# Hold buffers of the final layout by class: scan shift paths, SRAM inputs, other functional paths
+report-hold:
+	@mkdir -p $(CHECKS)/hold
+	$(PYTHON) scripts/report_hold_buffers.py --def $(FINAL_DIR)/ezhou_ldpc.def --level $(LEVEL) --out $(CHECKS)/hold/hold.json

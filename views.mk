@@ -1,6 +1,8 @@
 # Ezhou-LDPC hand-off views
 
 VIEWS_DIR := $(BUILD)/views
+# A speed grade's LEF is checked against release 1.0's, so 1.0's views are built first
+BASE_VIEWS_DIR ?= build/ezhou_ldpc/views
 VIEWS_WORK := $(BUILD)/views-work
 VIEWS_TIMER := sta -no_splash -exit
 VIEWS_FILES := ezhou_ldpc.gds ezhou_ldpc.lef ezhou_ldpc_SS.lib ezhou_ldpc_FF.lib ezhou_ldpc.v ezhou_ldpc.spef \
@@ -49,10 +51,12 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --netlist $(FINAL_DIR)/ezhou_ldpc.v \
 		--spef $(RESULTS)/6_final.spef --def $(FINAL_DIR)/ezhou_ldpc.def --sdc $(FUNC_SDC) \
 		--slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" \
-		--timer "$(VIEWS_TIMER) -threads 1" --script flow/check_views.tcl --jobs $(THREADS)
+		--timer "$(VIEWS_TIMER) -threads 1" --script flow/check_views.tcl --jobs $(THREADS) \
+		$(if $(GRADE),--base-lef $(BASE_VIEWS_DIR)/ezhou_ldpc.lef)
 
 	# List the views with their sizes, sums and the commit that built them
 	{ echo "# Ezhou-LDPC hand-off views"; \
+	  echo "level $(LEVEL), core clock $(or $(EZHOU_CORE_PERIOD_PS),889) ps"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changed=$$(git status --porcelain | wc -l); \
 	  if [ $$changed -eq 0 ]; then echo "work tree clean"; else echo "work tree not clean, $$changed paths changed"; fi; \

@@ -154,3 +154,55 @@ bank row                8 x 16.72 um wide, 42 um tall, pairs    north edge
                         facing channels of about 17 um
 check-sum pair          2 x 16.72 um wide, 84 um tall           south-east corner
 ======================  ======================================  ============
+
+Speed grade 1,250 MHz
+---------------------
+
+The faster bin of the controller runs ``clk`` at 1,250 MHz, a period of
+800 ps. The grade is built from the same RTL, in the same outline, with the
+same pins and the same SRAM placement as release 1.0, and is signed off at
+the same corners, margins and port budgets. Only two figures of the
+constraints change: the core period, and with it the bound on every clock
+crossing and reset path, which is one core period (longest maximum delay
+800 ps). Both come from one variable, ``EZHOU_CORE_PERIOD_PS``, which the
+grade's sign-off configuration sets in each mode and ``make GRADE=1250``
+exports to the flow; without it the constraints give release 1.0's 889 ps.
+
+Period budget at SS 0.63 V 100 C:
+
+==========================================  ======================  ========
+item                                        derivation              value
+==========================================  ======================  ========
+period                                      1 / 1,250 MHz           800 ps
+register to register, after uncertainty     800 - 30                770 ps
+  less 5% late derate on cells and wires    770 / 1.05              733 ps
+  gate levels at about 58 ps each           733 / 58                12 to 13
+input stream, port to first register        800 - 355 - 30,         395 ps
+                                            / 1.05
+output stream, last register to port        800 - 400 - 30,         352 ps
+                                            / 1.05
+SRAM read, clock to output                  218 ps typical,         240 ps
+                                            + 10% derate
+crossing and reset bound                    one core period         800 ps
+==========================================  ======================  ========
+
+Release 1.0 gives 818 ps to the same register-to-register path, so the
+grade has 85 ps (10%) less, about one and a half gate levels. The deepest
+cones of 1.0 are the check-node unit's backward-sweep rank compare and the
+search's minimum trees, at 14 to 16 levels with under 5 ps of wire, so the
+grade is closed on those cones: synthesis is run against the 800 ps clock
+so that it maps them for the shorter period, and the timing repairs after
+placement, after the clock tree and on the routed layout work against it
+too. Lower threshold voltage on those cones, sizing, fences for the units
+and useful skew remain in reserve; the run index says which a run used.
+The stream ports keep a register next to each pin, which leaves the port
+budgets above with several gate levels to spare, and the SRAM read still
+fits one cycle between its wrapper registers.
+
+The grade keeps every other target of release 1.0: scan shift at 100 MHz in
+16 chains, insertion delay within 350 ps and skew within 80 ps at SS with the
+SRAM clock pins, SLVT at most 32% of cells, at least 85% of flops gated, IR
+drop within 3% a rail, idle power at most 15% and partial load at most 40%
+of full load, M8 and M9 for power only, and the die of 39,612 um2. Its runs
+are listed in the run index with their grade, and its layout settings
+beyond release 1.0's are in ``flow/grade_1250.mk``.

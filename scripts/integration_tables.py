@@ -779,13 +779,22 @@ def read_grid(path):
     return stripes
 
 
-def read_feeds(path):
+def included(path):
     with open(need(path), "rb") as handle:
-        try:
-            config = tomllib.load(handle)
-        except tomllib.TOMLDecodeError as error:
-            raise common.CheckError(f"{path}: {error}")
-    sources = config.get("power", {}).get("sources", {})
+        include = tomllib.load(handle).get("include", [])
+    return [ROOT / name for name in ([include] if isinstance(include, str) else include)]
+
+
+def read_feeds(path):
+    # The feed points may stand in the configuration or in a file that it includes
+    sources = {}
+    for name in [path, *included(path)]:
+        with open(need(name), "rb") as handle:
+            try:
+                config = tomllib.load(handle)
+            except tomllib.TOMLDecodeError as error:
+                raise common.CheckError(f"{name}: {error}")
+        sources.update(config.get("power", {}).get("sources", {}))
     if set(sources) != {"VDD", "VSS"}:
         raise common.CheckError(f"{path}: [power] sources for {sorted(sources)}, expected VDD and VSS")
     bumps = {}
