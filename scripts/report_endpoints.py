@@ -10,7 +10,7 @@ import argparse
 import json
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 # Ordered rules: the first whose pattern matches "start -> end" names the group
@@ -28,6 +28,10 @@ GROUPS = [
     ("loader and output", r"u_loader|u_output"),
     ("write queue", r"u_write_queue|u_queue"),
 ]
+
+
+# Output pins of the kit's cells: each cell on a path is counted once, at its output
+OUTPUTS = {"Y", "Q", "QN", "SN", "CON", "GCLK"}
 
 
 def module(name):
@@ -85,12 +89,18 @@ def main():
                     cell_delay += step
                     depth += 1
             previous = (point, arrival)
+        flavours = Counter()
+        for point in data_points:
+            cell = point.get("cell", "")
+            if point.get("instance") and "ASAP7_75t_" in cell and point.get("pin", "").rsplit("/", 1)[-1] in OUTPUTS:
+                flavours[cell.rsplit("_", 1)[-1]] += 1
         key = f"{start} -> {end}"
         name = next((group for group, pattern in GROUPS if re.search(pattern, key)), None)
         if name is None:
             name = f"{module(start)} -> {module(end)}"
         groups[name].append({"start": start, "end": end, "slack": slack, "depth": depth,
-                             "cell": cell_delay, "wire": wire_delay})
+                             "cell": cell_delay, "wire": wire_delay,
+                             "vt": "/".join(f"{flavours[f]}{f}" for f in ("SL", "L", "R"))})
 
     rows = []
     for name, items in groups.items():
@@ -99,7 +109,7 @@ def main():
         rows.append({"group": name, "endpoints": len(items), "worst_ps": round(worst["slack"], 1),
                      "tns_ps": round(negative, 1), "tns_share_pct": round(100.0 * negative / tns, 1) if tns < 0 else 0.0,
                      "worst_depth": worst["depth"], "worst_cell_ps": round(worst["cell"], 1),
-                     "worst_wire_ps": round(worst["wire"], 1), "worst_start": worst["start"], "worst_end": worst["end"]})
+                     "worst_wire_ps": round(worst["wire"], 1), "worst_vt": worst["vt"], "worst_start": worst["start"], "worst_end": worst["end"]})
     rows.sort(key=lambda row: row["worst_ps"])
     summary = {"stage": args.stage, "wns_ps": float(wns_match.group(1)), "tns_ps": tns,
                "violating_endpoints": int(count_match.group(1)), "endpoints_read": len(checks), "groups": rows}
@@ -110,7 +120,7 @@ def main():
     for row in rows:
         print(f"{row['group'][:44]:44} {row['endpoints']:5d} {row['worst_ps']:7.1f} {row['tns_ps']:9.1f} "
               f"{row['tns_share_pct']:5.1f}% {row['worst_depth']:5d} {row['worst_cell_ps']:6.1f} {row['worst_wire_ps']:6.1f}")
-        print(f"    {row['worst_start']} -> {row['worst_end']}")
+        print(f"    {row['worst_start']} -> {row['worst_end']}, cells {row['worst_vt']} (SLVT/LVT/RVT)")
 
 
 if __name__ == "__main__":
