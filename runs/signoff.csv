@@ -21,3 +21,25 @@ ezhou_ldpc,synth_cells,77331
 ezhou_ldpc,timed_endpoints,91908
 ezhou_ldpc,unit_iteration_cycles,6476
 ezhou_ldpc,wire_length_um,695567
+ezhou_ldpc_1250,bench_check_units,2
+ezhou_ldpc_1250,bench_idle_end_ns,11589
+ezhou_ldpc_1250,bench_idle_start_ns,2549
+ezhou_ldpc_1250,bench_iteration_cycles,3238
+ezhou_ldpc_1250,bench_partial_end_ns,151447
+ezhou_ldpc_1250,bench_partial_start_ns,2349
+ezhou_ldpc_1250,bench_workload_end_ns,32387
+ezhou_ldpc_1250,bench_workload_start_ns,2350
+ezhou_ldpc_1250,cell_area_um2,15496.2
+ezhou_ldpc_1250,core_area_um2,38601.6
+ezhou_ldpc_1250,die_area_um2,39612.4
+ezhou_ldpc_1250,excepted_endpoints,316
+ezhou_ldpc_1250,exceptions,14
+ezhou_ldpc_1250,hold_slack_ns,0.010184
+ezhou_ldpc_1250,max_delays_ns,0.8
+ezhou_ldpc_1250,period_ns,0.8
+ezhou_ldpc_1250,power_mw,87.5086
+ezhou_ldpc_1250,setup_slack_ns,0.023649
+ezhou_ldpc_1250,synth_cells,78197
+ezhou_ldpc_1250,timed_endpoints,91908
+ezhou_ldpc_1250,unit_iteration_cycles,6476
+ezhou_ldpc_1250,wire_length_um,677574
