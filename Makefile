@@ -15,6 +15,8 @@ export EZHOU_GRADE := $(GRADE)
 export EZHOU_CORE_PERIOD_PS := $(shell echo $$(( (1000000 + $(GRADE) / 2) / $(GRADE) )))
 endif
 FLOW_CONFIG := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk)
+# The bench runs the core clock at the grade's period, as the sign-off command runs it
+BENCH_PERIOD := $(if $(GRADE),+period_ns=$(shell awk 'BEGIN { print $(EZHOU_CORE_PERIOD_PS) / 1000 }'))
 PYTHON ?= python3
 
 include tools/tools.mk

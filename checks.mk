@@ -70,12 +70,12 @@ check-power:
 		$(abspath tb/ezhou_ldpc_tb.sv) > $(CHECKS)/power/files.f
 	for run in $(POWER_RUNS); do \
 		echo "power: $$run run on the final netlist"; \
-		$(call check_simulate,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.log,+test=$$run); \
+		$(call check_simulate,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.log,+test=$$run $(BENCH_PERIOD)); \
 		$(PYTHON) scripts/check_power.py window --log $(CHECKS)/power/$$run.log --run $$run \
 			> $(CHECKS)/power/$$run.window || exit 1; \
 		read start end < $(CHECKS)/power/$$run.window; \
 		echo "power: $$run activity from $$start to $$end ps"; \
-		$(call check_activity,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.activity.log,+test=$$run,\
+		$(call check_activity,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.activity.log,+test=$$run $(BENCH_PERIOD),\
 			$(CHECKS)/power/$$run.raw.saif,$$start,$$end); \
 		! grep -E "BENCH FAIL|error:" $(CHECKS)/power/$$run.activity.log || exit 1; \
 		$(PYTHON) scripts/check_power.py normalize --input $(CHECKS)/power/$$run.raw.saif \
