@@ -14,7 +14,7 @@ POWER_RUNS := workload idle partial
 
 include tools/checks.mk
 
-.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults report-sram report-hold
+.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-hold
 checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-hold
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
@@ -156,3 +156,19 @@ report-sram:
 report-hold:
 	@mkdir -p $(CHECKS)/hold
 	$(PYTHON) scripts/report_hold_buffers.py --def $(FINAL_DIR)/ezhou_ldpc.def --level $(LEVEL) --out $(CHECKS)/hold/hold.json
+
+# The speed-grade checks on bad inputs: a design description whose clock drifted from the
+# grade's period, and a LEF with one pin moved against release 1.0's
+check-grade-faults:
+	@mkdir -p $(CHECKS)/grade-faults
+	@echo "fault: grade design description with the core clock at 0.85 ns"
+	sed 's/"period_ns": 0.8,/"period_ns": 0.85,/' design_1250.json > $(CHECKS)/grade-faults/design.json
+	-$(PYTHON) scripts/write_grade_design.py --period-ps 800 --out $(CHECKS)/grade-faults/design.json --check \
+		> $(CHECKS)/grade-faults/design.log 2>&1
+	$(call expect_failure,$(CHECKS)/grade-faults/design.log,^FAIL grade design,grade design)
+	@echo "fault: grade LEF with pin clk moved by 0.1 um"
+	perl -0pe 's/(PIN clk\b.*?RECT\s+)([-0-9.]+)/$$1 . ($$2 + 0.1)/se' $(BASE_VIEWS_DIR)/ezhou_ldpc.lef \
+		> $(CHECKS)/grade-faults/moved_pin.lef
+	-$(PYTHON) scripts/compare_lef.py --lef $(CHECKS)/grade-faults/moved_pin.lef --base $(BASE_VIEWS_DIR)/ezhou_ldpc.lef \
+		> $(CHECKS)/grade-faults/lef.log 2>&1
+	$(call expect_failure,$(CHECKS)/grade-faults/lef.log,^FAIL lef: .*clk,grade LEF)

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the whole design. Setup and hold slack are
+Each row is one run of the flow on the whole design, at the core clock of its
+speed grade: 1,125 MHz (release 1.0, 889 ps) or 1,250 MHz (800 ps). Setup and hold slack are
 read at SS 0.63 V 100 C with 5% OCV and the specification's uncertainty.
 Before the clock tree is built the clocks are ideal, and every figure that
 involves an SRAM rests on its typical-only view, so it is an estimate.
@@ -10,6 +11,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
    :header-rows: 1
 
    * - run
+     - grade
      - RTL
      - stage reached
      - WNS (ps)
@@ -21,6 +23,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - cell area (um2)
      - record
    * - 1
+     - 1,125 MHz
      - N = 3, after 99b4aba
      - global placement
      - +25.3
@@ -32,6 +35,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 16,568
      - ``001_first_synthesis.rst``
    * - 2
+     - 1,125 MHz
      - N = 3, at 5f98ece
      - GDS
      - +36.7
@@ -43,6 +47,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 17,032
      - ``002_three_units_routed.rst``
    * - 3
+     - 1,125 MHz
      - N = 2, at 33f7ab9
      - GDS, whole sign-off
      - +29.6
@@ -54,6 +59,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,404
      - ``003_first_signoff.rst``
    * - 4
+     - 1,125 MHz
      - N = 2, at ecda317
      - GDS, whole sign-off PASS
      - +25.9
@@ -65,6 +71,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,375
      - ``004_signoff_pass.rst``
    * - 5
+     - 1,125 MHz
      - N = 2, at ecda317
      - clean rebuild, whole sign-off PASS
      - +25.9
@@ -76,6 +83,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,375
      - ``005_clean_rebuild.rst``
    * - 6
+     - 1,125 MHz
      - N = 2, at ecda317
      - whole sign-off PASS, new cases
      - +25.9
@@ -87,6 +95,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,375
      - ``006_mutant_cases.rst``
    * - 7
+     - 1,125 MHz
      - N = 2, at 73ac444
      - whole sign-off FAIL (port buffer, record)
      - +42.9
@@ -98,6 +107,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,521
      - ``007_closure_fixes.rst``
    * - 8
+     - 1,125 MHz
      - N = 2, at 73ac444
      - clean rebuild, whole sign-off PASS
      - +43.1
@@ -109,6 +119,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,523
      - ``008_closure_signoff.rst``
    * - 9
+     - 1,125 MHz
      - N = 2, at 73ac444
      - clean rebuild, whole sign-off PASS, record equal
      - +43.1
@@ -120,6 +131,7 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 15,523
      - ``009_release.rst``
    * - 10
+     - 1,125 MHz
      - N = 2, at 73ac444
      - release run on run 9's build
      - +43.1
@@ -130,6 +142,18 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 77,331
      - 15,523
      - ``009_release.rst``
+   * - 11
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - GDS, whole sign-off PASS, record written
+     - +23.6
+     - 0
+     - +10.2 (FF)
+     - 3 edges
+     - 0
+     - 78,197
+     - 15,496
+     - ``010_grade_1250.rst``
 
 RTL freeze
 ----------

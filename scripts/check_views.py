@@ -424,21 +424,6 @@ def expected_side(pin):
     return None, None, None
 
 
-def check_base_lef(check, lef, base_path):
-    """A speed grade is a drop-in for release 1.0: same macro name, size and every pin alike"""
-    if not base_path.exists():
-        check.expect(False, "pins as release 1.0", f"no LEF of release 1.0 at {base_path}; build its views first")
-        return
-    base = read_lef(base_path)
-    differ = sorted(name for name in set(lef["pins"]) | set(base["pins"])
-                    if lef["pins"].get(name) != base["pins"].get(name))
-    check.expect(lef["name"] == base["name"] and lef["size"] == base["size"] and lef["origin"] == base["origin"],
-                 "outline as release 1.0", f"{lef['name']} {lef['size']} against {base['name']} {base['size']}")
-    check.expect(not differ and len(lef["pins"]) == len(base["pins"]), "pins as release 1.0",
-                 f"{len(lef['pins'])} pins, {len(differ)} differ in direction, use, layer or shape from {base_path}"
-                 + (f": {', '.join(differ[:4])}" if differ else ""))
-
-
 def check_abstract(check, lef, design):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -526,8 +511,6 @@ def main():
     parser.add_argument("--timer", required=True)
     parser.add_argument("--script", required=True)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--base-lef", type=Path,
-                        help="LEF of release 1.0, whose outline and pins a speed grade must repeat exactly")
     args = parser.parse_args()
     views, work = args.views, args.work
     libraries = {"SS": args.slow_libs, "FF": args.fast_libs}
@@ -568,8 +551,6 @@ def main():
     design = read_def(args.def_path)
     lef = check_pins(check, views, args.netlist, design)
     check_abstract(check, lef, design)
-    if args.base_lef:
-        check_base_lef(check, lef, args.base_lef)
 
     if check.failures:
         fail(f"views: {check.failures} checks failed")
