@@ -66,7 +66,13 @@ exception lists             none dropped        27 session logs, 4 lists dropped
                                                 and read again
 ==========================  ==================  ===================================  ======
 
-A check that misses its limit has a row in ``signoff/pending`` with its figure.
+A check that misses its limit has a row in ``tb/pending`` with its figure.
+
+Every check runs on either speed grade: ``make GRADE=1250 checks`` reads the
+1,250 MHz grade's layout under ``build/ezhou_ldpc_1250/``, writes under
+``build/checks_1250/``, and runs the power benches at the grade's 0.8 ns core
+clock, as the sign-off command runs its bench. The figures above are release
+1.0's; the grade's are in the README and in ``runs/``.
 
 Scan shift
 ----------
@@ -274,6 +280,33 @@ power               workload and idle activity swapped       idle 1,681% at SS a
 exceptions          placement log with the SDC read after    3_1_place_gp_skip_io.log drops 4 exception
                     the scan swap removed                    lists and never reads the SDC again
 ==================  =======================================  ==============================================
+
+Two more checks belong to the speed grade. ``make GRADE=1250
+check-grade-design`` fails when ``design_1250.json`` differs from
+``design.json`` with the core clock at the grade's period, and ``make
+GRADE=1250 views`` fails when the grade's LEF differs from release 1.0's in
+outline or in any pin (``scripts/compare_lef.py``). ``make GRADE=1250
+check-grade-faults`` gave these failures on bad inputs:
+
+==================  =======================================  ==============================================
+check               bad input                                failure
+==================  =======================================  ==============================================
+grade description   core clock at 0.85 ns in a copy of       the copy differs from ``design.json`` with the
+                    ``design_1250.json``                     clock at 0.8 ns
+grade LEF           pin ``clk`` of release 1.0's LEF moved   1 of 305 pins differ: ``clk``
+                    by 0.1 um
+==================  =======================================  ==============================================
+
+Hold buffers
+------------
+
+``make report-hold`` (part of ``make checks``) counts the hold buffers of the
+final layout by class. It follows each cell that hold repair added through the
+buffers behind it to the pins it feeds: an SRAM input puts it in the SRAM
+class, only scan inputs and ``scan_out`` ports in the scan shift class, and
+anything else in the functional class. Shift-path buffers are further split by
+whether launch and capture flop hang on the same leaf clock net. It is a
+report with no limit; ``runs/010_grade_1250.rst`` gives both grades' figures.
 
 ``make checks`` took about 8 minutes on the last layout, most of it in the
 three activity simulations, and ``make check-faults`` took under 2 minutes.
