@@ -218,7 +218,7 @@ $(BUILD)/picture/ezhou_ldpc.png: $(FINAL_DIR)/ezhou_ldpc.gds flow/picture.tcl
 readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/readme_picture.py
 	mkdir -p doc/images
 	$(PYTHON) flow/readme_picture.py --def $(FINAL_DIR)/ezhou_ldpc.def \
-		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out doc/images/ezhou_ldpc_units.png
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out doc/images/$(LEVEL)_units.png
 
 ci-flow: place check-floorplan early equivalence equivalence-placed
 
