@@ -621,3 +621,46 @@ What was not checked
   stronger driver or a larger load at your level was not tried.
 * The pin layers are the floorplan's, since the specification names the edges
   only.
+
+Speed grade 1,250 MHz
+---------------------
+
+The macro also comes in a faster grade, level ``ezhou_ldpc_1250``, for a
+controller that runs ``clk`` at 1,250 MHz (800 ps). It is built from the same
+RTL, in the same outline, with the same pins, SRAM placement, power grid,
+bumps and scan chains (``doc/plan.rst``, Speed grade 1,250 MHz). A top level
+takes one grade or the other: both deliver the cell ``ezhou_ldpc`` with the
+same file names, in ``build/ezhou_ldpc/views/`` for release 1.0 and in
+``build/ezhou_ldpc_1250/views/`` for the grade, written by ``make views`` and
+``make GRADE=1250 views``.
+
+What is the same
+~~~~~~~~~~~~~~~~
+
+* The LEF: ``make GRADE=1250 views`` fails unless the grade's LEF has release
+  1.0's macro name, size, origin and every pin alike in direction, use,
+  layer and shape (``scripts/compare_lef.py``). The pin table above holds
+  for both grades.
+* The port budgets in picoseconds, drivers and loads, so a channel data
+  buffer that meets them for release 1.0 meets them for the grade, counted
+  from the grade's own mean arrival.
+* The ring clock, the resets, the scan ports and chains, and the supply
+  pins.
+
+What differs
+~~~~~~~~~~~~
+
+* ``clk`` must be driven at 1,250 MHz or slower. The delivered SDC files give
+  a period of 800 ps and bound every crossing and reset path to 800 ps.
+* The clock tree and its arrivals. The grade's table below was written from
+  its own layout; balance the channel data buffer's flops to its mean at
+  each corner.
+* The timing models (``ezhou_ldpc_SS.lib``, ``ezhou_ldpc_FF.lib``), the
+  netlist, the SPEF and the GDS, which are the grade's own layout.
+* Power: the same work takes the same number of cycles in a shorter time,
+  so full-load power rises (table below). The drop of the macro stays within
+  the same limit.
+
+.. include:: tables/ezhou_ldpc_1250/clock_insertion.rst
+
+.. include:: tables/ezhou_ldpc_1250/power_drop.rst
