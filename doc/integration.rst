@@ -658,8 +658,21 @@ What differs
 * The timing models (``ezhou_ldpc_SS.lib``, ``ezhou_ldpc_FF.lib``), the
   netlist, the SPEF and the GDS, which are the grade's own layout.
 * Power: the same work takes the same number of cycles in a shorter time,
-  so full-load power rises (table below). The drop of the macro stays within
-  the same limit.
+  so full-load power rises, from 82.1 to 87.5 mW in the sign-off workload at
+  TT (runs 8 and 11). The drop of the macro rises from 1.20% and 1.42% to
+  1.38% and 1.48% of VDD and VSS (table below), within the same limit, and
+  leaves the top level at least 1.51%.
+
+The grade's pin, supply, grid and feed-point tables equal release 1.0's above.
+Its scan chains have the same clocks and lengths, but other flops at their
+ends, since the chains are stitched by location on the grade's own
+placement. All eight tables are in ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
+integration-tables`` from the layout of run 13.
+
+The grade's port table differs from release 1.0's only in the period of
+``clk`` and in the bound on the reset pins:
+
+.. include:: tables/ezhou_ldpc_1250/ports.rst
 
 .. include:: tables/ezhou_ldpc_1250/clock_insertion.rst
 
