@@ -53,7 +53,10 @@ def fail(message):
 # Timer sessions
 
 def run_timer(timer, script, environment, log):
-    env = dict(os.environ, **environment)
+    # The delivered files are read as a top level reads them, without the grade's period in the
+    # environment, so a file that still depends on it times at the wrong period and fails
+    env = {name: value for name, value in os.environ.items() if name != "EZHOU_CORE_PERIOD_PS"}
+    env.update(environment)
     with open(log, "w") as out:
         result = subprocess.run(timer.split() + [script], env=env, stdout=out, stderr=subprocess.STDOUT)
     figures = Path(environment["FIGURES"])
@@ -282,7 +285,7 @@ def check_sdc(check, work, views):
         for corner in CORNERS:
             name = f"{mode} {corner}"
             text = (views / f"ezhou_ldpc_{mode}_{corner}.sdc").read_text()
-            leftovers = re.findall(r"^(?:\s*source\s.*|.*(?:at_mean_arrival|mean_clock_arrival|/opt/signoff|-reference_pin).*)$", text, re.M)
+            leftovers = re.findall(r"^(?:\s*source\s.*|.*(?:at_mean_arrival|mean_clock_arrival|/opt/signoff|-reference_pin|::env|\$core_period).*)$", text, re.M)
             check.expect(not leftovers, f"sdc {name} stands alone", f"{len(leftovers)} lines that need the helper"
                          + (f": {leftovers[0].strip()}" if leftovers else ""))
             messages = read_messages(work / f"{mode}_{corner}_flat.log")

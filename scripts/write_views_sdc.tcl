@@ -43,7 +43,28 @@ dict for {name clock} $references {
 set mode_title [string trim [lindex [split $source_text "\n"] 0] "# "]
 set lines [list "# $mode_title, $corner" \
     "# Written from [file tail $::env(SDC)] with the clock arrivals of the final layout at $corner"]
+# The project SDC takes the core period of its grade from the environment; the written file
+# gives it as a number, so that it reads the same wherever it is used
+if {![info exists ::core_period]} {
+    error "views sdc: \$core_period is not set after reading $::env(SDC)"
+}
+set skipping 0
 foreach line [lrange [split $source_text "\n"] 1 end] {
+    if {$skipping} {
+        if {[regexp {^\}\s*$} $line]} {
+            set skipping 0
+        }
+        continue
+    }
+    if {[regexp {^if \{\[info exists ::env\(EZHOU_CORE_PERIOD_PS\)\]\}} $line]} {
+        while {[string match "#*" [lindex $lines end]]} {
+            set lines [lrange $lines 0 end-1]
+        }
+        lappend lines "# Core period of this grade: $::core_period ps. The crossing and reset bounds are one core period."
+        set skipping 1
+        continue
+    }
+    set line [string map [list {$core_period} $::core_period] $line]
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
         set title {}
         while {[string match "#*" [lindex $lines end]]} {

@@ -71,11 +71,11 @@ the SRAMs' typical-only views, so they are estimates.
 | starting utilization, outline aspect | 54%, 1.4 | 54.02%, 1.4000 | 54.25%, 1.4000 | floorplan check |
 | SLVT share | at most 32% of cells | 6.67% | 5.50% | project check |
 | flops behind clock gates | at least 85% | 99.73% | 99.73% | project check |
-| static IR drop, VDD and VSS | at most 3% per rail | 1.20% and 1.42% | GRADE_IR | sign-off |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.20% and 1.42% | 1.38% and 1.48% | sign-off |
 | full-load power, sign-off workload at TT | (none) | 82.1 mW (run 8) | 87.5 mW (run 11) | sign-off |
-| full-load standard-cell power, SS and TT | (none) | BASE_FULL | GRADE_FULL | project check |
-| idle standard-cell power at SS (TT beside) | at most 15% of full load | 5.95% (TT 3.02%) | GRADE_IDLE | project check |
-| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 29.35% (TT 26.86%) | GRADE_PARTIAL | project check |
+| full-load standard-cell power, SS and TT | (none) | 26.78 mW at SS, 32.42 mW at TT (run 12) | 29.16 mW at SS, 35.41 mW at TT (run 13) | project check |
+| idle standard-cell power at SS (TT beside) | at most 15% of full load | 5.95% (TT 3.02%) | 5.46% (TT 2.87%, run 13) | project check |
+| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 29.35% (TT 26.86%) | 28.88% (TT 26.75%, run 13) | project check |
 | hold buffers, of them on scan shift paths and SRAM inputs | (none) | 9,802: 8,261 and 330 | 8,727: 7,458 and 319 | `make report-hold` |
 | scan | 16 chains, every flop | 16 chains shift, 22,422 flops | 16 chains shift, 22,422 flops | project check |
 | DRC, LVS, routing, antennas | no marker | pass | pass | sign-off |
