@@ -1,5 +1,70 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a second speed grade of the macro. Both grades are the same
+RTL (commit 73ac444, frozen at ecda317), in the same outline, with the same
+pins and SRAM placement:
+
+=================  ===================  =======================================  ==========================
+grade              level                configuration                            build folder
+=================  ===================  =======================================  ==========================
+1,125 MHz          ``ezhou_ldpc``       ``signoff/ezhou_ldpc.toml``              ``build/ezhou_ldpc/``
+1,250 MHz          ``ezhou_ldpc_1250``  ``signoff/ezhou_ldpc_1250.toml``         ``build/ezhou_ldpc_1250/``
+=================  ===================  =======================================  ==========================
+
+The 1,125 MHz grade is release 1.0's layout, rebuilt bit for bit. The
+1,250 MHz grade is release 1.0's flow at 800 ps with nothing else changed
+(``runs/010_grade_1250.rst``); its constraints differ from release 1.0's only
+in the core period and the crossing and reset bound, both taken from one
+variable that its configuration sets.
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 was built in a fresh clone with an empty build folder
+(``runs/011_release_1_1.rst``):
+
+#. ``make final`` and ``make GRADE=1250 final`` at a8fc986, each final DEF
+   equal to that of its earlier build (runs 9 and 11).
+#. ``make signoff`` and ``make GRADE=1250 signoff`` at b42d9c0: SIGNOFF PASS
+   with 29 checks each, the record checks equal to release 1.0's rows and to
+   the grade's rows that run 11 wrote (runs 12 and 13), then every project
+   check of each grade.
+#. At f17f983, ``make views`` and ``make GRADE=1250 views``, each passing all
+   its checks, the grade's LEF equal to release 1.0's.
+#. At f17f983, ``signoff run signoff/ezhou_ldpc.toml --release`` (run 14) and
+   ``signoff run signoff/ezhou_ldpc_1250.toml --release`` (run 15).
+
+RELEASE_RUNS
+
+Runs 12 to 15 read the design, constraint and flow files of the release
+commit; commits b42d9c0 to f17f983 change none that the layout stages or the
+sign-off command read.
+
+Views
+~~~~~
+
+MANIFESTS
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0's list below stands for both grades, with these additions:
+
+* The 1,250 MHz grade keeps +10.2 ps of hold at FF and +23.6 ps of setup at
+  SS. It closed with synthesis against 800 ps alone, so SLVT, sizing, fences
+  and useful skew remain unused.
+* Both grades deliver the cell ``ezhou_ldpc`` under the same file names; a
+  top level takes one grade's views.
+* About 85% of each grade's hold buffers sit on scan shift paths, because
+  the chains are stitched by location across clock-gate branches.
+* ``tb/pending`` is empty for both grades.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the Ezhou-LDPC decoder macro as signed off by run 10
 at commit 5d7b9eb. Its RTL is that of commit 73ac444, frozen at
@@ -8,7 +73,7 @@ the one of runs 8 and 9, which each rebuilt it from an empty build folder
 and gave the same figures, and run 10 read run 9's build.
 
 Sign-off
---------
+~~~~~~~~
 
 The release was built in a fresh clone with an empty build folder:
 
@@ -39,7 +104,7 @@ and ``signoff/pending`` is empty. The figures are those of the README's
 table, from run 8, which runs 9 and 10 reproduced.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds everything that rebuilds the macro: the RTL (``rtl/``),
 the constraints (``constraints/``), the layout flow (``flow/`` and the
@@ -49,7 +114,7 @@ testbench and its cases (``tb/``, ``tests/``), the reference model
 layer (``tools/``). The documents are listed in the README.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are never committed. ``make views`` writes them into
 ``build/ezhou_ldpc/views/`` from the final layout, and
@@ -75,7 +140,7 @@ build:
           5124  41f65d8ae2937fac4ba07a8735677ea086b7e661a5cb5d500be936c87ae6dfe4  ezhou_ldpc_shift_FF.sdc
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * The design is 77,331 cells against the plan's 49,000, because each
   check-node unit is twice its estimate, and it uses two units instead of

@@ -154,6 +154,54 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 78,197
      - 15,496
      - ``010_grade_1250.rst``
+   * - 12
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - clean rebuild, whole sign-off PASS, record equal
+     - +43.1
+     - 0
+     - +10.9 (FF)
+     - 12 edges
+     - 0
+     - 77,331
+     - 15,523
+     - ``011_release_1_1.rst``
+   * - 13
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - clean rebuild, whole sign-off PASS, record equal
+     - +23.6
+     - 0
+     - +10.2 (FF)
+     - 3 edges
+     - 0
+     - 78,197
+     - 15,496
+     - ``011_release_1_1.rst``
+   * - 14
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - release run on run 12's build
+     - +43.1
+     - 0
+     - +10.9 (FF)
+     - 12 edges
+     - 0
+     - 77,331
+     - 15,523
+     - ``011_release_1_1.rst``
+   * - 15
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - release run on run 13's build
+     - +23.6
+     - 0
+     - +10.2 (FF)
+     - 3 edges
+     - 0
+     - 78,197
+     - 15,496
+     - ``011_release_1_1.rst``
 
 RTL freeze
 ----------
