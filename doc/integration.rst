@@ -669,6 +669,13 @@ ends, since the chains are stitched by location on the grade's own
 placement. All eight tables are in ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
 integration-tables`` from the layout of run 13.
 
+``make GRADE=1250 views`` at commit f17f983, on the layout of run 13, passed
+every check that release 1.0's views pass. Through the grade's models the port
+groups read 1.9 to 16.5 ps pessimistic at SS and 1.6 to 8.3 ps at FF (56.4 ps
+on the resets at SS), never optimistic; the ring inputs keep 3.9 ps of hold at
+FF through the model against 12.0 ps flat, as in release 1.0 (3.2 against
+11.5 ps). The delivered SDC files give the period and the bounds as 800 ps.
+
 The grade's port table differs from release 1.0's only in the period of
 ``clk`` and in the bound on the reset pins:
 

@@ -85,7 +85,20 @@ period variable (six such lines in each file built at f5c0414), and runs the
 check's sessions without the grade's period set. Both grades' views were then
 built again at f17f983.
 
-VIEWS_RESULT
+At f17f983, in the release clone with a clean work tree, ``make views``
+and then ``make GRADE=1250 views`` each ended with all checks passed, and the
+grade's LEF compared equal to release 1.0's::
+
+  views: all checks passed
+  PASS lef: ezhou_ldpc 235.494 x 168.21 um and 305 pins equal to build/ezhou_ldpc/views/ezhou_ldpc.lef
+
+Every port of both grades' models reads pessimistic against flat timing, and
+none beyond its bound. Release 1.0's LEF, Liberty, netlist and SPEF have the
+same sums as in the views of release 1.0 (``doc/release.rst``); its SDC files
+differ only in the comment that now states the period. Its GDS has the
+same size and differs in 1,464 bytes, the first at byte 18, which is where a
+GDS file keeps the dates of the library and of each structure; the
+differing bytes were not decoded one by one. The manifests are in ``doc/release.rst``.
 
 Release runs 14 and 15
 ----------------------
