@@ -38,7 +38,19 @@ Release 1.1 was built in a fresh clone with an empty build folder
 #. At f17f983, ``signoff run signoff/ezhou_ldpc.toml --release`` (run 14) and
    ``signoff run signoff/ezhou_ldpc_1250.toml --release`` (run 15).
 
-RELEASE_RUNS
+Runs 14 and 15 both ended with the release bars met and nothing open
+(``runs/excerpts/014_release_verdicts.txt`` and ``015_release_verdicts.txt``)::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ezhou_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ezhou_ldpc_1250: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Each report marks its run as a release. Release 1.1 is commit f17f983,
+tagged ``v1.1``; the commits after it change only documents and records.
 
 Runs 12 to 15 read the design, constraint and flow files of the release
 commit; commits b42d9c0 to f17f983 change none that the layout stages or the
@@ -47,7 +59,48 @@ sign-off command read.
 Views
 ~~~~~
 
-MANIFESTS
+The views are never committed. ``make views`` and ``make GRADE=1250 views``
+write them from each grade's final layout; ``doc/integration.rst`` (Hand-off
+views, and Speed grade 1,250 MHz) describes them. The manifests of the
+release build:
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc, core clock 889 ps
+  commit f17f983273fa3d8d3d34396ac6a7509926621b04
+  work tree clean
+
+     133942824  1eaa7b954254212c801678908f487d7b9210f09fb4881b029c1ee675e4844a82  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        762279  3e98caddb0cce163f826ad0b945deeaeb38c9e8fb554b13e886649bf9d55c28e  ezhou_ldpc_SS.lib
+        758448  6337d407dd211b7e3921bbd3d0fb2471cd1e1af04af35ce53c88a8b0aed1fbef  ezhou_ldpc_FF.lib
+      13466533  1450ba1ab59bc3530a1ce72751b35febbf76f1dd6ec531a4a038121aa82d1d95  ezhou_ldpc.v
+     119262015  cf3484c4b900a0d574c4e8e853ddda0b5ce2947421157f35c74410ab445db26f  ezhou_ldpc.spef
+          5277  e1bc3e12c53f5ff97ef436342ab4b025b771f10039654427cf8fc08b55bddb00  ezhou_ldpc_func_SS.sdc
+          5273  4c20573aa63006c5f60ab5f11369801ac161c27b0a18be9ce807bbab77b39dfa  ezhou_ldpc_func_FF.sdc
+          5247  db5c1e5a964208f5099d29a2ac63d258395bf80dc684916b1fc4c1fbdd3d823e  ezhou_ldpc_shift_SS.sdc
+          5213  d0d58a98f3d1b49c7cdf203eec5710063d1bebafd5c113ee85d7037f1dc5151f  ezhou_ldpc_shift_FF.sdc
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_1250, core clock 800 ps
+  commit f17f983273fa3d8d3d34396ac6a7509926621b04
+  work tree clean
+
+     133843344  4ea5de3752e266b823d9d84bbb57b92a0b455af5cb8a66a929eaedf8e2e34654  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        753189  aaadabdfc0fb586c91f923d8855943e0ed729f7d8177340baa53cc9795dbee67  ezhou_ldpc_SS.lib
+        755956  e03f15519df293f9e17b7d9b55defb9eba82a00080b1ce2b51bda6383bdededb  ezhou_ldpc_FF.lib
+      13441801  6e10e26be407df73ed0026a509c1280619453f506f38600844972c21c7428e3e  ezhou_ldpc.v
+     117228810  a9aa06ee0ee9bc53876f274af6fc007daa6d472924d5a15965954ef305625586  ezhou_ldpc.spef
+          5283  d1966cb17d699f5f1b503a704cef41b492fe05e5050c4ff2f6a2f612d744b2a0  ezhou_ldpc_func_SS.sdc
+          5275  2c8ab03a774e126826fa573b951ebf22185595c35fe06ccf60410541b231e18f  ezhou_ldpc_func_FF.sdc
+          5233  3ad1a5c445c80175b52a3b2db5bbb6b7b9eb9bbf80bfaeee44359995aa8f598c  ezhou_ldpc_shift_SS.sdc
+          5231  188791cf9ad6de9de0dc5032dff16d2e416c6e0083e77a02b74e6aaa3ee7b419  ezhou_ldpc_shift_FF.sdc
+
+The two LEF files are the same file, as the grade's view check requires.
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~

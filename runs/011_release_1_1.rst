@@ -103,7 +103,25 @@ differing bytes were not decoded one by one. The manifests are in ``doc/release.
 Release runs 14 and 15
 ----------------------
 
-RELEASE_RESULT
+At f17f983, ``signoff run signoff/ezhou_ldpc.toml --release`` (run 14) and
+``signoff run signoff/ezhou_ldpc_1250.toml --release`` (run 15) ran side by
+side, 4 jobs each, on the builds of runs 12 and 13, each with an output folder
+of its own (``signoff-release``) so that the folders of runs 12 and 13 stayed
+for the tables and checks. Both passed the release bars with nothing open,
+each in about 60 minutes (``excerpts/014_release_verdicts.txt``,
+``excerpts/015_release_verdicts.txt``)::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ezhou_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ezhou_ldpc_1250: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Their figures equal those of runs 12 and 13. ``bash .ci/run`` in a clean
+clone of 4468bd7, whose code equals f17f983's, passed 12 steps of 12 in 17
+minutes, with the release runs sharing the machine.
 
 Failed or unchecked
 -------------------

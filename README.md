@@ -28,7 +28,7 @@ readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east with less interleaving.
 
 **Status: release 1.1, both grades signed off.** Release 1.1 is commit
-RELEASE_COMMIT (`doc/release.rst`, Release 1.1). It holds two grades of the
+f17f983, tagged `v1.1` (`doc/release.rst`, Release 1.1). It holds two grades of the
 same RTL, outline and pins:
 
 * **1,125 MHz, level `ezhou_ldpc` (release 1.0's grade).** In a fresh clone
