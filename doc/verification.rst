@@ -38,6 +38,13 @@ plusarg                default       meaning
 ``+trace_ring``                      print every ring flit in and out
 =====================  ============  ===================================================
 
+The sign-off command adds ``+period_ns`` from the design description of each
+grade: 0.889 for release 1.0 (``design.json``) and 0.8 for the 1,250 MHz grade
+(``design_1250.json``). The bench and its cases are the same for both grades
+and were not changed for the grade; its 15 runs and the 22 gate-level runs
+passed at 0.8 ns in runs 11, 13 and 15, and the project's power check runs
+the grade's power benches at 0.8 ns too.
+
 The bench draws its gaps, back-pressure and idle data from its own
 xorshift generators, so a run repeats exactly for a seed in any simulator.
 ``ring_clk`` starts with a phase offset drawn from the seed, and the two
