@@ -115,6 +115,8 @@ Release 1.0's list below stands for both grades, with these additions:
 * About 85% of each grade's hold buffers sit on scan shift paths, because
   the chains are stitched by location across clock-gate branches.
 * ``tb/pending`` is empty for both grades.
+* ``make check-faults`` ran on both release layouts after the release runs,
+  and every project check failed on its bad input (``runs/011_release_1_1.rst``).
 
 Release 1.0
 -----------

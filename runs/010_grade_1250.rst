@@ -137,7 +137,6 @@ release build (``011_release_1_1.rst``).
 Failed or unchecked
 -------------------
 
-Nothing failed. ``make check-faults`` was not run on this layout; the project
-checks are the same scripts as release 1.0's, whose bad inputs are recorded
-in ``doc/checks.rst``. The timing, power and drop figures rest on the SRAMs'
+Nothing failed. ``make check-faults`` was not run on this build; it ran on
+run 13's, which is the same layout (``011_release_1_1.rst``). The timing, power and drop figures rest on the SRAMs'
 typical-only views and are estimates.

@@ -126,9 +126,14 @@ minutes, with the release runs sharing the machine.
 Failed or unchecked
 -------------------
 
-``make check-faults`` was not run on these layouts; the project checks are
-the scripts whose bad inputs ``doc/checks.rst`` records, and the grade's own
-two checks were seen to fail by ``make GRADE=1250 check-grade-faults``. The
+After the release runs, ``make check-faults`` and ``make GRADE=1250
+check-faults`` ran on the release build of each grade, and every one of the
+seven checks failed on its bad input as it must (the broken chain 7, the
+output valid without reset, the SRAM clocked from the port, with skew 299.7 ps
+for release 1.0 and 308.0 ps for the grade, every cell in SLVT, every gate a
+buffer, the swapped activity, the placement log without the SDC read again).
+``make GRADE=1250 check-grade-faults`` on the same build saw both of the
+grade's own checks fail on theirs. The
 equivalence jobs ran on the grade's layout of run 11, which run 13 rebuilt
 bit for bit (all three exit 0), and on release 1.0's layout of run 8. Timing,
 power and drop figures rest on the SRAMs' typical-only views and are
