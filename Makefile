@@ -128,7 +128,7 @@ endef
 
 # Clock tree, with timing repaired behind it
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/ezhou_ldpc.def FORCE
-	$(call signature,$(PLACE_DIR)/inputs.sha $(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/report_stage.tcl $(FLOW_CONFIG))
+	$(call signature,$(PLACE_DIR)/inputs.sha $(PLACE_DIR)/ezhou_ldpc.def $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) flow/cts_setup.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_stage.tcl $(FLOW_CONFIG))
 
 $(CTS_DIR)/ezhou_ldpc.def: $(CTS_DIR)/inputs.sha
 	$(ORFS) do-4_1_cts do-4_cts

@@ -66,10 +66,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -no
 	-max_skew 30 -max_slew 70 -root_buf BUFx16f_ASAP7_75t_SL \
 	-buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
+export SCAN_ORDER_TCL = $(FLOW_DIR)scan_order.tcl
+export SCAN_ORDER_DIR = $(BUILD_DIR)/cts
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 25 ps behind the tree, as in the routed ECO (flow/eco.tcl gives the reason)
+export SETUP_SLACK_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
 
 # Final report, with resistance on the power mesh layers

@@ -11,6 +11,10 @@ read_sdc $::env(EZHOU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Reorder the scan chains along the built tree, before hold is repaired on them
+source $::env(SCAN_ORDER_TCL)
+estimate_parasitics -placement
+
 proc slow_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -192,7 +196,10 @@ foreach round {1 2} {
     }
 }
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, then legalize. Of the kit's buffers and hold cells,
+# HB4xp67 in RVT gives the most delay per area at FF (41.5 ps for 0.102 um2 into 1 fF, against
+# 17 ps for 0.073 um2 of BUFx2): hold repair may take it beside the buffers.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -38,7 +38,11 @@ report_slack routed
 # Hold is repaired to 10 ps. Sign-off reads hold up to 1.5 ps worse than this extraction, and
 # flat timing at the top level reads a block's hold some 4 to 6 ps worse than the block alone.
 set hold_margin 10
-set setup_missed [expr {[sta::worst_slack_cmd max] < 0}]
+# Setup is repaired to 25 ps on this extraction. Sign-off has read setup 8.6 to 14.2 ps better than
+# it, and each grade's setup target is its earlier release's sign-off slack less 5 ps (38.1 and
+# 18.6 ps), that is 24 and 10 ps here.
+set setup_margin 25
+set setup_missed [expr {[sta::worst_slack_cmd max] * 1e12 < $setup_margin}]
 set hold_missed [expr {[sta::worst_slack_cmd min] * 1e12 < $hold_margin}]
 set block [ord::get_db_block]
 
@@ -59,10 +63,12 @@ if {$setup_missed || $hold_missed} {
     remove_fillers
     global_route -start_incremental
     if {$hold_missed} {
+        unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
         repair_timing -hold -hold_margin $hold_margin -verbose
+        set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
     }
     if {$setup_missed} {
-        repair_timing -setup -verbose
+        repair_timing -setup -setup_margin $setup_margin -verbose
     }
     detailed_placement
     check_placement -verbose
