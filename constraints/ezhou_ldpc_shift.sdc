@@ -1,4 +1,4 @@
-# Ezhou-LDPC scan shift mode
+# Ezhou-LDPC scan test mode: shift and capture at the 100 MHz test clock
 
 # Times in ps, loads in fF
 
@@ -19,9 +19,6 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
-
-# The chains shift on every edge of this mode, so scan_en is held high.
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -63,6 +60,14 @@ set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable, driven by the tester against the test clock of this mode. It falls after the last
+# shift edge and rises after the capture edge, with the specification's 5 ns input budget, and must
+# settle at every scan-enable pin of the flops and clock gates before the next edge. Both clocks are
+# the same 10 ns test clock here, so the core clock's mean arrival serves as its reference for the
+# flops and the clock gate of the ring domain too.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Asynchronous resets
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
