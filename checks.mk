@@ -3,7 +3,7 @@
 CHECKS := build/checks$(if $(GRADE),_$(GRADE))
 CHECK_NETLIST ?= $(FINAL_DIR)/ezhou_ldpc.v
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
-CHECK_CHAINS ?= $(SCAN_DIR)/chains.txt
+CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 CHECK_SYNTH ?= $(NETLIST)
 SRAM_MODELS := $(abspath tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
 GATE_MODEL := $(abspath tb/models/ICGx2_ASAP7_75t_R.sv)
@@ -14,8 +14,8 @@ POWER_RUNS := workload idle partial
 
 include tools/checks.mk
 
-.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-hold
-checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-hold
+.PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-scan-enable report-hold report-shift-power
+checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -94,6 +94,27 @@ check-power-report:
 	$(PYTHON) scripts/check_power.py judge --activity-dir $(ACTIVITY_DIR) --slow-report $(ACTIVITY_DIR)/slow.log \
 		--typical-report $(ACTIVITY_DIR)/typical.log --out $(ACTIVITY_DIR)/power.json
 
+# Power of a shift of every chain in the test mode at SS and TT, from the scan bench's activity once
+# the chains are full, for the release figures
+report-shift-power:
+	@mkdir -p $(CHECKS)/shift-power
+	$(PYTHON) scripts/check_scan.py prepare --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --power-window \
+		$(foreach model,$(SRAM_MODELS),--model $(model)) --out $(CHECKS)/shift-power
+	read start end < $(CHECKS)/shift-power/window.txt; \
+	echo "shift power: activity from $$start to $$end ps"; \
+	$(call check_activity,$(CHECKS)/shift-power/files.f,scan_check,$(CHECKS)/shift-power/sim.log,,\
+		$(CHECKS)/shift-power/shift.raw.saif,$$start,$$end)
+	$(PYTHON) scripts/check_power.py normalize --input $(CHECKS)/shift-power/shift.raw.saif \
+		--out $(CHECKS)/shift-power/shift.saif
+	for corner in typical slow; do \
+		LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(TYPICAL_LIBS); fi)" \
+		NETLIST=$(CHECK_NETLIST) SDC=$(SHIFT_SDC) SPEF=$(CHECK_SPEF) SCOPE=scan_check/dut \
+		ACTIVITY_DIR=$(CHECKS)/shift-power RUNS=shift \
+			$(CHECK_TIMER) scripts/check_power.tcl 2>&1 | grep -v "^Warning" > $(CHECKS)/shift-power/$$corner.log || true; \
+	done
+	$(PYTHON) scripts/check_power.py shift --activity-dir $(CHECKS)/shift-power --slow-report $(CHECKS)/shift-power/slow.log \
+		--typical-report $(CHECKS)/shift-power/typical.log --out $(CHECKS)/shift-power/shift_power.json
+
 # Each check must fail on its bad input, with the failure that the input was made for
 define expect_failure
 	grep -E "$(2)" $(1) && echo "fault seen: $(3)" || { tail -5 $(1); echo "fault not seen: $(3)"; exit 1; }
@@ -138,6 +159,21 @@ check-faults:
 	sed -i '/constraints\/ezhou_ldpc_layout\.sdc/d' $(CHECKS)/faults/logs/3_1_place_gp_skip_io.log
 	-$(MAKE) --no-print-directory check-exceptions EXCEPTION_LOGS=$(CHECKS)/faults/logs > $(CHECKS)/faults/exceptions.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: 3_1,exceptions)
+
+# scan_en in the test mode at SS and FF, on sign-off's parasitics: every scan-enable pin of the
+# flops and clock gates timed from the port and met, and the tree within its limits
+SCAN_ENABLE_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+report-scan-enable:
+	@mkdir -p $(CHECKS)/scan-enable/SS $(CHECKS)/scan-enable/FF
+	for corner in SS FF; do \
+		LIBS="$$(if [ $$corner = SS ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+			NETLIST=$(CHECK_NETLIST) SDC=$(SCAN_ENABLE_SDC) SPEF=$(SCAN_ENABLE_SPEF_DIR)/$$corner.spef \
+			OUT=$(CHECKS)/scan-enable/$$corner $(CHECK_TIMER) scripts/report_scan_enable.tcl \
+			> $(CHECKS)/scan-enable/$$corner.log 2>&1 || { tail -5 $(CHECKS)/scan-enable/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/report_scan_enable.py --slow $(CHECKS)/scan-enable/SS --fast $(CHECKS)/scan-enable/FF \
+		--out $(CHECKS)/scan-enable/scan_enable.json
+SCAN_ENABLE_SDC ?= $(SHIFT_SDC)
 
 # SRAM clock lead at SS, hold and setup slack at the SRAM inputs, and hold buffers in front of them
 SRAM_SPEF_DIR ?= $(BUILD)/signoff/parasitics

@@ -50,7 +50,7 @@ def read_saif_duration(path):
     return int(match.group(1))
 
 
-def read_report(path, corner):
+def read_report(path, corner, runs=RUNS):
     text = common.read_text(path)
     if "power: design, constraints and parasitics read" not in text:
         raise common.CheckError(f"the power run did not read the design, see {path}")
@@ -87,7 +87,7 @@ def read_report(path, corner):
                                            text, re.M | re.S):
         if run in results:
             results[run]["annotated_pct"] = 100.0 * int(annotated) / (int(annotated) + int(bare))
-    missing = [run for run in RUNS if run not in results or "annotated_pct" not in results[run]]
+    missing = [run for run in runs if run not in results or "annotated_pct" not in results[run]]
     if missing:
         raise common.CheckError(f"no power for {missing} in {path}")
     return results
@@ -159,6 +159,28 @@ def judge(arguments):
     print(f"PASS power: {summary}")
 
 
+def shift(arguments):
+    """Power of a shift of every chain, at SS and TT, reported beside the functional figures"""
+    out = Path(arguments.out)
+    out.unlink(missing_ok=True)
+    try:
+        result = {"window_ps": read_saif_duration(Path(arguments.activity_dir) / "shift.saif")}
+        for corner, report in (("slow", arguments.slow_report), ("typical", arguments.typical_report)):
+            groups = read_report(report, corner, runs=("shift",))["shift"]
+            if groups["annotated_pct"] < arguments.min_annotated_pct:
+                raise common.CheckError(f"only {groups['annotated_pct']:.1f}% of the {corner} nets have activity")
+            result[CORNERS[corner]] = {"total_mw": round(groups["Total"] * 1e3, 3),
+                                       "standard_cells_mw": round((groups["Total"] - groups["Macro"]) * 1e3, 3),
+                                       "clock_mw": round(groups["Clock"] * 1e3, 3),
+                                       "annotated_pct": round(groups["annotated_pct"], 1)}
+    except common.CheckError as error:
+        common.fail(f"shift power: {error}")
+    out.write_text(json.dumps(result, indent=1) + "\n")
+    print(f"shift power over {result['window_ps'] / 1e6:.2f} us: SS {result['SS']['total_mw']} mW "
+          f"({result['SS']['standard_cells_mw']} mW standard cells), TT {result['TT']['total_mw']} mW "
+          f"({result['TT']['standard_cells_mw']} mW standard cells)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="idle and partial-load power ratio check")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -176,8 +198,14 @@ def main():
     step.add_argument("--max-partial-pct", type=float, default=40.0)
     step.add_argument("--min-annotated-pct", type=float, default=95.0)
     step.add_argument("--out", required=True)
+    step = commands.add_parser("shift")
+    step.add_argument("--activity-dir", required=True)
+    step.add_argument("--slow-report", required=True)
+    step.add_argument("--typical-report", required=True)
+    step.add_argument("--min-annotated-pct", type=float, default=95.0)
+    step.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"window": window, "normalize": normalize, "judge": judge}[arguments.command](arguments)
+    {"window": window, "normalize": normalize, "judge": judge, "shift": shift}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -28,7 +28,7 @@ def read_chains(path):
     return chains
 
 
-def write_bench(chains, path):
+def write_bench(chains, path, extra=0):
     longest = max(length for _, length, _ in chains.values())
     lengths = ", ".join(str(chains[c][1]) for c in range(CHAINS))
     inverting = ", ".join(str(chains[c][2] % 2) for c in range(CHAINS))
@@ -37,7 +37,7 @@ def write_bench(chains, path):
 `timescale 1ns/1ps
 module scan_check;
   localparam int CHAINS = {CHAINS};
-  localparam int CYCLES = {longest + MARGIN};
+  localparam int CYCLES = {longest + MARGIN + extra};
   int length [CHAINS] = '{{{lengths}}};
   bit inverting [CHAINS] = '{{{inverting}}};
   bit on_ring_clk [CHAINS] = '{{{clocks}}};
@@ -147,7 +147,15 @@ def prepare(arguments):
     cells = common.liberty_cells(common.corner_libraries("TT"))
     standard = {cell for cell in common.used_cells(instances) if not cell.startswith("fakeram")}
     common.write_cell_models(cells, standard, out / "cells.v")
-    write_bench(chains, out / "scan_check.sv")
+    longest = max(length for _, length, _ in chains.values())
+    if arguments.power_window:
+        # A further shift of the longest chain, after the chains are full of the pattern: the window
+        # of the shift power, in ps from the start, with 10 ns cycles
+        write_bench(chains, out / "scan_check.sv", extra=longest)
+        start = (longest + MARGIN) * 10000
+        (out / "window.txt").write_text(f"{start} {start + longest * 10000}\n")
+    else:
+        write_bench(chains, out / "scan_check.sv")
     (out / "files.f").write_text("\n".join([str(out / "cells.v"), *arguments.model, str(Path(arguments.netlist).resolve()),
                                             str(out / "scan_check.sv")]) + "\n")
     common.progress(f"scan: bench and {len(standard)} cell models in {out}")
@@ -181,6 +189,8 @@ def main():
     step.add_argument("--chains", required=True)
     step.add_argument("--model", action="append", default=[])
     step.add_argument("--out", required=True)
+    step.add_argument("--power-window", action="store_true",
+                      help="shift the longest chain's length once more and write that window")
     step = commands.add_parser("judge")
     step.add_argument("--chains", required=True)
     step.add_argument("--log", required=True)

@@ -742,11 +742,11 @@ def scan_table(header, order, chains, source):
                  "data inverted at ``scan_out``.")
     lines.append("")
     if differ:
-        lines.append(f"Chains {', '.join(map(str, differ))} differ from the list that the stitching wrote "
-                     "(``scan/chains.txt``), as the last column says, so the table gives the final netlist's "
+        lines.append(f"Chains {', '.join(map(str, differ))} differ from the list that the reordering wrote "
+                     "(``cts/chains.txt``, written when the chains are reordered along the clock tree), as the last column says, so the table gives the final netlist's "
                      "figures. The flop order of every chain is unchanged unless the last column says order.")
     else:
-        lines.append("Every chain is as the stitching wrote it (``scan/chains.txt``).")
+        lines.append("Every chain is as the reordering along the clock tree wrote it (``cts/chains.txt``).")
     lines += ["", source]
     progress(f"scan: {len(chains)} chains traced, {len(differ)} differ from the stitching's list")
     return "\n".join(lines) + "\n"
@@ -999,7 +999,7 @@ def main():
         tables["clock_insertion"] = clock_table(measured, report, spefs,
                                                 f"Final netlist and sign-off parasitics of {layout}.")
 
-        header, order, chains = trace_chains(netlist, need(build / "scan/chains.txt"),
+        header, order, chains = trace_chains(netlist, need(build / "cts/chains.txt"),
                                              need(build / "scan/ezhou_ldpc.def"))
         tables["scan_chains"] = scan_table(header, order, chains, f"Final netlist of {layout}.")
 

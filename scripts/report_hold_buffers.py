@@ -5,7 +5,9 @@ A hold buffer is a cell that hold repair added (its name starts with 'hold'). Ea
 followed forward through the buffers behind it to the pins it finally feeds, and counted as
  - SRAM inputs: some pin it feeds is an SRAM input;
  - scan shift paths: every pin it feeds is a scan input (SI) of a scan flop or a scan_out port;
- - functional paths: the rest (data, enable and reset pins, logic, output ports).
+ - scan enable: every pin it feeds is a scan-enable pin (SE) of a scan flop or a clock gate;
+ - functional paths: the rest (data, enable and reset pins, logic, output ports), split by the
+   kind of pin that they end on.
 Shift-path buffers are split by whether the flop that launches the path and the flop that
 captures it hang on the same clock-gate output, since a shift path has no logic and its hold
 margin is the clock skew between the two.
@@ -95,6 +97,7 @@ def main():
 
     classes = Counter()
     shift_split = Counter()
+    functional_split = Counter()
     masters_by_class = defaultdict(Counter)
     for hold in holds:
         reached = sinks(hold)
@@ -109,8 +112,14 @@ def main():
                 shift_split["same clock net" if same else "different clock nets"] += 1
             else:
                 shift_split["from or to a port"] += 1
+        elif reached and all(pin == "SE" for _, pin, _ in reached):
+            kind = "scan enable"
         else:
             kind = "functional paths"
+            pins = {pin if inst != "PIN" else "output port" for inst, pin, _ in reached}
+            ending = "logic" if not pins else pins.pop() if len(pins) == 1 else "mixed"
+            functional_split[{"D": "data pins (D)", "ENA": "clock-gate enables (ENA)",
+                              "output port": "output ports"}.get(ending, "other pins or mixed")] += 1
         classes[kind] += 1
         masters_by_class[kind][masters[hold]] += 1
 
@@ -120,13 +129,16 @@ def main():
               "classes": {kind: {"buffers": count, "pct": round(100.0 * count / total, 1),
                                  "masters": dict(masters_by_class[kind])}
                           for kind, count in classes.most_common()},
-              "scan_shift_split": dict(shift_split)}
+              "scan_shift_split": dict(shift_split),
+              "functional_split": dict(functional_split)}
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
     print(f"hold buffers {args.level}: {total} of {cells} cells ({result['hold_buffer_pct_of_cells']}%)")
     for kind, count in classes.most_common():
         print(f"  {kind:20} {count:6d} ({100.0 * count / total:.1f}%)  {dict(masters_by_class[kind])}")
     if shift_split:
         print(f"  scan shift paths by launch and capture clock net: {dict(shift_split)}")
+    if functional_split:
+        print(f"  functional paths by the pins they end on: {dict(functional_split)}")
 
 
 if __name__ == "__main__":
