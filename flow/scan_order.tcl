@@ -107,7 +107,7 @@ proc scan_order::net_centroid {net} {
     return $result
 }
 
-# Flops of one leaf, nearest neighbour first from the cursor
+# Flops of one leaf, nearest neighbour first from the cursor, then shortened
 proc scan_order::order_leaf {flops cursor_name} {
     upvar $cursor_name cursor
     set left {}
@@ -128,11 +128,38 @@ proc scan_order::order_leaf {flops cursor_name} {
             incr index
         }
         lassign [lindex $left $best] inst point
-        lappend order $inst
+        lappend order [list $inst $point]
         set cursor $point
         set left [lreplace $left $best $best]
     }
-    return $order
+
+    # Shorten the path by reversing stretches of it (2-opt) while that gains, with its first flop
+    # kept, since that one is nearest to where the chain stands, and its end free
+    set count [llength $order]
+    set better 1
+    while {$better} {
+        set better 0
+        for {set i 1} {$i < $count - 1} {incr i} {
+            set before [lindex $order [expr {$i - 1}] 1]
+            set first [lindex $order $i 1]
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set last [lindex $order $j 1]
+                set gain [expr {[distance $before $first] - [distance $before $last]}]
+                if {$j < $count - 1} {
+                    set after [lindex $order [expr {$j + 1}] 1]
+                    set gain [expr {$gain + [distance $last $after] - [distance $first $after]}]
+                }
+                if {$gain > 0} {
+                    set order [concat [lrange $order 0 [expr {$i - 1}]] [lreverse [lrange $order $i $j]] \
+                        [lrange $order [expr {$j + 1}] end]]
+                    set first [lindex $order $i 1]
+                    set better 1
+                }
+            }
+        }
+    }
+    set cursor [lindex $order end 1]
+    return [lmap item $order { lindex $item 0 }]
 }
 
 # Depth-first walk of a clock net: its own flops as one group and each clock cell's subtree as
