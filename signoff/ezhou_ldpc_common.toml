@@ -43,11 +43,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Each raw reset reaches only the first stage of a two-flop reset synchronizer in each domain
+# Each raw reset reaches only the first stage of a two-flop reset synchronizer in each domain,
+# in functional mode and in the test mode alike, since scan_en is free in the test mode and the
+# synchronizers' data inputs are then searched as well
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pins, synchronized in each clock domain before use"
 
 # Write and read pointers of the ring-to-core FIFO
