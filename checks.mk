@@ -192,6 +192,7 @@ report-sram:
 report-hold:
 	@mkdir -p $(CHECKS)/hold
 	$(PYTHON) scripts/report_hold_buffers.py --def $(FINAL_DIR)/ezhou_ldpc.def --level $(LEVEL) --out $(CHECKS)/hold/hold.json
+	$(PYTHON) scripts/report_scan_wire.py --def $(FINAL_DIR)/ezhou_ldpc.def --chains $(CHECK_CHAINS) --out $(CHECKS)/hold/scan_wire.json
 
 # The speed-grade checks on bad inputs: a design description whose clock drifted from the
 # grade's period, and a LEF with one pin moved against release 1.0's
