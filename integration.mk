@@ -12,4 +12,5 @@ integration-tables: $(FINAL_DIR)/ezhou_ldpc.gds
 		|| { echo "integration-tables: give LAYOUT_RUN and LAYOUT_COMMIT of the layout in $(BUILD)"; exit 1; }
 	@mkdir -p $(INTEGRATION_WORK)
 	$(PYTHON) scripts/integration_tables.py --build $(BUILD) --run $(LAYOUT_RUN) --commit $(LAYOUT_COMMIT) \
-		--timer "$(CHECK_TIMER)" --work $(INTEGRATION_WORK) --out $(INTEGRATION_TABLES) --signoff-config $(SIGNOFF_CONFIG) --limits signoff/$(LEVEL).limits.toml
+		--timer "$(CHECK_TIMER)" --work $(INTEGRATION_WORK) --out $(INTEGRATION_TABLES) --signoff-config $(SIGNOFF_CONFIG) --limits signoff/$(LEVEL).limits.toml \
+		--scan-enable $(CHECKS)/scan-enable/scan_enable.json

@@ -754,6 +754,27 @@ def scan_table(header, order, chains, source):
 
 # Power grid, feed points and drop
 
+def scan_enable_table(path, source):
+    """scan_en in the test mode at SS and FF, from make report-scan-enable"""
+    results = json.loads(need(path).read_text())
+    rows = []
+    for corner in ("SS", "FF"):
+        result = results[corner]
+        rows.append([corner, f"{result['flops']:,} flops, {result['gates']} clock gates",
+                     number(result["setup"]["worst_slack_ps"]), f"``{result['setup']['endpoint']}``",
+                     number(result["hold"]["worst_slack_ps"]), f"``{result['hold']['endpoint']}``",
+                     number(result["worst_slew_ps"]), str(result["largest_fanout"])])
+    lines = [table(["corner", "enable pins", "setup (ps)", "setup endpoint", "hold (ps)", "hold endpoint",
+                    "worst slew (ps)", "largest fanout"], rows), ""]
+    lines.append("Slacks are the worst over every scan-enable pin, in the test mode: ``scan_en`` with 5 ns of "
+                 "input delay (0 ns for hold) from the mean ``clk`` arrival, both clocks at 100 MHz, on "
+                 f"sign-off's parasitics of each corner. The tree has {results['SS']['tree_cells']} buffers and "
+                 "inverters from the port buffer down; the slew is the worst at any pin of the tree.")
+    lines += ["", source]
+    progress(f"scan enable: {results['SS']['pins']} pins at SS and FF")
+    return "\n".join(lines) + "\n"
+
+
 def read_grid(path):
     stripes = []
     for line in common.read_text(path).splitlines():
@@ -964,6 +985,7 @@ def main():
     parser.add_argument("--pdn", default=ROOT / "flow/pdn.tcl")
     parser.add_argument("--signoff-config", default=ROOT / "signoff/ezhou_ldpc.toml")
     parser.add_argument("--limits", default=ROOT / "signoff/ezhou_ldpc.limits.toml")
+    parser.add_argument("--scan-enable", required=True, help="scan_enable.json of make report-scan-enable")
     arguments = parser.parse_args()
     try:
         build = Path(arguments.build)
@@ -1002,6 +1024,8 @@ def main():
         header, order, chains = trace_chains(netlist, need(build / "cts/chains.txt"),
                                              need(build / "scan/ezhou_ldpc.def"))
         tables["scan_chains"] = scan_table(header, order, chains, f"Final netlist of {layout}.")
+        tables["scan_enable"] = scan_enable_table(Path(arguments.scan_enable),
+                                                  f"``make report-scan-enable`` on the final netlist of {layout}.")
 
         check_built(build / "floorplan/inputs.sha", need(arguments.pdn))
         power = power_tables(supplies, read_grid(need(arguments.pdn)), read_feeds(arguments.signoff_config),
