@@ -98,6 +98,7 @@ def main():
     classes = Counter()
     shift_split = Counter()
     functional_split = Counter()
+    functional_source = Counter()
     masters_by_class = defaultdict(Counter)
     for hold in holds:
         reached = sinks(hold)
@@ -120,6 +121,16 @@ def main():
             ending = "logic" if not pins else pins.pop() if len(pins) == 1 else "mixed"
             functional_split[{"D": "data pins (D)", "ENA": "clock-gate enables (ENA)",
                               "output port": "output ports"}.get(ending, "other pins or mixed")] += 1
+            start = source(hold)
+            if start is None or start[0] == "PIN":
+                functional_source["from an input port"] += 1
+            elif masters.get(start[0], "").startswith("SDF"):
+                ends = [inst for inst, pin, _ in reached if pin == "D"]
+                same = ends and all(clock_net(end) == clock_net(start[0]) for end in ends)
+                functional_source["straight from a flop, same clock net" if same else
+                                  "straight from a flop, different clock nets"] += 1
+            else:
+                functional_source["behind logic"] += 1
         classes[kind] += 1
         masters_by_class[kind][masters[hold]] += 1
 
@@ -130,7 +141,8 @@ def main():
                                  "masters": dict(masters_by_class[kind])}
                           for kind, count in classes.most_common()},
               "scan_shift_split": dict(shift_split),
-              "functional_split": dict(functional_split)}
+              "functional_split": dict(functional_split),
+              "functional_source": dict(functional_source)}
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
     print(f"hold buffers {args.level}: {total} of {cells} cells ({result['hold_buffer_pct_of_cells']}%)")
     for kind, count in classes.most_common():
@@ -139,6 +151,7 @@ def main():
         print(f"  scan shift paths by launch and capture clock net: {dict(shift_split)}")
     if functional_split:
         print(f"  functional paths by the pins they end on: {dict(functional_split)}")
+        print(f"  functional paths by what drives the buffer: {dict(functional_source)}")
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ import re
 import sys
 from pathlib import Path
 
-END = re.compile(r"^(\S+) \((\S+)\) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) \((MET|VIOLATED)\)$")
+END = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)$")
 HEADER = re.compile(r"^(max_delay/setup|min_delay/hold) group \S+$|^\s+Required\s+Actual$|"
                     r"^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$|^$")
 
