@@ -154,6 +154,11 @@ check-faults:
 	$(PYTHON) scripts/check_faults.py swap-activity --activity-dir $(CHECKS)/power --out $(CHECKS)/faults/power
 	-$(MAKE) --no-print-directory check-power-report ACTIVITY_DIR=$(CHECKS)/faults/power > $(CHECKS)/faults/power.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/power.log,^FAIL power: idle,power)
+	@echo "fault: scan_en held at 1 in the test mode, as release 1.1's constraints held it"
+	{ cat $(SHIFT_SDC); echo "set_case_analysis 1 [get_ports scan_en]"; } > $(CHECKS)/faults/shift_held.sdc
+	-$(MAKE) --no-print-directory report-scan-enable CHECKS=$(CHECKS)/faults SCAN_ENABLE_SDC=$(CHECKS)/faults/shift_held.sdc \
+		> $(CHECKS)/faults/scan_enable.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/scan_enable.log,^FAIL scan enable: .*no setup check from scan_en,scan enable)
 	@echo "fault: placement session that never reads the SDC again after the scan swap"
 	rm -rf $(CHECKS)/faults/logs && mkdir -p $(CHECKS)/faults/logs && cp $(EXCEPTION_LOGS)/*.log $(CHECKS)/faults/logs/
 	sed -i '/constraints\/ezhou_ldpc_layout\.sdc/d' $(CHECKS)/faults/logs/3_1_place_gp_skip_io.log

@@ -16,7 +16,7 @@ from pathlib import Path
 
 END = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)$")
 HEADER = re.compile(r"^(max_delay/setup|min_delay/hold) group \S+$|^\s+Required\s+Actual$|"
-                    r"^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$|^$")
+                    r"^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$|^$|^No paths found\.$")
 
 
 class Failure(Exception):
