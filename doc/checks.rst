@@ -2,11 +2,13 @@ Project checks
 ==============
 
 The sign-off command does not measure every target of the specification.
-Six short checks cover the rest on the final layout: scan shift, the
+Seven short checks cover the rest on the final layout: scan shift, the
 four-state state of the control outputs after reset, the clock tree, the
-threshold mix and clock gating, the idle and partial-load power ratios, and
-the exception lists through the layout sessions. A report of the SRAM clock
-lead and of hold at the SRAM inputs runs with them.
+threshold mix and clock gating, the idle and partial-load power ratios, the
+exception lists through the layout sessions, and ``scan_en``'s timing and
+tree in the test mode. Reports of the SRAM clock lead and of hold at the SRAM
+inputs, of the hold buffers by class with the scan wire length, and of the
+power of a shift run with them.
 Each check prints its progress, ends with a line that begins with ``PASS`` or
 ``FAIL``, and fails whenever it cannot run. A missing file, a line that it
 cannot parse, a crash or a time-out is a failure, never a pass.
@@ -18,7 +20,8 @@ The checks read the layout stages' outputs and write only under
 ``build/checks/``. You run them all, or one at a time, from the project root::
 
     make checks
-    make check-scan check-reset check-clock-tree check-cells check-power check-exceptions report-sram
+    make check-scan check-reset check-clock-tree check-cells check-power check-exceptions report-sram \
+        report-scan-enable report-hold report-shift-power
 
 ``make check-faults`` runs each check once more on a bad input and passes only
 when every check fails on it with the failure that the input was made for.
@@ -30,7 +33,8 @@ variable           default                                     used by
 ``CHECK_NETLIST``  ``build/ezhou_ldpc/final/ezhou_ldpc.v``     scan, reset, clock
                                                                tree, cells, power
 ``CHECK_SPEF``     the final SPEF in the stock flow's results  clock tree, power
-``CHECK_CHAINS``   ``build/ezhou_ldpc/scan/chains.txt``        scan
+``CHECK_CHAINS``   ``build/ezhou_ldpc/cts/chains.txt``         scan, hold, shift
+                                                               power
 ``CHECK_SYNTH``    ``build/ezhou_ldpc/synth/ezhou_ldpc.v``     reset
 =================  ==========================================  ====================
 
@@ -77,7 +81,8 @@ clock, as the sign-off command runs its bench. The figures above are release
 Scan shift
 ----------
 
-``scripts/check_scan.py`` reads the chain list that the scan stage writes and
+``scripts/check_scan.py`` reads the chain list that the reordering along the
+clock tree writes and
 writes a bench that shifts through all 16 chains of the final netlist at once,
 with both clocks at 10 ns and ``scan_en`` high. Chains 0 to 14 run on ``clk`` and
 chain 15 on ``ring_clk``. Each chain gets its own pseudo-random bit stream for
@@ -279,6 +284,8 @@ power               workload and idle activity swapped       idle 1,681% at SS a
                                                              load
 exceptions          placement log with the SDC read after    3_1_place_gp_skip_io.log drops 4 exception
                     the scan swap removed                    lists and never reads the SDC again
+scan enable         test mode's SDC with ``scan_en`` held    22,602 enable pins have no setup check from
+                    at 1                                     ``scan_en``
 ==================  =======================================  ==============================================
 
 Two more checks belong to the speed grade. ``make GRADE=1250
@@ -303,10 +310,46 @@ Hold buffers
 ``make report-hold`` (part of ``make checks``) counts the hold buffers of the
 final layout by class. It follows each cell that hold repair added through the
 buffers behind it to the pins it feeds: an SRAM input puts it in the SRAM
-class, only scan inputs and ``scan_out`` ports in the scan shift class, and
-anything else in the functional class. Shift-path buffers are further split by
-whether launch and capture flop hang on the same leaf clock net. It is a
-report with no limit; ``runs/010_grade_1250.rst`` gives both grades' figures.
+class, only scan inputs and ``scan_out`` ports in the scan shift class, only
+scan-enable pins in the scan enable class, and anything else in the
+functional class. Shift-path buffers are further split by whether launch and
+capture flop hang on the same leaf clock net, and functional buffers by the
+pins they end on and by what drives them. The same target writes the scan
+wire length (``scripts/report_scan_wire.py``): the sum over every link of
+every chain of the Manhattan distance between the cells' origins, ports
+included, since a scan input shares its net with the functional loads of the
+flop before it. Both are reports with no limit that fail only when a file or
+section is missing; the release records give both grades' figures.
+
+Scan enable
+-----------
+
+``make report-scan-enable`` times ``scan_en`` in the test mode at SS and at
+FF, each corner in a session of its own, on the final netlist with sign-off's
+parasitics of that corner (``build/ezhou_ldpc/signoff/parasitics``). It lists
+every scan-enable pin of the netlist (the ``SE`` pin of each scan flop and of
+each clock gate), walks the tree from the port through buffers and inverters,
+and has the timer report every endpoint of ``scan_en`` for setup and hold. It
+passes only when the tree reaches every enable pin and nothing else, when
+every enable pin has a setup and a hold check from the port and meets both,
+and when no pin of the tree appears among the timer's slew, capacitance or
+fanout violations. It prints the worst setup and hold path, the worst slew and
+the largest fanout on the tree. The sign-off command times the same paths in
+its test mode; this check adds the proof that no enable pin is left untimed,
+and the figures for the integration notes.
+
+The bad input is the test mode's SDC with ``scan_en`` held at 1, as release
+1.1 held it. The check then fails with all 22,602 enable pins untimed.
+
+Shift power
+-----------
+
+``make report-shift-power`` runs the scan bench of the scan check with one
+more shift of the longest chain (3,160 cycles in all at 10 ns), records the
+activity of that last shift, when every chain is full of the pattern, and
+reports its power at SS and TT in the test mode. It fails when fewer than 95%
+of the nets have activity or a report is missing. It has no limit; the
+release records give its figures.
 
 ``make checks`` took about 8 minutes on the last layout, most of it in the
 three activity simulations, and ``make check-faults`` took under 2 minutes.

@@ -188,7 +188,8 @@ and ``reset_sweep`` (``doc/verification.rst``).
 Scan
 ----
 
-In scan shift (``scan_en`` high) both clocks run at 100 MHz, and in
+In the test mode both clocks run at 100 MHz: ``scan_en`` high shifts the
+chains, and a capture edge with ``scan_en`` low takes the functional data. In
 functional mode ``scan_en`` must be held low. There are 16 chains from
 ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to 14 run on ``clk`` and
 chain 15 on ``ring_clk``, so no chain mixes the clock domains. The ASAP7 scan
@@ -197,7 +198,24 @@ the chains after they are stitched, so the table traces each chain in the
 final netlist and counts every inversion on it. A chain with an odd count
 delivers its data inverted.
 
+The chains follow the clock tree (``doc/plan.rst``, Scan): the flops of each
+leaf of the tree are neighbours in a chain. The order of flops in a chain
+therefore differs between the two speed grades, whose trees differ, and
+between any two layouts; take the chain lengths and inversions from the
+table of the views you integrate, and the flop order, if your pattern tool
+needs it, from the chain list of the same layout (``cts/chains.txt`` in its
+build folder).
+
 .. include:: tables/scan_chains.rst
+
+``scan_en`` reaches the scan-enable pin of every scan flop and of every clock
+gate through a buffer tree of its own. Drive it, in the test mode, against
+the test clock within the input budget of the port table (5 ns of the 10 ns
+cycle, counted from the mean clock arrival at the registers, and no earlier
+than that arrival), so that it settles at every enable pin before the next
+edge. The macro's side of that budget, at both corners:
+
+.. include:: tables/scan_enable.rst
 
 Power
 -----
@@ -297,8 +315,8 @@ file                          content
 ``ezhou_ldpc.spef``           parasitics of the final layout, from the flow's extraction
 ``ezhou_ldpc_func_SS.sdc``    functional mode, with the clock arrivals at SS
 ``ezhou_ldpc_func_FF.sdc``    functional mode, with the clock arrivals at FF
-``ezhou_ldpc_shift_SS.sdc``   scan shift mode, with the clock arrivals at SS
-``ezhou_ldpc_shift_FF.sdc``   scan shift mode, with the clock arrivals at FF
+``ezhou_ldpc_shift_SS.sdc``   test mode (shift and capture), with the clock arrivals at SS
+``ezhou_ldpc_shift_FF.sdc``   test mode (shift and capture), with the clock arrivals at FF
 ``MANIFEST.txt``              size and SHA-256 of each file above
 ============================  ==========================================================
 
@@ -609,8 +627,9 @@ What was not checked
   a clean folder of its own, and this copy was not compared with that one.
 * The SPEF is the one that the checks time with, but it was not compared with
   sign-off's own extraction.
-* Only functional-mode models are delivered. Scan shift at the top must be
-  timed with the netlist, SPEF and the shift SDC.
+* Only functional-mode models are delivered. The test mode (shift, capture
+  and ``scan_en``) must be timed at the top with the netlist, SPEF and the
+  test mode's SDC.
 * The minimum period and pulse width arcs of the models, and their clock tree
   delays, are not compared with the layout.
 * The models carry no power, noise or typical-corner data.
@@ -664,9 +683,8 @@ What differs
   leaves the top level at least 1.51%.
 
 The grade's pin, supply, grid and feed-point tables equal release 1.0's above.
-Its scan chains have the same clocks and lengths, but other flops at their
-ends, since the chains are stitched by location on the grade's own
-placement. All eight tables are in ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
+Its scan chains have the same clocks and lengths, but another flop order,
+since the chains follow the grade's own clock tree. All nine tables are in ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
 integration-tables`` from the layout of run 13.
 
 ``make GRADE=1250 views`` at commit f17f983, on the layout of run 13, passed

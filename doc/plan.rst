@@ -105,6 +105,102 @@ middle of the die, 120 to 235 um from the SRAMs (run 7). The lead that each
 layout reaches is reported by ``make report-sram`` and recorded with its
 run.
 
+Scan
+----
+
+Every register is a scan flop (ASAP7's ``SDFHx1``, which has only an
+inverting output), in 16 chains from ``scan_in[15:0]`` to
+``scan_out[15:0]``: chains 0 to 14 on ``clk``, 1,479 or 1,480 flops each,
+and chain 15 on ``ring_clk`` with the 231 flops of the ring domain. A
+synchronizer's first stage is followed in its chain by its own second stage,
+which shifts from its data input, so the first stage feeds nothing else, and
+no chain ends on a first stage. The test clock is 100 MHz on both clock
+pins.
+
+Chain order
+~~~~~~~~~~~
+
+A shift path has no logic: the flop's clock to output at FF (about 41 ps)
+must cover the scan input's hold check (about 11 ps), the hold uncertainty
+(10 ps), the repair margin (10 ps, below) and whatever the launching and the
+capturing clock paths do not share, with 5% of derate on each side. Two
+flops on one leaf net share their whole clock path. Two flops under
+different clock-gate branches share only the trunk, and the 10% derate on
+the rest (about 150 ps at FF) alone costs some 15 ps, so a chain stitched by
+location needs a hold buffer at almost every link between leaves. Release
+1.1 stitched by location and had 8,261 (1,125 MHz) and 7,458 (1,250 MHz)
+hold buffers on shift paths, 85% of all hold buffers.
+
+The chains are therefore ordered along the built clock tree. Once the tree
+is built, and before hold is repaired, ``flow/scan_order.tcl`` walks each
+clock's tree depth first from its port. The flops of one leaf net follow
+each other; the walk takes the branches of each net nearest first from where
+the chain stands, so it passes a clock gate's whole subtree before it leaves
+it, and flops that share a gate, and then a leaf buffer, follow each other.
+Within a leaf the flops are taken nearest first and the path is then
+shortened by reversing stretches of it (2-opt). The walk of the core domain
+is cut into the 15 chains at equal lengths (within one flop), the walk of
+the ring domain is chain 15, and synchronizer pairs are never split. The
+chains are first stitched by location after the first global placement, so
+that placement sees scan wires of the right length, and are rewired by the
+reordering; buffers that fed only old scan inputs are removed.
+
+Reordering after the tree, as an edit of the placed database, was chosen over
+stitching by clock-gate net before the tree: before the tree, flops of one
+gate are known but not their leaf, and in release 1.1's tree a large gate's
+flops hung on up to 88 leaves, so a gate-ordered chain still crosses leaves at arbitrary places.
+After the tree every link but about one a leaf (887 of 22,406 in run 21 at
+1,125 MHz) joins flops on one leaf net, and the links between leaves join neighbours in the tree.
+Chain membership then follows the tree and not the die's slabs, and the
+scan wire is 6 to 7% longer than a location stitch's (run 21).
+
+Hold repair margin
+~~~~~~~~~~~~~~~~~~
+
+Hold is repaired behind the tree and on the routed layout to 10 ps of slack
+beyond the 10 ps hold uncertainty (``HOLD_SLACK_MARGIN``, and the routed
+ECO's margin). The margin covers:
+
+* the router's extraction against sign-off's: sign-off read worst hold at
+  FF 0.1 ps (1,125 MHz) and 1.5 ps (1,250 MHz) worse than the flow's final
+  extraction in release 1.1, and
+* the top level's flat timing at the ports: the delivered timing models read
+  hold at FF up to 9.86 ps worse than the flat layout at the input stream
+  (Integration notes, Timing models), and a top balanced to them keeps that
+  margin only if the block has it.
+
+Each class keeps the same 10 ps. Shift, SRAM-input and internal functional
+paths are not seen by the top's port timing, but the release's hold target
+(at least +10 ps at FF in sign-off) applies to every path, and the repairs'
+own overshoot (2 to 3 ps) covers the 1.5 ps of extraction.
+
+Where a path still needs delay, hold repair may use ``HB4xp67`` in RVT beside
+the buffers: of the kit's buffers and hold cells it gives the most delay per
+area at FF (41.5 ps for 0.102 um2 into 1 fF, against 17.0 ps for 0.073 um2
+of ``BUFx2`` and 15.1 ps for 0.058 um2 of ``HB1xp67``). The platform bars
+all ``xp`` cells, so only this one is freed: for the repair behind the tree
+(where setup repair, which wants fast cells, leaves it alone) and for the hold
+repair of the routed ECO.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the scan-enable pin of every flop and of every clock gate
+(22,422 flops and 180 gates). After global placement ``flow/scan_enable.tcl``
+builds its tree: the enable pins are split in halves across their longer side
+until each group fits one ``BUFx4f`` (40 pins), and the groups are joined by
+further levels of 16. The tester drives ``scan_en`` against the test clock
+with the specification's 5 ns input budget: it falls after the last shift
+edge and must settle at every enable pin before the capture edge, and rises
+after it before the next shift. The test mode of sign-off times it so, at
+100 MHz from the port with 5 ns of input delay counted from the mean clock
+arrival, to every enable pin of both domains; the functional mode holds it
+at 0. The layout times it against the core clock within one core period,
+stricter than the test mode, so that repair keeps the tree fast and within
+the slew limits at SS, and repairs its hold as the test mode checks it.
+``make report-scan-enable`` gives the worst path, slew and fanout at SS and
+FF from sign-off's parasitics.
+
 Power
 -----
 
