@@ -6,6 +6,9 @@ speed grade: 1,125 MHz (release 1.0, 889 ps) or 1,250 MHz (800 ps). Setup and ho
 read at SS 0.63 V 100 C with 5% OCV and the specification's uncertainty.
 Before the clock tree is built the clocks are ideal, and every figure that
 involves an SRAM rests on its typical-only view, so it is an estimate.
+From run 16 a row may cover both grades, with the 1,125 MHz figure first;
+figures marked "flow" are the flow's own final extraction, not sign-off's,
+and cell area is that of the final netlist's standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +205,78 @@ involves an SRAM rests on its typical-only view, so it is an estimate.
      - 78,197
      - 15,496
      - ``011_release_1_1.rst``
+   * - 16
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - clock tree: chains reordered along the tree
+     - +19.7
+     - 0
+     - +10.0 (FF)
+     - not routed
+     - not routed
+     - 77,331
+     - not measured
+     - ``012_scan_order.rst``
+   * - 17
+     - both
+     - N = 2, at 73ac444
+     - clock tree: scan_en timed against both clocks, failed
+     - -211.3 (1,125 MHz)
+     - -27,555
+     - -1.3 (FF, test mode)
+     - not routed
+     - not routed
+     - 77,331 / 78,197
+     - not measured
+     - ``012_scan_order.rst``
+   * - 18
+     - both
+     - N = 2, at 73ac444
+     - GDS: ring pairing left to sign-off
+     - +11.4 / +10.8 (flow)
+     - 0
+     - +12.6 / +11.6 (FF, flow)
+     - 8 / 7 edges
+     - 0
+     - 77,331 / 78,197
+     - not measured
+     - ``012_scan_order.rst``
+   * - 19
+     - both
+     - N = 2, at 73ac444
+     - GDS: setup repaired to 25 ps
+     - +39.3 / +34.3 (flow)
+     - 0
+     - +12.7 / +12.7 (FF, flow)
+     - 8 / 11 edges
+     - 0
+     - 77,331 / 78,197
+     - not measured
+     - ``012_scan_order.rst``
+   * - 20
+     - both
+     - N = 2, at 73ac444
+     - GDS, whole sign-off: HB4xp67 for hold; crossings failed in the test mode
+     - +69.9 / +42.8 (flow)
+     - 0
+     - +12.8 / +12.1 (FF, flow)
+     - 3 / 1 edges
+     - 0
+     - 77,331 / 78,197
+     - 14,906 / 15,014
+     - ``012_scan_order.rst``
+   * - 21
+     - both
+     - N = 2, at 73ac444
+     - GDS: 2-opt within each leaf
+     - +40.2 / +32.5 (flow)
+     - 0
+     - +12.8 / +12.7 (FF, flow)
+     - 23 / 1 edges
+     - 0
+     - 77,331 / 78,197
+     - 14,875 / 14,978
+     - ``012_scan_order.rst``
 
 RTL freeze
 ----------
