@@ -264,7 +264,8 @@ def check_placed(args):
     if not scan_flops and not args.stitched:
         check.expect(True, "scan", "no scan flops yet, chains are stitched after placement")
     else:
-        # Follow a net through repeaters (port buffers, hold buffers, inverters) to the scan inputs
+        # Follow a net through repeaters (port buffers, hold buffers, inverters, the clock-style
+        # inverters that placement repair may put on a wide net) to the scan inputs
         components = placed["components"]
         readers = {}
         repeater_out = {}
@@ -276,7 +277,7 @@ def check_placed(args):
                     readers.setdefault(net, []).append(inst)
                 elif inst in scan_flops and pin == "QN":
                     output_net[inst] = net
-                elif master.startswith(("BUF", "INV", "HB")) and pin == "Y":
+                elif master.startswith(("BUF", "INV", "HB", "CKINV")) and pin == "Y":
                     repeater_out[inst] = net
         repeater_loads = {}
         for net, (pins, layers) in placed["nets"].items():
