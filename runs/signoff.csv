@@ -7,20 +7,20 @@ ezhou_ldpc,bench_partial_end_ns,168034
 ezhou_ldpc,bench_partial_start_ns,2349
 ezhou_ldpc,bench_workload_end_ns,35729
 ezhou_ldpc,bench_workload_start_ns,2351
-ezhou_ldpc,cell_area_um2,15523.1
+ezhou_ldpc,cell_area_um2,14874.6
 ezhou_ldpc,core_area_um2,38601.6
 ezhou_ldpc,die_area_um2,39612.4
 ezhou_ldpc,excepted_endpoints,316
-ezhou_ldpc,exceptions,14
-ezhou_ldpc,hold_slack_ns,0.010905
+ezhou_ldpc,exceptions,13
+ezhou_ldpc,hold_slack_ns,0.012182
 ezhou_ldpc,max_delays_ns,0.889
 ezhou_ldpc,period_ns,0.889
-ezhou_ldpc,power_mw,82.0822
-ezhou_ldpc,setup_slack_ns,0.043122
+ezhou_ldpc,power_mw,81.5141
+ezhou_ldpc,setup_slack_ns,0.05241
 ezhou_ldpc,synth_cells,77331
-ezhou_ldpc,timed_endpoints,91908
+ezhou_ldpc,timed_endpoints,114510
 ezhou_ldpc,unit_iteration_cycles,6476
-ezhou_ldpc,wire_length_um,695567
+ezhou_ldpc,wire_length_um,693385
 ezhou_ldpc_1250,bench_check_units,2
 ezhou_ldpc_1250,bench_idle_end_ns,11589
 ezhou_ldpc_1250,bench_idle_start_ns,2549
@@ -29,17 +29,17 @@ ezhou_ldpc_1250,bench_partial_end_ns,151447
 ezhou_ldpc_1250,bench_partial_start_ns,2349
 ezhou_ldpc_1250,bench_workload_end_ns,32387
 ezhou_ldpc_1250,bench_workload_start_ns,2350
-ezhou_ldpc_1250,cell_area_um2,15496.2
+ezhou_ldpc_1250,cell_area_um2,14978
 ezhou_ldpc_1250,core_area_um2,38601.6
 ezhou_ldpc_1250,die_area_um2,39612.4
 ezhou_ldpc_1250,excepted_endpoints,316
-ezhou_ldpc_1250,exceptions,14
-ezhou_ldpc_1250,hold_slack_ns,0.010184
+ezhou_ldpc_1250,exceptions,13
+ezhou_ldpc_1250,hold_slack_ns,0.012258
 ezhou_ldpc_1250,max_delays_ns,0.8
 ezhou_ldpc_1250,period_ns,0.8
-ezhou_ldpc_1250,power_mw,87.5086
-ezhou_ldpc_1250,setup_slack_ns,0.023649
+ezhou_ldpc_1250,power_mw,87.5692
+ezhou_ldpc_1250,setup_slack_ns,0.043757
 ezhou_ldpc_1250,synth_cells,78197
-ezhou_ldpc_1250,timed_endpoints,91908
+ezhou_ldpc_1250,timed_endpoints,114510
 ezhou_ldpc_1250,unit_iteration_cycles,6476
-ezhou_ldpc_1250,wire_length_um,677574
+ezhou_ldpc_1250,wire_length_um,687723
