@@ -768,7 +768,7 @@ def scan_enable_table(path, source):
                     "worst slew (ps)", "largest fanout"], rows), ""]
     lines.append("Slacks are the worst over every scan-enable pin, in the test mode: ``scan_en`` with 5 ns of "
                  "input delay (0 ns for hold) from the mean ``clk`` arrival, both clocks at 100 MHz, on "
-                 f"sign-off's parasitics of each corner. The tree has {results['SS']['tree_cells']} buffers and "
+                 f"sign-off's parasitics of each corner. The tree has {results['SS']['tree_cells']:,} buffers and "
                  "inverters from the port buffer down; the slew is the worst at any pin of the tree.")
     lines += ["", source]
     progress(f"scan enable: {results['SS']['pins']} pins at SS and FF")
