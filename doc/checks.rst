@@ -49,34 +49,34 @@ SRAMs use the models in ``tb/models/``.
 Limits and results
 ------------------
 
-The limits are the specification's. The figures are from the runs of
-``make checks`` on the layout of runs 4 to 6 (92,148 standard cells, 22,422
-flops), rebuilt unchanged in runs 5 and 6, which also passed the whole
-sign-off. Each of the three runs gave the same figures.
+The limits are the specification's. The figures are from ``make checks`` at
+commit 19225ec on the layouts of runs 22 (1,125 MHz) and 23 (1,250 MHz), the
+release 1.2 build (85,992 and 86,586 placed cells, 22,422 flops each).
 
-==========================  ==================  ===================================  ======
-check                       limit               last figure                          result
-==========================  ==================  ===================================  ======
-scan shift                  every chain         16 chains, 22,422 flops              pass
-outputs after reset         none unknown        none, in the RTL, the synthesized    pass
+==========================  ==================  ===================================  ===================================  ======
+check                       limit               1,125 MHz                            1,250 MHz                            result
+==========================  ==================  ===================================  ===================================  ======
+scan shift                  every chain         16 chains, 22,422 flops              16 chains, 22,422 flops              pass
+outputs after reset         none unknown        none, in the RTL, the synthesized    the same                             pass
                                                 and the final netlist
-clock insertion, ``clk``    at most 350 ps      293.7 ps                             pass
-clock skew, ``clk``         at most 80 ps       33.5 ps                              pass
-SLVT cells                  at most 32%         6.67% (6,302)                        pass
-flops behind clock gates    at least 85%        99.73% (22,361 behind 180 gates)     pass
-idle power                  at most 15%         5.95% at SS, 3.02% at TT             pass
-partial-load power          at most 40%         29.35% at SS, 26.86% at TT           pass
-exception lists             none dropped        27 session logs, 4 lists dropped     pass
-                                                and read again
-==========================  ==================  ===================================  ======
+clock insertion, ``clk``    at most 350 ps      302.6 ps                             296.7 ps                             pass
+clock skew, ``clk``         at most 80 ps       36.0 ps                              31.5 ps                              pass
+SLVT cells                  at most 32%         6.63%                                7.77%                                pass
+flops behind clock gates    at least 85%        99.73% (22,361 behind 180 gates)     99.73%                               pass
+idle power                  at most 15%         6.11% at SS, 3.20% at TT             5.93% at SS, 2.88% at TT             pass
+partial-load power          at most 40%         29.43% at SS, 27.00% at TT           29.30% at SS, 26.76% at TT           pass
+exception lists             none dropped        27 session logs, every dropped       the same                             pass
+                                                list read again
+``scan_en``, test mode      every enable pin    22,602 pins; setup +4,270.8 ps SS,   22,602 pins; setup +4,264.4 ps SS,   pass
+                            timed and met       hold +76.2 ps FF                     hold +38.3 ps FF
+==========================  ==================  ===================================  ===================================  ======
 
 A check that misses its limit has a row in ``tb/pending`` with its figure.
 
 Every check runs on either speed grade: ``make GRADE=1250 checks`` reads the
 1,250 MHz grade's layout under ``build/ezhou_ldpc_1250/``, writes under
 ``build/checks_1250/``, and runs the power benches at the grade's 0.8 ns core
-clock, as the sign-off command runs its bench. The figures above are release
-1.0's; the grade's are in the README and in ``runs/``.
+clock, as the sign-off command runs its bench.
 
 Scan shift
 ----------
@@ -259,10 +259,11 @@ its wrapper registers at SS, the worst hold slack at FF and setup slack at SS
 on the SRAM inputs, and the hold buffers in the final DEF, counting those
 that stand in front of an SRAM input. It judges no limit, because the plan
 (Clock tree) gives the lead as a goal that the tree reaches only in part, but
-it fails if a report is missing or a line cannot be parsed. In run 8 the
-SRAMs were clocked 8.0 ps behind to 13.5 ps ahead of their registers, hold
-at the SRAM inputs was +12.9 ps at FF and setup +408.7 ps at SS, and 330 of
-the 9,802 hold buffers stood in front of SRAM inputs.
+it fails if a report is missing or a line cannot be parsed. In run 22
+(1,125 MHz) the SRAMs were clocked 0.7 to 14.1 ps ahead of their registers,
+hold at the SRAM inputs was +18.0 ps at FF and setup +373.7 ps at SS, and 268
+of the 1,463 hold buffers stood in front of SRAM inputs; in run 23
+(1,250 MHz) -3.9 to +11.7 ps, +18.0 ps, +245.9 ps, and 260 of 1,564.
 
 Bad inputs
 ----------
