@@ -293,10 +293,14 @@ when every check has passed, so a views folder without ``MANIFEST.txt`` must
 not be handed on. The target reads only the outputs of the final stage, and
 takes about 9 minutes with 4 threads.
 
-The figures in these notes come from the layout of run 8 (commit 7b17fea),
-with the views built at commit b05e86f from a work tree that was not clean.
-Where a figure comes from the earlier layout of run 6, the text says so. The
-figures rest on the SRAMs' typical-only views, so they are estimates.
+The figures in this section come from release 1.0's layout of run 8 (commit
+7b17fea), with the views built at commit b05e86f from a work tree that was not
+clean. Where a figure comes from the earlier layout of run 6, the text says
+so. Release 1.2's views, built at 19225ec from the layouts of runs 22 and 23,
+passed every check of the same target; their figures are in the build's
+``views-work`` folder and were not copied here, except those of the 1,250 MHz
+grade below. The figures rest on the SRAMs' typical-only views, so they are
+estimates.
 
 Delivered files
 ~~~~~~~~~~~~~~~
@@ -677,22 +681,23 @@ What differs
 * The timing models (``ezhou_ldpc_SS.lib``, ``ezhou_ldpc_FF.lib``), the
   netlist, the SPEF and the GDS, which are the grade's own layout.
 * Power: the same work takes the same number of cycles in a shorter time,
-  so full-load power rises, from 82.1 to 87.5 mW in the sign-off workload at
-  TT (runs 8 and 11). The drop of the macro rises from 1.20% and 1.42% to
-  1.38% and 1.48% of VDD and VSS (table below), within the same limit, and
+  so full-load power rises, from 81.5 to 87.6 mW in the sign-off workload at
+  TT (runs 22 and 23). The drop of the macro rises from 1.19% and 1.40% to
+  1.38% and 1.49% of VDD and VSS (table below), within the same limit, and
   leaves the top level at least 1.51%.
 
 The grade's pin, supply, grid and feed-point tables equal release 1.0's above.
 Its scan chains have the same clocks and lengths, but another flop order,
-since the chains follow the grade's own clock tree. All nine tables are in ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
-integration-tables`` from the layout of run 13.
+since the chains follow the grade's own clock tree. All nine tables are in
+``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
+integration-tables`` from the layout of run 23.
 
-``make GRADE=1250 views`` at commit f17f983, on the layout of run 13, passed
+``make GRADE=1250 views`` at commit 19225ec, on the layout of run 23, passed
 every check that release 1.0's views pass. Through the grade's models the port
-groups read 1.9 to 16.5 ps pessimistic at SS and 1.6 to 8.3 ps at FF (56.4 ps
-on the resets at SS), never optimistic; the ring inputs keep 3.9 ps of hold at
-FF through the model against 12.0 ps flat, as in release 1.0 (3.2 against
-11.5 ps). The delivered SDC files give the period and the bounds as 800 ps.
+groups read 3.1 to 9.7 ps pessimistic at SS and 1.7 to 10.3 ps at FF (50.9 ps
+on the resets at SS), never optimistic; the ring inputs keep 3.6 ps of hold at
+FF through the model against 14.0 ps flat. The delivered SDC files give the
+period and the bounds as 800 ps.
 
 The grade's port table differs from release 1.0's only in the period of
 ``clk`` and in the bound on the reset pins:
