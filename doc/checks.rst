@@ -268,7 +268,9 @@ of the 1,463 hold buffers stood in front of SRAM inputs; in run 23
 Bad inputs
 ----------
 
-The last ``make check-faults`` gave these failures.
+The last ``make check-faults``, on the 1,125 MHz layout of run 22 at 19225ec, gave
+these failures; on the 1,250 MHz layout of run 23 each check failed the same
+way.
 
 ==================  =======================================  ==============================================
 check               bad input                                failure
@@ -277,11 +279,11 @@ scan shift          scan input of flop 1,000 of chain 7      chain 7 wrong in 98
                     tied low                                 15 chains clean
 reset               ``output_valid_without_reset.patch``     ``m_axis_tvalid`` unknown in 2,442 of 2,450
                                                              samples
-clock tree          bank 0 SRAM clocked from the ``clk``     skew 299.7 ps
+clock tree          bank 0 SRAM clocked from the ``clk``     skew 308.5 ps
                     port
 threshold mix       every cell moved to SLVT                 SLVT 100% of cells
 clock gating        every clock gate replaced by a buffer    0% of flops gated
-power               workload and idle activity swapped       idle 1,681% at SS and 3,309% at TT of full
+power               workload and idle activity swapped       idle 1,636% at SS and 3,121% at TT of full
                                                              load
 exceptions          placement log with the SDC read after    3_1_place_gp_skip_io.log drops 4 exception
                     the scan swap removed                    lists and never reads the SDC again

@@ -148,11 +148,14 @@ reordering; buffers that fed only old scan inputs are removed.
 Reordering after the tree, as an edit of the placed database, was chosen over
 stitching by clock-gate net before the tree: before the tree, flops of one
 gate are known but not their leaf, and in release 1.1's tree a large gate's
-flops hung on up to 88 leaves, so a gate-ordered chain still crosses leaves at arbitrary places.
-After the tree every link but about one a leaf (887 of 22,406 in run 21 at
-1,125 MHz) joins flops on one leaf net, and the links between leaves join neighbours in the tree.
-Chain membership then follows the tree and not the die's slabs, and the
-scan wire is 6 to 7% longer than a location stitch's (run 21).
+flops hung on up to 88 leaves, so a gate-ordered chain still crosses leaves
+at arbitrary places. After the tree every link but about one a leaf (887 of
+22,406 in run 22 at 1,125 MHz) joins flops on one leaf net, and the links
+between leaves join neighbours in the tree.
+Chain membership then follows the tree and not the die's slabs: the wire
+between flops is 6 to 7% longer than a location stitch's, and 11 to 13% with
+the links to the ports, since the chains no longer start and end at the south
+edge (runs 22 and 23).
 
 Hold repair margin
 ~~~~~~~~~~~~~~~~~~
@@ -179,8 +182,9 @@ the buffers: of the kit's buffers and hold cells it gives the most delay per
 area at FF (41.5 ps for 0.102 um2 into 1 fF, against 17.0 ps for 0.073 um2
 of ``BUFx2`` and 15.1 ps for 0.058 um2 of ``HB1xp67``). The platform bars
 all ``xp`` cells, so only this one is freed: for the repair behind the tree
-(where setup repair, which wants fast cells, leaves it alone) and for the hold
-repair of the routed ECO.
+and for the hold repair of the routed ECO. In runs 22 and 23 every
+``HB4xp67`` in the layout (141 and 200) is a hold cell; setup repair took
+none.
 
 Scan enable
 ~~~~~~~~~~~

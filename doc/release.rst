@@ -1,6 +1,135 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 keeps both grades of release 1.1, from the same RTL (commit
+73ac444), outline, pins and SRAM placement, and recovers the area and power
+of the hold buffers on the scan shift paths and times ``scan_en``:
+
+* The scan chains are reordered along the built clock tree before hold is
+  repaired (``flow/scan_order.tcl``; ``doc/plan.rst``, Scan).
+* The test mode gives ``scan_en`` the specification's 5 ns input budget at
+  100 MHz, so sign-off times every scan-enable pin and the capture edge; the
+  layout times the ``scan_en`` tree instead of a false path.
+* Setup is repaired to 25 ps behind the tree and in the routed ECO, and hold
+  repair may use ``HB4xp67``.
+* The reset's crossing entry names the test mode too.
+
+``runs/012_scan_order.rst`` records the runs that decided each change (runs
+16 to 21, one of them failed), and ``runs/013_release_1_2.rst`` the release
+build with the figures of both releases side by side.
+
+Sign-off
+~~~~~~~~
+
+Release 1.2 was built in a fresh clone with an empty build folder:
+
+#. ``make final bumps`` and ``make GRADE=1250 final bumps`` at 9d517c1.
+#. ``make signoff`` and ``make GRADE=1250 signoff`` with
+   ``SIGNOFF_ARGS="-j 4 --record"`` at 9d517c1 (runs 22 and 23): SIGNOFF PASS
+   with 28 checks each and ``record`` not applicable, since each run wrote its
+   grade's 22 figures to ``runs/signoff.csv``. The file was committed as
+   19225ec. Commits 9d517c1 to 19225ec change no design, constraint, flow or
+   sign-off file.
+#. At 19225ec, ``make checks`` and ``make GRADE=1250 checks``: every project
+   check passed on both layouts.
+#. At 19225ec, ``make views`` and ``make GRADE=1250 views``: each passed all its checks, the 1,250 MHz
+   grade's LEF equal to release 1.0's.
+#. At 19225ec, ``signoff run signoff/ezhou_ldpc.toml --release`` (run 24) and
+   ``signoff run signoff/ezhou_ldpc_1250.toml --release`` (run 25), each with
+   its own ``--out``.
+#. The equivalence of the synthesized, placed and final netlists with the
+   RTL, unknowns free, for both grades: exit 0 in all six jobs.
+
+Runs 22 and 23 gave SIGNOFF PASS with 28 checks and ``record`` not applicable;
+runs 24 and 25 ended with the release bars met and nothing open
+(``runs/excerpts/022_023_signoff_verdicts.txt`` and
+``024_025_release_verdicts.txt``)::
+
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_1250: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+``make check-faults`` and ``make GRADE=1250 check-faults`` then ran on both
+release layouts, and every project check failed on its bad input, as did
+both checks of ``make GRADE=1250 check-grade-faults``.
+
+Release 1.2 is commit 19225ec, tagged ``v1.2``; the commits after it change
+only documents, records and reports that the layout stages and the sign-off
+command do not read.
+
+Views
+~~~~~
+
+The manifests of the release build:
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc, core clock 889 ps
+  commit 19225ec686504188d183a2c4cc149354e0e1b443
+  work tree clean
+
+     131391340  668b3534e2bf08332eb34d9a2fa1ef63df62d58a470c6c85a564b5d702612e88  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        763067  cce13c90f568758a913e03cc5850faa32379c339fecc562cb31dc0f149b46ff4  ezhou_ldpc_SS.lib
+        756357  fd1897910d8d5374220254744b9b830565fbd1fc3b101de462deb2764a62b6d5  ezhou_ldpc_FF.lib
+      12809402  c26bba7fb62e596f8c69a8716e77113877c246defd5c15392dc423385bee4ece  ezhou_ldpc.v
+     116256200  3e4384e153d37e872c4db7ad13f6ce55eb1289b1aa0b097bce7195dd0b7ae1dd  ezhou_ldpc.spef
+          5281  352f80f25b226f2f617673fe34bd8c1b0ef9fe4b900cccbd30681214365b57c8  ezhou_ldpc_func_SS.sdc
+          5272  13791b0adb884cfb1b3db1b29475a1f27b98df6d4fd91305c96d1196c4c9313d  ezhou_ldpc_func_FF.sdc
+          5758  ae95d7c4b3d7a6f45afd2b76bb3ae652df4afba5418d896522d25075b18914b2  ezhou_ldpc_shift_SS.sdc
+          5749  a73f0a66990de0815ce06cf69590ae11b9f5833ad528c221893c9c78ceee68bc  ezhou_ldpc_shift_FF.sdc
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_1250, core clock 800 ps
+  commit 19225ec686504188d183a2c4cc149354e0e1b443
+  work tree clean
+
+     132754362  846ba52c1f4a4c4c04b9fc0de859f16f15c7f17acb36b5a27911d3838410120e  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        750028  183a9694fb2b485dab0b881cef4b46308de201f4b3561c9551968d01548044bb  ezhou_ldpc_SS.lib
+        754714  559547a863936e5dbb7f3f534f63956748571c6b61cd684536da5f17c5af8e0a  ezhou_ldpc_FF.lib
+      12847648  be4657cff559cb4d5221ec7dc115aeb2c011baf6055288856c8d0363211ce70f  ezhou_ldpc.v
+     115607948  a8d72b6317b0651d99996aab4ee9e1df7b4ee44eb6c0d5effdc4822f20e89ffa  ezhou_ldpc.spef
+          5272  cc2d328ba5189ceb8dc2cef32cc47d90716acaeaef75d6bdbe911d5d8889c23d  ezhou_ldpc_func_SS.sdc
+          5275  5bb37f9c9783edab9de202e9ea81639b3f4e1f90e703480ca38b7bc85d00ba4c  ezhou_ldpc_func_FF.sdc
+          5749  df3cb0173985c5a1bb8ac530448779b0efaad20680d1326357d95cd5792a2957  ezhou_ldpc_shift_SS.sdc
+          5752  3f448c60680d9449abba613e46d6584c8cf627482966156067d28ad5b459fc39  ezhou_ldpc_shift_FF.sdc
+
+The two LEF files are the same file, and the same as release 1.0's and
+1.1's (``b619eeb4``): the outline and every pin are unchanged.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1's list below stands, with these changes:
+
+* Closed: hold buffers on scan shift paths are 154 (1,125 MHz) and 174
+  (1,250 MHz), from 8,261 and 7,458; ``scan_en`` is timed in sign-off's test
+  mode to all 22,602 scan-enable pins, at SS and FF.
+* Closed: the 1,250 MHz grade's hold at FF is +12.3 ps and its setup at SS
+  +43.8 ps (release 1.1: +10.2 and +23.6 ps).
+* New: the largest remaining class of hold buffers is functional paths
+  between flops under different clock gates (1,041 and 1,128 buffers).
+* New: the scan wire is 13% and 11% longer than release 1.1's, and a shift
+  of every chain takes 2.6% less power at 1,125 MHz and 0.5% more at
+  1,250 MHz.
+* New: the 1,250 MHz grade's standard-cell leakage rose by 21% and its SLVT
+  share from 5.50 to 7.77%, since setup is repaired to 25 ps in both grades.
+* New: the layout leaves ``scan_en``'s pairing with ``ring_clk`` to sign-off's
+  test mode, where it passes, and the test mode references ``scan_en`` to
+  the mean ``clk`` arrival for both domains.
+* ``tb/pending`` is empty for both grades.
+
 Release 1.1
 -----------
 

@@ -277,6 +277,54 @@ and cell area is that of the final netlist's standard cells.
      - 77,331 / 78,197
      - 14,875 / 14,978
      - ``012_scan_order.rst``
+   * - 22
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - clean rebuild at 9d517c1, whole sign-off PASS, record written
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - 23 edges
+     - 0
+     - 77,331
+     - 14,875
+     - ``013_release_1_2.rst``
+   * - 23
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - clean rebuild at 9d517c1, whole sign-off PASS, record written
+     - +43.8
+     - 0
+     - +12.3 (FF)
+     - 1 edge
+     - 0
+     - 78,197
+     - 14,978
+     - ``013_release_1_2.rst``
+   * - 24
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - release run at 19225ec on run 22's build
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - 23 edges
+     - 0
+     - 77,331
+     - 14,875
+     - ``013_release_1_2.rst``
+   * - 25
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - release run at 19225ec on run 23's build
+     - +43.8
+     - 0
+     - +12.3 (FF)
+     - 1 edge
+     - 0
+     - 78,197
+     - 14,978
+     - ``013_release_1_2.rst``
 
 RTL freeze
 ----------

@@ -50,8 +50,8 @@ layout is closed:
 In a fresh clone with an empty build folder, both grades' layouts were
 rebuilt and `make signoff` gave SIGNOFF PASS and renewed the records (runs
 22 and 23); `make checks` and `make views` passed for both, each grade's LEF
-equal to release 1.0's, and `signoff run --release` gave @@RELEASE_VERDICT@@
-(runs 24 and 25). Release 1.1 is commit f17f983 (`v1.1`, runs 12 to 15) and
+equal to release 1.0's, and `signoff run --release` gave SIGNOFF PASS with nothing open and the renewed
+records equal (runs 24 and 25). Release 1.1 is commit f17f983 (`v1.1`, runs 12 to 15) and
 release 1.0 commit 5d7b9eb (`v1.0`, runs 8 to 10). The RTL was frozen at
 ecda317 and changed once since, at 73ac444, for the reason in
 `runs/index.rst`. `runs/` has the table of runs, each row naming its grade,
