@@ -125,11 +125,12 @@ the test mode, since with ``scan_en`` free the search now follows the reset
 synchronizers' data inputs there too. The reset's crossing entry named the
 functional mode alone. Fix (5722835): it names both modes. ``signoff run
 --only crossings`` then passed 9 of 9 on run 20's 1,125 MHz layout. In the
-1,250 MHz run every check that ran before it was stopped passed, among them
+1,250 MHz run every other check that ran before it was stopped passed, among them
 ``slack`` (36 of 36), ``electrical`` (13 of 13) and ``corners``, with the test
-mode timing ``scan_en`` to all 22,602 enable pins; the runs were stopped
-after ``crossings`` and ``rtl`` to free the machine for the release runs,
-which repeat every check.
+mode timing ``scan_en`` to all 22,602 enable pins. Both runs were stopped
+once ``crossings`` had failed (the 1,125 MHz run after ``equiv``, the
+1,250 MHz run after ``crossings``), to free the machine for the release
+runs, which repeat every check.
 
 Run 21: shorter paths within each leaf (both grades, to GDS)
 ------------------------------------------------------------
