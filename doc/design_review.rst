@@ -4,8 +4,12 @@ Design review
 Every fault found in the plan is kept here with the case that shows it, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Rows 1 to 13 come from the review of the plan against the requirements. Rows
-14 to 18 come from a second review of the plan, and later rows from faults
-found while the design was built. A change to the architecture is reviewed in
+14 to 18 come from a second review of the plan, and rows 19 to 21 from faults
+found while the design was built. Rows 22 to 28 come from the review of the
+plan of functional ECO 1 (release 1.3, failed check rows) by a reviewer who
+had no part in it, made on the plan and on a sketch of the change before the
+patch was written; the reviewer ran the bench's runs on the sketch and
+counted the rows with the model. A change to the architecture is reviewed in
 the same way and gets its own row.
 
 .. list-table::
@@ -194,3 +198,82 @@ the same way and gets its own row.
      - low
      - The register is reset with the core.
      - four-state run (project checks)
+   * - 22
+     - The ECO's plan changes no model, case or bench file, so release 1.2's
+       bench fails on the changed RTL.
+     - Case ``limit`` frame 0 returns status ``000000af00000003`` where the
+       case expects ``...0003``; cases ``queued``, ``deepqueue``,
+       ``stallgaps``, ``confident`` and ``deviations`` fail alike, and the
+       workload run's reruns at limits 2 and 1 build their expected status
+       word as a constant.
+     - high
+     - The model returns the count and puts it in the status word, the cases
+       are regenerated from it, and the bench's own status words take it
+       from the model; all as patches of the ECO.
+     - every bench run on the patched design (ECO sign-off, bench)
+   * - 23
+     - Two stated behaviours of the field are never exercised.
+     - Each malformed frame of case ``malformed`` follows a converged
+       codeword, whose count is already 0, so a design without the frame
+       error's mask passes. No case stops at its limit with every parity
+       check met and a decision still changing (count 0, bit 8 clear).
+     - medium
+     - A malformed frame right after a codeword that stops at its limit with
+       a nonzero count; a codeword found by a seed search whose last
+       iteration meets every check and changes a decision.
+     - bench runs of the ECO (Verification, Release 1.3 runs), mutants
+   * - 24
+     - The scan rule of the plan (at most two new flops a chain) does not
+       keep the chains within 2 flops, and few chains pass near the new
+       flops.
+     - Chains 0 to 5 hold 1,480 flops and 6 to 14 hold 1,479, so two new
+       flops on a 1,480 chain make a spread of 3. Sixteen new flops must also
+       reach chains far from the scheduler.
+     - medium
+     - A new flop joins only a chain that stays within 2 flops of the
+       shortest, nearest link first. The output unit's copy of the count
+       (``status_failed_rows``) is dropped, because the scheduler's count
+       holds from the stop until the next ``decode_start``, which comes after
+       the status beat is taken; the status word masks it with the frame
+       error. That halves the new flops, scan links and clock sinks.
+     - chain lengths of the ECO stage, scan shift check on both ECO layouts
+   * - 25
+     - The setup target (release 1.2's sign-off less 5 ps) is tighter than a
+       repair to 25 ps guarantees.
+     - Release 1.2's worst path reads +40.2 ps in the flow's extraction and
+       +52.4 ps at sign-off. A new path left at +30 ps in the flow's timing
+       (for example unit 1's ``parity_ok`` through the adder to the count,
+       55 to 95 um apart) passes a 25 ps repair and misses +47.4 ps.
+     - medium
+     - The ECO repairs setup to its target less the smallest gap seen
+       between sign-off and the flow's extraction (8.6 ps): 39 ps at
+       1,125 MHz and 31 ps at 1,250 MHz. The plan no longer claims that the
+       adder's inputs lie among the scheduler's registers.
+     - ECO sign-off's setup slack at SS, both grades
+   * - 26
+     - The repair may resize start cells, which the frozen placement and the
+       target of no cell moved do not allow.
+     - A repair upsizes ``parity_ok``'s flop, now also driving the adder; with
+       its neighbours locked the legalizer moves it, or it overlaps them.
+     - low
+     - Every start cell and every net that the patch did not touch is held
+       (dont_touch) during the repair, which may then only size the patch's
+       cells and buffer its nets.
+     - frozen check (cells moved, cells resized)
+   * - 27
+     - The clock-leaf claim is unproven: eight new flops of one register
+       would join one leaf.
+     - All eight flops of the count sit together and take the nearest flop's
+       leaf, about 27% more load on it.
+     - low
+     - At most two new flops join one leaf.
+     - clock tree check of the ECO layouts (insertion, skew), sign-off clock
+       slew
+   * - 28
+     - The sketch counts exactly two check-node units.
+     - With three units (the count that the specification planned) unit 2's
+       rows are never counted, and a codeword that did not converge could
+       report 0.
+     - low
+     - The count sums over ``UNITS`` in a loop.
+     - RTL review of the patch; the design is built with two units

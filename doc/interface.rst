@@ -73,8 +73,19 @@ bits     status word
 15:10    zero
 31:16    frame sequence number, counting every frame from 0 after a core
          reset
-63:32    zero
+39:32    failed check rows: the number of the code's 192 check rows whose
+         parity check failed in the last iteration that the codeword ran,
+         each row judged on the posterior symbols as its unit read them in
+         that iteration; 0 for a converged codeword and for a malformed
+         frame (release 1.3; zero in releases 1.0 to 1.2)
+63:40    zero
 =======  ================================================================
+
+The failed-row count tells a read-retry controller how far a codeword that
+stopped at its iteration limit was from converging. A codeword that stops at
+its limit with every parity check met (but with decisions still changing)
+reports 0 and has bit 8 clear. The count never exceeds 192, and an iteration
+limit of 1 reports the rows that failed in the first iteration.
 
 ``m_axis_tvalid`` and ``m_axis_tdata`` hold while ``m_axis_tready`` is low.
 

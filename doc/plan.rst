@@ -306,3 +306,132 @@ drop within 3% a rail, idle power at most 15% and partial load at most 40%
 of full load, M8 and M9 for power only, and the die of 39,612 um2. Its runs
 are listed in the run index with their grade, and its layout settings
 beyond release 1.0's are in ``flow/grade_1250.mk``.
+
+Functional ECO 1: failed check rows (release 1.3)
+-------------------------------------------------
+
+Release 1.3 reports, in bits 39:32 of the status word, the number of check
+rows whose parity check failed in the last iteration of the codeword
+(Interface, Output stream). The change is made as an ECO on release 1.2's
+routed databases of both grades: the RTL, bench, cases, constraints and flow
+of release 1.2 stay as they are, and the change is a set of patches under
+``eco/eco1`` that make applies to a copy under ``build/eco1``. This section
+was reviewed before the patch was written, and the design review's rows 22
+to 28 give what the review changed.
+
+Registers
+~~~~~~~~~
+
+==============================================  =====  ==================================================
+register                                        bits   function
+==============================================  =====  ==================================================
+``u_core.u_scheduler.failed_rows``              8      added, on the scheduler's gated clock. Cleared by
+                                                       reset, at ``decode_start`` and at each decision
+                                                       that starts another iteration
+                                                       (``decision & ~stop``), the window of
+                                                       ``parity_clean``; otherwise adds the units'
+                                                       ``parity_valid & ~parity_ok`` pulses (0 to 2 a
+                                                       cycle, summed over ``UNITS``).
+``u_core.u_output.fifo_data`` bits 32 to 39     32     changed: the status beat's push data carries
+of each of the four entries                            ``failed_rows``, or 0 when ``output_frame_error``
+                                                       is set, where it carried 0. Data beats are
+                                                       unchanged.
+==============================================  =====  ==================================================
+
+No other register, output or clock gate changes. The count is zero exactly
+when ``parity_clean`` is set, because both use one window, so a converged
+codeword reports 0. A row's ``parity_valid`` pulse comes one cycle after its
+last edge is read, and the termination decision waits for every write of
+the layer (``drain_done``), so no pulse of an iteration arrives after the
+decision that ends it and none of the next iteration before it. The count
+needs no copy in the output unit: the scheduler's clock stops after the
+stop, the count holds, and the next ``decode_start`` comes only after the
+codeword's status beat has been taken, so the FIFO's status beat carries the
+codeword's own count even with the output held off. A malformed frame is not
+decoded, so the count still holds the previous codeword's and the status
+word masks it with the frame error. The count is reset synchronously with
+the core, as the scheduler's other control registers are.
+
+Size
+~~~~
+
+A synthesis of the changed RTL with release 1.2's synthesis script is
+compared register by register with release 1.2's synthesized netlist by
+``eco/netlist_patch.py``: each register's next-state function is simulated
+on 65,536 random states of the cone boundary (register, SRAM and clock-gate
+outputs and ports, named alike in both netlists and in the layout). It finds
+exactly the 8 added and 32 changed registers above, and no changed output
+or clock, at both grades. The cones of those registers in the new netlist
+hold 124 gates at 1,125 MHz, 132 cells with the flops, about 0.15% of the
+placed cells; buffers of the new netlist are left out, since the layout's
+repair buffers where the loads need it. The old next-state gates of the 32
+changed flops that feed nothing else are removed: 64 cells in release 1.2's
+1,125 MHz layout.
+
+Placement, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of release 1.2's layout keeps its place and master, except the
+removed dead gates. Each new cell is put at the mean of the pins it connects
+to on nets of up to 12 pins, and each new flop is also pulled toward the
+flops of its clock gate; the result lies between the scheduler, the two
+check-node units (whose ``parity_ok`` and ``parity_valid`` feed the count,
+55 to 95 um away) and the output unit. The new cells are legalized with every
+start cell locked. Filler cells are taken out and put back, which the frozen
+comparison does not count.
+
+Each new flop is a scan flop (``SDFHx1`` of the synthesized flop's
+threshold), with its scan enable on the ``scan_en`` net of the flop it
+follows. It is stitched into the core chain whose nearest link is nearest
+to it, among the chains that stay within 2 flops of the shortest chain, at a
+link where the flop's output is the next flop's scan input (never inside a
+synchronizer pair). The chain list (``cts/chains.txt`` of the ECO build) is
+written again.
+
+A new flop takes its clock from the leaf net of the scheduler's gate
+(``u_core.u_scheduler.u_unit_gate``, as the new netlist clocks it) that
+serves the nearest flop under that gate, at most two new flops a leaf. No
+clock gate and no clock buffer is added.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Global routing is incremental: wires are destroyed only on nets whose pins
+changed (new nets, nets with a new or removed load, the rewired scan
+inputs and the clock leaves). Detailed routing follows. The repair then
+holds every start cell and every net that the patch did not touch, and
+repairs design rules, hold to 10 ps and setup to the ECO's own margin: the
+setup target below less the smallest gap seen between sign-off and the
+flow's extraction (8.6 ps), that is 39 ps at 1,125 MHz and 31 ps at
+1,250 MHz (``eco/eco1/settings.mk``). What the repair changed is routed
+again, antennas are checked, fill is put back, and the stock flow's final
+report and GDS steps follow. A database is saved after each step.
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration of each grade compares the final layout
+with release 1.2's final layout of that grade and keeps ports, pins, pin
+order, outline, placement, clock tree and logic. Its exceptions name only
+the patch's cells and registers: the 40 registers above for logic, the 8
+added flops for the clock tree, and the removed dead gates for placement.
+
+==========================  ==============================================  ============
+target                      derivation                                      value
+==========================  ==============================================  ============
+cells moved                 every start cell locked                         0
+cells added                 the estimate, 132 cells, + 50%                  at most 198
+cells removed               the dead gates, 64, + 50%                       at most 96
+nets rerouted               new nets (about 130), nets with a changed load  at most 600
+                            or driver (about 100), scan (16) and clock
+                            (4), about 250; twice that for the router's
+                            rip-up of neighbours
+setup at SS                 release 1.2's sign-off less 5 ps                +47.4 /
+                                                                            +38.8 ps
+hold at FF, both modes      release 1.2's target                            +10 ps
+insertion, skew at SS       the specification's                             350, 80 ps
+chains                      every flop, core chains within 2 flops          16 chains
+==========================  ==============================================  ============
+
+Every other target of the specification is measured again on the ECO
+layouts with the patched bench.
