@@ -7,7 +7,12 @@ PROJECT_DIR := $(abspath .)
 # and design description. The constraints take the core period from EZHOU_CORE_PERIOD_PS, and the
 # crossing and reset bounds with it; the grade's own layout settings are in flow/grade_GRADE.mk.
 GRADE ?=
-LEVEL := ezhou_ldpc$(if $(GRADE),_$(GRADE))
+# Functional ECO. Empty builds the release 1.2 layout; ECO=eco1 builds release 1.3's ECO of that
+# layout from the patches under eco/eco1, applied to a copy of the sources under build/eco1.
+ECO ?=
+BASE_LEVEL := ezhou_ldpc$(if $(GRADE),_$(GRADE))
+LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
+BASE_BUILD := build/$(BASE_LEVEL)
 BUILD ?= build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 ifneq ($(GRADE),)
@@ -22,7 +27,13 @@ PYTHON ?= python3
 include tools/tools.mk
 include tools/unit.mk
 
-RTL_FILES ?= rtl/ezhou_pkg.sv $(filter-out rtl/ezhou_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL_FILES := rtl/ezhou_pkg.sv $(filter-out rtl/ezhou_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Sources of the level: the repository's, or the patched copy of an ECO
+SOURCE_DIR := $(if $(ECO),build/$(ECO),.)
+RTL_FILES ?= $(if $(ECO),$(addprefix $(SOURCE_DIR)/,$(BASE_RTL_FILES)),$(BASE_RTL_FILES))
+TB_DIR := $(SOURCE_DIR)/tb
+# The bench reads its cases from the level's sources
+BENCH_CASES := $(if $(ECO),+cases=$(abspath $(SOURCE_DIR))/tests/cases)
 FUNC_SDC := constraints/ezhou_ldpc_func.sdc
 SHIFT_SDC := constraints/ezhou_ldpc_shift.sdc
 LAYOUT_SDC := constraints/ezhou_ldpc_layout.sdc
@@ -58,8 +69,35 @@ define signature
 	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "$@ changed"; }
 endef
 
+# Patched copy of the sources for an ECO: the RTL, model, bench and cases of the repository
+# with the ECO's patches applied in name order. A patch that does not apply exactly fails.
+ifneq ($(ECO),)
+ECO_PATCH_DIR := eco/$(ECO)
+include $(ECO_PATCH_DIR)/settings.mk
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_SOURCES := $(sort $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f))
+$(SOURCE_DIR)/inputs.sha: FORCE
+	$(call signature,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(SOURCE_DIR)/applied: $(SOURCE_DIR)/inputs.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in $(ECO_PATCH_DIR)"; exit 1; }
+	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/model $(SOURCE_DIR)/tests
+	mkdir -p $(SOURCE_DIR)
+	tar cf - $(ECO_SOURCES) | tar xf - -C $(SOURCE_DIR)
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-source: $$patch"; \
+		patch -p1 -F0 -s --no-backup-if-mismatch -d $(SOURCE_DIR) < $$patch || exit 1; \
+	done
+	! find $(SOURCE_DIR) -name "*.rej" -o -name "*.orig" | grep . || { echo "eco-source: rejects left"; exit 1; }
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(SOURCE_DIR)/applied
+SOURCE_STAMP := $(SOURCE_DIR)/applied
+endif
+
 # Synthesis
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(SOURCE_STAMP) FORCE
 	$(call signature,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,core period $(or $(EZHOU_CORE_PERIOD_PS),889) ps)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -69,6 +107,19 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 synth: $(NETLIST)
 
+# Stage reports: timing in both modes at both corners, and the clock tree at SS
+define report_stage
+	for mode in func shift; do for corner in slow fast; do \
+		ODB=$(RESULTS)/$(2).odb SDC=constraints/ezhou_ldpc_$$mode.sdc \
+			LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+			REPORT_DIR=$(1)/$$mode-$$corner PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(PNR) -exit flow/report_stage.tcl > $(1)/$$mode-$$corner.log 2>&1 \
+			|| { tail -20 $(1)/$$mode-$$corner.log; exit 1; }; \
+		echo "$$mode $$corner:" $$(grep -E "^(wns|tns|hold|clock)" $(1)/$$mode-$$corner.log | tr '\n' ' '); \
+	done; done
+endef
+
+ifeq ($(ECO),)
 # Floorplan, macros, taps and power grid
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 	$(call signature,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SDC) flow/floorplan.py $(FLOW_CONFIG) flow/pdn.tcl)
@@ -113,18 +164,6 @@ $(PLACE_DIR)/ezhou_ldpc.def: $(PLACE_DIR)/inputs.sha
 	done
 
 place: $(PLACE_DIR)/ezhou_ldpc.def
-
-# Stage reports: timing in both modes at both corners, and the clock tree at SS
-define report_stage
-	for mode in func shift; do for corner in slow fast; do \
-		ODB=$(RESULTS)/$(2).odb SDC=constraints/ezhou_ldpc_$$mode.sdc \
-			LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
-			REPORT_DIR=$(1)/$$mode-$$corner PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-			$(PNR) -exit flow/report_stage.tcl > $(1)/$$mode-$$corner.log 2>&1 \
-			|| { tail -20 $(1)/$$mode-$$corner.log; exit 1; }; \
-		echo "$$mode $$corner:" $$(grep -E "^(wns|tns|hold|clock)" $(1)/$$mode-$$corner.log | tr '\n' ' '); \
-	done; done
-endef
 
 # Clock tree, with timing repaired behind it
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/ezhou_ldpc.def FORCE
@@ -176,6 +215,69 @@ $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 	$(call report_stage,$(FINAL_DIR),6_final,extraction)
 
 final: $(FINAL_DIR)/ezhou_ldpc.gds
+
+else
+# Functional ECO on the base level's final layout, which must be built first. The patch is
+# derived from the two synthesized netlists, applied, placed and routed on the routed database,
+# repaired, and handed to the stock flow's fill, report and GDS steps.
+START_DIR := $(BASE_BUILD)
+START_RESULTS := $(START_DIR)/results/asap7/ezhou_ldpc/base
+PATCH_DIR := $(BUILD)/patch
+APPLY_DIR := $(BUILD)/apply
+
+.PHONY: base-final patch apply
+base-final:
+	$(MAKE) --no-print-directory ECO= final
+
+$(PATCH_DIR)/inputs.sha: $(NETLIST) base-final FORCE
+	$(call signature,$(START_DIR)/synth/ezhou_ldpc.v $(NETLIST) eco/netlist_patch.py $(ECO_PATCH_DIR)/registers.txt)
+
+$(PATCH_DIR)/patch.tcl: $(PATCH_DIR)/inputs.sha
+	$(PYTHON) eco/netlist_patch.py --base $(START_DIR)/synth/ezhou_ldpc.v --new $(NETLIST) \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach lib,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(SLOW_LIBS)),--lib $(lib)) \
+		--prefix $(ECO)_ --expect $(ECO_PATCH_DIR)/registers.txt --out $@.new --summary $(PATCH_DIR)/summary.json
+	mv $@.new $@
+
+patch: $(PATCH_DIR)/patch.tcl
+
+# Patch, place and route on the start layout's routed database, then repair what the patch touched
+$(APPLY_DIR)/inputs.sha: $(PATCH_DIR)/patch.tcl base-final FORCE
+	$(call signature,$(PATCH_DIR)/patch.tcl $(START_DIR)/final/ezhou_ldpc.def $(START_DIR)/cts/chains.txt \
+		$(FUNC_SDC) $(LAYOUT_SDC) eco/apply.tcl eco/repair.tcl $(ECO_PATCH_DIR)/settings.mk,setup margin $(ECO_SETUP_MARGIN) ps)
+
+$(APPLY_DIR)/3_repair.odb: $(APPLY_DIR)/inputs.sha
+	rm -rf $(APPLY_DIR)/*.odb $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	START_ODB=$(START_RESULTS)/6_final.odb START_CHAINS=$(START_DIR)/cts/chains.txt PATCH_TCL=$(PATCH_DIR)/patch.tcl \
+		ECO_PREFIX=$(ECO)_ ECO_DIR=$(APPLY_DIR) ECO_CHAINS=$(CTS_DIR)/chains.txt \
+		$(PNR) -exit eco/apply.tcl > $(APPLY_DIR)/apply.log 2>&1 || { tail -20 $(APPLY_DIR)/apply.log; exit 1; }
+	grep "^eco:" $(APPLY_DIR)/apply.log
+	ECO_DIR=$(APPLY_DIR) ECO_ODB=$@ SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		EZHOU_SDC=$(LAYOUT_SDC) EZHOU_FUNC_SDC=$(FUNC_SDC) DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		$(PNR) -exit eco/repair.tcl > $(APPLY_DIR)/repair.log 2>&1 || { tail -20 $(APPLY_DIR)/repair.log; exit 1; }
+	grep "^eco:" $(APPLY_DIR)/repair.log
+
+apply: $(APPLY_DIR)/3_repair.odb
+
+# Final report and GDS merge of the patched layout, by the stock flow's steps, with the start
+# layout's floorplan settings
+$(FINAL_DIR)/inputs.sha: $(APPLY_DIR)/3_repair.odb FORCE
+	$(call signature,$(APPLY_DIR)/inputs.sha $(APPLY_DIR)/3_repair.odb flow/final_setup.tcl flow/report_stage.tcl $(FLOW_CONFIG))
+
+$(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
+	mkdir -p $(FLOORPLAN_DIR) $(RESULTS)
+	cp $(START_DIR)/floorplan/floorplan.mk $(START_DIR)/floorplan/macros.tcl $(START_DIR)/floorplan/pins.tcl $(FLOORPLAN_DIR)/
+	rm -f $(RESULTS)/6_*
+	cp $(APPLY_DIR)/3_repair.odb $(RESULTS)/5_route.odb
+	cp $(START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ezhou_ldpc.def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ezhou_ldpc.v
+	cp $(RESULTS)/6_final.gds $@
+	$(call report_stage,$(FINAL_DIR),6_final,extraction)
+
+final: $(FINAL_DIR)/ezhou_ldpc.gds
+endif
 
 # Bump feed points for the drop analysis, placed on the final M9 straps
 bumps: $(FINAL_DIR)/ezhou_ldpc.gds
@@ -231,11 +333,21 @@ check-grade-design:
 	@test -n "$(GRADE)" || { echo "check-grade-design: give GRADE"; exit 1; }
 	$(PYTHON) scripts/write_grade_design.py --period-ps $(EZHOU_CORE_PERIOD_PS) --out design_$(GRADE).json --check
 
+# Design description of an ECO level, written from its base level's with the patched sources
+BASE_DESIGN := $(if $(GRADE),design_$(GRADE).json,design.json)
+.PHONY: eco-design check-eco-design
+eco-design:
+	@test -n "$(ECO)" || { echo "eco-design: give ECO"; exit 1; }
+	$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) --out design_$(LEVEL:ezhou_ldpc_%=%).json
+check-eco-design:
+	@test -n "$(ECO)" || { echo "check-eco-design: give ECO"; exit 1; }
+	$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) --out design_$(LEVEL:ezhou_ldpc_%=%).json --check
+
 # Model self-test, testbench and mutants on the RTL
 model-test:
 	$(PYTHON) model/test_model.py
 
-bench:
+bench: $(SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Whole sign-off from a clean checkout: layout to GDS with its ECO, the

@@ -1,6 +1,6 @@
 # Project checks beyond the sign-off command
 
-CHECKS := build/checks$(if $(GRADE),_$(GRADE))
+CHECKS := build/checks$(patsubst ezhou_ldpc%,%,$(LEVEL))
 CHECK_NETLIST ?= $(FINAL_DIR)/ezhou_ldpc.v
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
@@ -15,7 +15,7 @@ POWER_RUNS := workload idle partial
 include tools/checks.mk
 
 .PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-scan-enable report-hold report-shift-power
-checks: check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power
+checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -67,15 +67,15 @@ check-power:
 	@mkdir -p $(CHECKS)/power
 	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/power/models --netlist $(CHECK_NETLIST)
 	printf "%s\n" $(abspath $(CHECKS)/power/models/cells.v) $(SRAM_MODELS) $(abspath $(CHECK_NETLIST)) \
-		$(abspath tb/ezhou_ldpc_tb.sv) > $(CHECKS)/power/files.f
+		$(abspath $(TB_DIR)/ezhou_ldpc_tb.sv) > $(CHECKS)/power/files.f
 	for run in $(POWER_RUNS); do \
 		echo "power: $$run run on the final netlist"; \
-		$(call check_simulate,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.log,+test=$$run $(BENCH_PERIOD)); \
+		$(call check_simulate,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.log,+test=$$run $(BENCH_PERIOD) $(BENCH_CASES)); \
 		$(PYTHON) scripts/check_power.py window --log $(CHECKS)/power/$$run.log --run $$run \
 			> $(CHECKS)/power/$$run.window || exit 1; \
 		read start end < $(CHECKS)/power/$$run.window; \
 		echo "power: $$run activity from $$start to $$end ps"; \
-		$(call check_activity,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.activity.log,+test=$$run $(BENCH_PERIOD),\
+		$(call check_activity,$(CHECKS)/power/files.f,ezhou_ldpc_tb,$(CHECKS)/power/$$run.activity.log,+test=$$run $(BENCH_PERIOD) $(BENCH_CASES),\
 			$(CHECKS)/power/$$run.raw.saif,$$start,$$end); \
 		! grep -E "BENCH FAIL|error:" $(CHECKS)/power/$$run.activity.log || exit 1; \
 		$(PYTHON) scripts/check_power.py normalize --input $(CHECKS)/power/$$run.raw.saif \
@@ -120,7 +120,7 @@ define expect_failure
 	grep -E "$(2)" $(1) && echo "fault seen: $(3)" || { tail -5 $(1); echo "fault not seen: $(3)"; exit 1; }
 endef
 
-check-faults:
+check-faults: $(SOURCE_STAMP)
 	@mkdir -p $(CHECKS)/faults
 	@echo "fault: scan chain 7 cut"
 	$(PYTHON) scripts/check_faults.py break-chain --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
@@ -129,7 +129,7 @@ check-faults:
 		> $(CHECKS)/faults/scan.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/scan.log,^FAIL scan: chains \[7\],scan)
 	@echo "fault: output valid flop without reset"
-	rm -rf $(CHECKS)/faults/rtl && mkdir -p $(CHECKS)/faults/rtl/rtl && cp rtl/*.sv $(CHECKS)/faults/rtl/rtl/
+	rm -rf $(CHECKS)/faults/rtl && mkdir -p $(CHECKS)/faults/rtl/rtl && cp $(SOURCE_DIR)/rtl/*.sv $(CHECKS)/faults/rtl/rtl/
 	patch -s -d $(CHECKS)/faults/rtl -p1 < tests/faults/output_valid_without_reset.patch
 	$(PYTHON) scripts/check_reset.py prepare --rtl-root $(CHECKS)/faults/rtl --out $(CHECKS)/faults/reset \
 		--model $(GATE_MODEL) $(foreach model,$(SRAM_MODELS),--model $(model))

@@ -52,7 +52,7 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 		--spef $(RESULTS)/6_final.spef --def $(FINAL_DIR)/ezhou_ldpc.def --sdc $(FUNC_SDC) \
 		--slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" \
 		--timer "$(VIEWS_TIMER) -threads 1" --script flow/check_views.tcl --jobs $(THREADS)
-	$(if $(GRADE),$(PYTHON) scripts/compare_lef.py --lef $(VIEWS_DIR)/ezhou_ldpc.lef --base $(BASE_VIEWS_DIR)/ezhou_ldpc.lef)
+	$(if $(GRADE)$(ECO),$(PYTHON) scripts/compare_lef.py --lef $(VIEWS_DIR)/ezhou_ldpc.lef --base $(BASE_VIEWS_DIR)/ezhou_ldpc.lef)
 
 	# List the views with their sizes, sums and the commit that built them
 	{ echo "# Ezhou-LDPC hand-off views"; \

@@ -1,0 +1,1 @@
+# Bench runs of the failed-row count, after release 1.2's

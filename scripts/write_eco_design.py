@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Write the design description of a functional ECO from its level's committed description.
+
+The ECO's RTL, bench, model and cases are the repository's with the ECO's patches applied to a
+copy under build/ECO (make eco-source), so every path of the base description that names one
+of them is moved there, and the bench runs the ECO's extra tests (eco/ECO/bench_tests.txt, one
+line of plusargs each) after the base ones. Everything else is copied. The output is committed
+beside the base description, and --check fails when the committed file differs from what this
+script writes, so the two cannot drift apart.
+"""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+MOVED = ("rtl/", "tb/", "model/", "tests/cases")
+
+
+def move(path, source):
+    return f"{source}/{path}" if path.startswith(MOVED) else path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="design description of the base level")
+    parser.add_argument("--eco", required=True, help="name of the ECO, as in eco/NAME")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
+    args = parser.parse_args()
+
+    source = f"build/{args.eco}"
+    design = json.loads(Path(args.base).read_text())
+    design["files"] = [move(path, source) for path in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [move(path, source) for path in bench["files"]]
+    bench["data"] = [move(path, source) for path in bench["data"]]
+    tests = Path(f"eco/{args.eco}/bench_tests.txt")
+    if not tests.exists():
+        sys.exit(f"FAIL eco design: {tests} is missing")
+    extra = [line.strip() for line in tests.read_text().splitlines()
+             if line.strip() and not line.lstrip().startswith("#")]
+    if not extra:
+        sys.exit(f"FAIL eco design: {tests} names no test")
+    bench["plusargs"] = bench["plusargs"] + extra
+    design["model"] = move(design["model"], source)
+    text = json.dumps(design, indent=2) + "\n"
+
+    if args.check:
+        current = Path(args.out).read_text() if Path(args.out).exists() else ""
+        if current != text:
+            sys.exit(f"FAIL eco design: {args.out} differs from {args.base} with {args.eco}'s sources; "
+                     f"run make ECO={args.eco} eco-design and commit it")
+        print(f"PASS eco design: {args.out} is {args.base} with {args.eco}'s sources and {len(extra)} more tests")
+    else:
+        Path(args.out).write_text(text)
+        print(f"eco design: {args.out} written, {len(extra)} more tests")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,25 @@
+# Ezhou-LDPC sign-off configuration, release 1.3: functional ECO 1 on release 1.2's 1,250 MHz layout
+
+include = ["signoff/ezhou_ldpc_1250.limits.toml", "signoff/ezhou_ldpc_common.toml"]
+design = "design_1250_eco1.json"
+
+[files]
+synth = "build/ezhou_ldpc_1250_eco1/synth/ezhou_ldpc.v"
+def = "build/ezhou_ldpc_1250_eco1/final/ezhou_ldpc.def"
+gds = "build/ezhou_ldpc_1250_eco1/final/ezhou_ldpc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ezhou_ldpc_func.sdc"]
+vars = { EZHOU_CORE_PERIOD_PS = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ezhou_ldpc_shift.sdc"]
+vars = { EZHOU_CORE_PERIOD_PS = "800" }
+
+# Release 1.2's final layout of the grade is the start: only the patch's cells, nets and registers may differ
+[frozen]
+start = "build/ezhou_ldpc_1250/final/ezhou_ldpc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+reason = "functional ECO 1 is a patch of release 1.2's routed layout, which must otherwise stay as it was"
