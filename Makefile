@@ -259,6 +259,13 @@ $(APPLY_DIR)/3_repair.odb: $(APPLY_DIR)/inputs.sha
 
 apply: $(APPLY_DIR)/3_repair.odb
 
+# Frozen exceptions of the ECO's sign-off configuration, from what the stage added, removed and rewired
+.PHONY: frozen-except check-frozen-except
+frozen-except: $(APPLY_DIR)/3_repair.odb
+	$(PYTHON) eco/frozen_except.py --cells $(APPLY_DIR)/cells.txt --summary $(PATCH_DIR)/summary.json --config $(SIGNOFF_CONFIG)
+check-frozen-except: $(APPLY_DIR)/3_repair.odb
+	$(PYTHON) eco/frozen_except.py --cells $(APPLY_DIR)/cells.txt --summary $(PATCH_DIR)/summary.json --config $(SIGNOFF_CONFIG) --check
+
 # Final report and GDS merge of the patched layout, by the stock flow's steps, with the start
 # layout's floorplan settings
 $(FINAL_DIR)/inputs.sha: $(APPLY_DIR)/3_repair.odb FORCE

@@ -390,7 +390,7 @@ if {[dict size $chains] != 16} {
 
 # Stitch each new flop after the nearest flop of a core chain that stays within 2 flops of the
 # shortest, where that flop's output is the next flop's scan input (never inside a synchronizer pair)
-set taken {}
+set followers {}
 foreach entry $new_flops {
     lassign $entry inst clock
     set point [center $inst]
@@ -424,7 +424,7 @@ foreach entry $new_flops {
     connect $follower SI [[$inst findITerm QN] getNet]
     connect $inst SE [[$flop findITerm SE] getNet]
     dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [$inst getName]]
-    dict incr taken $chain
+    lappend followers [$follower getName]
     puts [format "eco: %s stitched into chain %d after %s (%.1f um)" [$inst getName] $chain [$flop getName] \
         [expr {$best_distance / 1000.0}]]
 }
@@ -472,6 +472,9 @@ dict for {name inst} $added {
 }
 foreach name $removed {
     puts $writer "removed $name"
+}
+foreach name $followers {
+    puts $writer "rewired $name SI"
 }
 close $writer
 
