@@ -57,6 +57,7 @@ SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
+.PHONY: bench-runs
 .PHONY: all synth floorplan scan place cts route eco final bumps check-floorplan equivalence equivalence-final equivalence-placed early picture ci-flow ci model-test bench signoff views readme-picture clean FORCE
 all: final
 
@@ -357,19 +358,42 @@ model-test:
 bench: $(SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
-# Whole sign-off from a clean checkout: layout to GDS with its ECO, the
-# sign-off command, then the project's own checks. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# The bench's runs alone, as CI runs them on an ECO's patched design
+bench-runs: $(SOURCE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench-runs
+
+# Whole sign-off from a clean checkout: release 1.2's layout to GDS with its timing ECO, release
+# 1.3's functional ECO on it, then the sign-off command and the project's own checks on both
+# levels, side by side. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures, and ECO_SIGNOFF_ARGS=--record renews the ECO level's alone. With ECO set, only that
+# level is built and signed off.
 SIGNOFF_ARGS ?=
-signoff: final bumps
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(BUILD)/signoff $(SIGNOFF_ARGS)
-	$(MAKE) checks
+ECO_SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff-run signoff-levels signoff-eco1
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory checks
+ifeq ($(ECO),)
+signoff:
+	$(MAKE) --no-print-directory final bumps
+	$(MAKE) --no-print-directory ECO=eco1 final
+	$(MAKE) --no-print-directory -j 2 signoff-levels
+signoff-levels: signoff-run signoff-eco1
+signoff-eco1:
+	$(MAKE) --no-print-directory ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
+else
+signoff: final
+	$(MAKE) --no-print-directory signoff-run
+endif
 
 # Continuous integration: the README's test command, release 1.0's steps and then the
 # 1,250 MHz grade's design description, flow through placement, floorplan and scan check
 # and early sign-off
 ci: model-test bench formal-mutant19 ci-flow
 	$(MAKE) GRADE=1250 check-grade-design place check-floorplan early
+	$(MAKE) ECO=eco1 eco-source check-eco-design bench-runs
+	$(MAKE) GRADE=1250 ECO=eco1 check-eco-design
 
 clean:
 	rm -rf $(BUILD)

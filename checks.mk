@@ -14,6 +14,7 @@ POWER_RUNS := workload idle partial
 
 include tools/checks.mk
 
+.PHONY: check-eco-faults
 .PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-scan-enable report-hold report-shift-power
 checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
@@ -35,7 +36,7 @@ check-scan:
 # Control outputs after both resets, from an unknown state, on the RTL, the synthesized and the final netlist
 check-reset:
 	@mkdir -p $(CHECKS)/reset
-	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/reset/rtl --model $(GATE_MODEL) \
+	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/reset/rtl --rtl-root $(SOURCE_DIR) --model $(GATE_MODEL) \
 		$(foreach model,$(SRAM_MODELS),--model $(model))
 	$(call check_simulate,$(CHECKS)/reset/rtl/files.f,reset_check,$(CHECKS)/reset/rtl/sim.log,)
 	$(PYTHON) scripts/check_reset.py prepare --out $(CHECKS)/reset/synth --netlist $(CHECK_SYNTH) \
@@ -214,3 +215,36 @@ check-grade-faults:
 	-$(PYTHON) scripts/compare_lef.py --lef $(CHECKS)/grade-faults/moved_pin.lef --base $(BASE_VIEWS_DIR)/ezhou_ldpc.lef \
 		> $(CHECKS)/grade-faults/lef.log 2>&1
 	$(call expect_failure,$(CHECKS)/grade-faults/lef.log,^FAIL lef: .*clk,grade LEF)
+
+# The ECO's own checks on bad inputs: a patch that does not apply, a design description without
+# one of the ECO's bench runs, a register list that leaves out a changed register, and a sign-off
+# configuration whose frozen exceptions leave out a removed gate
+check-eco-faults: $(SOURCE_STAMP)
+	@test -n "$(ECO)" || { echo "check-eco-faults: give ECO"; exit 1; }
+	@mkdir -p $(CHECKS)/eco-faults
+	@echo "fault: RTL patch whose context no longer matches"
+	rm -rf $(CHECKS)/eco-faults/patches && mkdir -p $(CHECKS)/eco-faults/patches
+	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' $(ECO_PATCH_DIR)/rtl.patch > $(CHECKS)/eco-faults/patches/rtl.patch
+	-$(MAKE) --no-print-directory eco-source ECO_PATCHES=$(CHECKS)/eco-faults/patches/rtl.patch \
+		SOURCE_DIR=$(CHECKS)/eco-faults/source > $(CHECKS)/eco-faults/source.log 2>&1
+	$(call expect_failure,$(CHECKS)/eco-faults/source.log,FAILED|failed|malformed|rejects left,patch)
+	@echo "fault: design description without the ECO's last bench run"
+	$(PYTHON) -c "import json,sys; d=json.load(open('design_$(LEVEL:ezhou_ldpc_%=%).json')); d['bench']['plusargs'].pop(); \
+		json.dump(d, open('$(CHECKS)/eco-faults/design.json', 'w'), indent=2)"
+	-$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) --out $(CHECKS)/eco-faults/design.json --check \
+		> $(CHECKS)/eco-faults/design.log 2>&1
+	$(call expect_failure,$(CHECKS)/eco-faults/design.log,^FAIL eco design,eco design)
+	@echo "fault: register list without fifo_data[32]"
+	grep -v 'fifo_data\[32\]' $(ECO_PATCH_DIR)/registers.txt > $(CHECKS)/eco-faults/registers.txt
+	-$(PYTHON) eco/netlist_patch.py --base $(START_DIR)/synth/ezhou_ldpc.v --new $(NETLIST) \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach lib,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(SLOW_LIBS)),--lib $(lib)) \
+		--prefix $(ECO)_ --expect $(CHECKS)/eco-faults/registers.txt --out $(CHECKS)/eco-faults/patch.tcl \
+		--summary $(CHECKS)/eco-faults/summary.json > $(CHECKS)/eco-faults/registers.log 2>&1
+	$(call expect_failure,$(CHECKS)/eco-faults/registers.log,^FAIL netlist patch: 1 registers outside the plan,register list)
+	@echo "fault: frozen exceptions without the first removed gate"
+	awk '/Gates of the old next-state logic/ { print; getline; next } { print }' $(SIGNOFF_CONFIG) \
+		> $(CHECKS)/eco-faults/config.toml
+	-$(PYTHON) eco/frozen_except.py --cells $(APPLY_DIR)/cells.txt --summary $(PATCH_DIR)/summary.json \
+		--config $(CHECKS)/eco-faults/config.toml --check > $(CHECKS)/eco-faults/frozen.log 2>&1
+	$(call expect_failure,$(CHECKS)/eco-faults/frozen.log,^FAIL frozen exceptions,frozen exceptions)
