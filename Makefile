@@ -273,8 +273,10 @@ $(FINAL_DIR)/inputs.sha: $(APPLY_DIR)/3_repair.odb FORCE
 	$(call signature,$(APPLY_DIR)/inputs.sha $(APPLY_DIR)/3_repair.odb flow/final_setup.tcl flow/report_stage.tcl $(FLOW_CONFIG))
 
 $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
-	mkdir -p $(FLOORPLAN_DIR) $(RESULTS)
-	cp $(START_DIR)/floorplan/floorplan.mk $(START_DIR)/floorplan/macros.tcl $(START_DIR)/floorplan/pins.tcl $(FLOORPLAN_DIR)/
+	mkdir -p $(FLOORPLAN_DIR) $(SCAN_DIR) $(RESULTS)
+	cp $(START_DIR)/floorplan/floorplan.mk $(START_DIR)/floorplan/macros.tcl $(START_DIR)/floorplan/pins.tcl \
+		$(START_DIR)/floorplan/inputs.sha $(FLOORPLAN_DIR)/
+	cp $(START_DIR)/scan/ezhou_ldpc.def $(SCAN_DIR)/
 	rm -f $(RESULTS)/6_*
 	cp $(APPLY_DIR)/3_repair.odb $(RESULTS)/5_route.odb
 	cp $(START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
