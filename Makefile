@@ -80,7 +80,7 @@ ECO_SOURCES := $(sort $(shell git ls-files rtl tb model tests/cases 2>/dev/null 
 $(SOURCE_DIR)/inputs.sha: FORCE
 	$(call signature,$(ECO_SOURCES) $(ECO_PATCHES))
 
-$(SOURCE_DIR)/applied: $(SOURCE_DIR)/inputs.sha
+$(SOURCE_DIR)/patched: $(SOURCE_DIR)/inputs.sha
 	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in $(ECO_PATCH_DIR)"; exit 1; }
 	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/model $(SOURCE_DIR)/tests
 	mkdir -p $(SOURCE_DIR)
@@ -92,9 +92,12 @@ $(SOURCE_DIR)/applied: $(SOURCE_DIR)/inputs.sha
 	! find $(SOURCE_DIR) -name "*.rej" -o -name "*.orig" | grep . || { echo "eco-source: rejects left"; exit 1; }
 	touch $@
 
+# Both grades read the one patched copy, so its update is locked
 .PHONY: eco-source
-eco-source: $(SOURCE_DIR)/applied
-SOURCE_STAMP := $(SOURCE_DIR)/applied
+eco-source:
+	@mkdir -p $(dir $(SOURCE_DIR))
+	flock $(SOURCE_DIR).lock $(MAKE) --no-print-directory $(SOURCE_DIR)/patched
+SOURCE_STAMP := eco-source
 endif
 
 # Synthesis
