@@ -210,7 +210,9 @@ the same way and gets its own row.
      - The model returns the count and puts it in the status word, the cases
        are regenerated from it, and the bench's own status words take it
        from the model; all as patches of the ECO.
-     - every bench run on the patched design (ECO sign-off, bench)
+     - every bench run on the patched design (ECO sign-off, bench); the
+       patched bench fails on release 1.2's RTL in every run with a count
+       that is not 0
    * - 23
      - Two stated behaviours of the field are never exercised.
      - Each malformed frame of case ``malformed`` follows a converged
@@ -221,7 +223,9 @@ the same way and gets its own row.
      - A malformed frame right after a codeword that stops at its limit with
        a nonzero count; a codeword found by a seed search whose last
        iteration meets every check and changes a decision.
-     - bench runs of the ECO (Verification, Release 1.3 runs), mutants
+     - cases ``malformedrows`` (each malformed frame after a count that is
+       not 0) and ``failedrows`` (frame 3: count 0, bit 8 clear), run
+       ``failed_rows`` (Verification, Release 1.3)
    * - 24
      - The scan rule of the plan (at most two new flops a chain) does not
        keep the chains within 2 flops, and few chains pass near the new

@@ -410,6 +410,106 @@ still differ after reset until its first clear or load, and the proof does
 not show that such a word never reaches a core output, although the RTL
 reloads those registers before any iteration uses them.
 
+Release 1.3: failed check rows
+------------------------------
+
+Release 1.3 adds the failed-row count to the status word (Interface, Output
+stream) as an ECO, so the bench, model and cases of release 1.3 are release
+1.2's with the patches in ``eco/eco1`` (``model.patch``, ``cases.patch``,
+``tb.patch``), which ``make ECO=eco1 eco-source`` applies to a copy in
+``build/eco1``. The files in ``tb/`` and ``tests/cases/`` stay as released
+in 1.2. The patched bench was written from the interface change, not from
+the RTL patch.
+
+The model's decode returns the count of the last iteration, and every
+case's expected status beats carry it in bits 39:32 (0 for a malformed
+frame). Each case also has ``failed_rows.hex``, one line a frame with the
+count of every iteration, iteration 1 in the low byte, from which the bench
+takes the expected word where it builds one itself: the workload run's
+decodes at lower limits and the limit run's decode at limit 0. Of release
+1.2's cases, ``limit``, ``confident``, ``queued``, ``deepqueue``,
+``stallgaps`` and ``deviations`` change in their status beats only (counts
+175 to 185). The patched bench finds its cases beside its own source
+(``../tests/cases`` from the bench file), so that the copy reads the patched
+cases; ``+cases=`` still overrides it, and every run prints the folder it
+read.
+
+Three cases are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - case
+     - limit
+     - frames and their counts
+   * - ``failedrows``
+     - 3
+     - 173 (3.0 dB), 78, 0 (converged), 0 with bit 8 clear (every parity
+       check met in the last iteration while a decision still changed,
+       found by a seed search) and 5
+   * - ``limitone``
+     - 1
+     - 46, 0 (noiseless, converged) and 192 (a word built so that every row
+       fails in the first iteration)
+   * - ``malformedrows``
+     - 3
+     - 144, a one-beat frame (0, frame error), 177, a 1,025-beat frame (0,
+       frame error) and 86, so that each malformed frame follows a count
+       that is not 0
+
+Across the cases every bit of the field is seen set and clear. The sign-off
+command allows twelve bench runs, and release 1.2 has eleven, so the
+directed checks of the field are the five parts of one run,
+``+test=failed_rows``, each of which also runs alone by name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - part
+     - what it does
+   * - ``rows_at_limit``
+     - decodes ``failedrows`` with 15% input gaps and the output ready 75%
+       of the time
+   * - ``rows_limit_one``
+     - decodes ``limitone`` at limit 1, with a ``CONTROL`` write of limit 6
+       during the load that must wait for the frame's end; then every frame
+       at limit 0, which runs as 1; then limit 1 again with the write in the
+       last frame's load
+   * - ``rows_malformed``
+     - decodes ``malformedrows``, then clears the sticky frame error
+   * - ``rows_reset``
+     - resets the core in the second iteration of a codeword, while its
+       first data beats are held, and with its status beat waiting in the
+       FIFO; no status beat may leave for the codeword, and the next
+       codeword's count must be its own
+   * - ``rows_held``
+     - decodes the five ``failedrows`` frames back to back, with the output
+       held off for 500 to 2,000 cycles at a time and each status beat held
+       for 3,000 cycles while the next frame's first beat waits
+
+On the patched design all twelve runs pass at 0.889 ns and at 0.8 ns, and
+``failed_rows`` passes with seeds 12 to 16 too. Line coverage is 100% and
+branch coverage 99.53%, the same two missed branches as release 1.2's.
+29 of the 30 drawn mutants are caught (mutant 19 survives, as in release
+1.2); none of the 30 falls in the new logic, so the field is covered by the
+directed cases above. With the patched bench and cases on release 1.2's
+RTL, ``failed_rows`` and each of its parts, ``workload``, ``limit`` and
+``stress`` fail on the field (for example ``failedrows`` frame 0: got
+``...00000003``, expected ``...00ad00000003``), while ``malformed``,
+``partial`` and ``core_reset``, whose counts are all 0, pass. This shows
+that the bench checks the field.
+
+What the patched bench leaves out: the core reset is tried at three points,
+not swept, and never in the cycle of the stop or of the status beat's push;
+the ``CONTROL`` write that must not change a frame's limit comes a few
+hundred beats into the load, not at its first beat; a decode at a lower
+limit is taken to be the first iterations of the full decode, which the
+model's own test checks but the bench does not; the combined run stops after
+five errors, so a failing part can hide later ones (run the parts by name);
+and the unit benches under ``tests/unit`` run on release 1.2's RTL only.
+
 Not covered
 -----------
 
