@@ -335,6 +335,14 @@ readme-picture: $(FINAL_DIR)/ezhou_ldpc.gds flow/readme_picture.py
 	$(PYTHON) flow/readme_picture.py --def $(FINAL_DIR)/ezhou_ldpc.def \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out doc/images/$(LEVEL)_units.png
 
+# The ECO's cells in red on its final layout, committed with the figures it shows
+.PHONY: eco-picture
+eco-picture: $(FINAL_DIR)/ezhou_ldpc.gds eco/picture.py
+	@test -n "$(ECO)" || { echo "eco-picture: give ECO"; exit 1; }
+	mkdir -p doc/images
+	$(PYTHON) eco/picture.py --def $(FINAL_DIR)/ezhou_ldpc.def --start-def $(START_DIR)/final/ezhou_ldpc.def \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --width 900 --out doc/images/$(LEVEL)_cells.png
+
 ci-flow: place check-floorplan early equivalence equivalence-placed
 
 # Design description of the grade, written from design.json with the grade's core period
