@@ -265,6 +265,34 @@ hold at the SRAM inputs was +18.0 ps at FF and setup +373.7 ps at SS, and 268
 of the 1,463 hold buffers stood in front of SRAM inputs; in run 23
 (1,250 MHz) -3.9 to +11.7 ps, +18.0 ps, +245.9 ps, and 260 of 1,564.
 
+Functional ECO
+--------------
+
+With ``ECO=eco1`` every check reads the ECO's level: its final layout under
+``build/ezhou_ldpc_eco1/`` (``build/ezhou_ldpc_1250_eco1/`` with
+``GRADE=1250``), the chain list that the ECO stage wrote in that folder's
+``cts/``, the patched RTL for the reset check, and the patched bench and
+cases in ``build/eco1/`` for the power runs; results go to
+``build/checks_eco1/``. The exception check reads the ECO's two layout
+sessions (``apply/apply.log``, ``apply/repair.log``) and the stock flow's
+final steps in place of the clock-tree and ECO sessions.
+
+Three checks belong to the ECO itself:
+
+* ``make ECO=eco1 check-eco-design`` (and with ``GRADE=1250``) fails when
+  ``design_eco1.json`` differs from ``design.json`` with the patched sources
+  and the bench runs of ``eco/eco1/bench_tests.txt``.
+* ``eco/netlist_patch.py`` fails when the registers that the patched
+  synthesis adds or changes differ from ``eco/eco1/registers.txt`` in either
+  direction, when a register is removed, or when an output or a clock
+  changes.
+* ``make ECO=eco1 check-frozen-except`` fails when the frozen exceptions in
+  the ECO's sign-off configuration differ from what the stage added, removed
+  and rewired.
+
+``make ECO=eco1 check-eco-faults`` runs them on bad inputs, together with a
+patch whose context no longer matches, which ``eco-source`` must refuse.
+
 Bad inputs
 ----------
 

@@ -10,6 +10,22 @@ The tables in these notes are written from the layout by
 ``scripts/integration_tables.py`` (``make integration-tables``), and each
 names the run and commit of the layout that its figures come from.
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of release 1.2's layouts of both grades. Its
+status beat carries the failed-row count in bits 39:32 of
+``m_axis_tdata`` (Interface, Output stream), where releases 1.0 to 1.2 send
+0. A read-retry policy at your level can take a count of 0 with bit 8 clear
+as "every check met, decisions still changing", and a large count as far
+from converging. Nothing else of the macro changes for you: the pins, their
+order and sides, the outline, the LEF (equal to release 1.0's), the
+register map, the beat order and timing, and the port budgets are release
+1.2's. Release 1.3's views replace release 1.2's under the same file names,
+and each grade keeps its own views, as before. The scan chains hold 8 more
+flops, so chains 0 to 14 hold 1,479 to 1,481 flops instead of 1,479 or
+1,480, and a tester's patterns for release 1.2 do not fit release 1.3.
+
 Pins and placement
 ------------------
 
