@@ -43,3 +43,47 @@ ezhou_ldpc_1250,synth_cells,78197
 ezhou_ldpc_1250,timed_endpoints,114510
 ezhou_ldpc_1250,unit_iteration_cycles,6476
 ezhou_ldpc_1250,wire_length_um,687723
+ezhou_ldpc_1250_eco1,bench_check_units,2
+ezhou_ldpc_1250_eco1,bench_idle_end_ns,11589
+ezhou_ldpc_1250_eco1,bench_idle_start_ns,2549
+ezhou_ldpc_1250_eco1,bench_iteration_cycles,3238
+ezhou_ldpc_1250_eco1,bench_partial_end_ns,151447
+ezhou_ldpc_1250_eco1,bench_partial_start_ns,2349
+ezhou_ldpc_1250_eco1,bench_workload_end_ns,32387
+ezhou_ldpc_1250_eco1,bench_workload_start_ns,2350
+ezhou_ldpc_1250_eco1,cell_area_um2,14989.6
+ezhou_ldpc_1250_eco1,core_area_um2,38601.6
+ezhou_ldpc_1250_eco1,die_area_um2,39612.4
+ezhou_ldpc_1250_eco1,excepted_endpoints,316
+ezhou_ldpc_1250_eco1,exceptions,13
+ezhou_ldpc_1250_eco1,hold_slack_ns,0.012258
+ezhou_ldpc_1250_eco1,max_delays_ns,0.8
+ezhou_ldpc_1250_eco1,period_ns,0.8
+ezhou_ldpc_1250_eco1,power_mw,87.5946
+ezhou_ldpc_1250_eco1,setup_slack_ns,0.044449
+ezhou_ldpc_1250_eco1,synth_cells,77640
+ezhou_ldpc_1250_eco1,timed_endpoints,114550
+ezhou_ldpc_1250_eco1,unit_iteration_cycles,6476
+ezhou_ldpc_1250_eco1,wire_length_um,690662
+ezhou_ldpc_eco1,bench_check_units,2
+ezhou_ldpc_eco1,bench_idle_end_ns,11589
+ezhou_ldpc_eco1,bench_idle_start_ns,2549
+ezhou_ldpc_eco1,bench_iteration_cycles,3238
+ezhou_ldpc_eco1,bench_partial_end_ns,168034
+ezhou_ldpc_eco1,bench_partial_start_ns,2349
+ezhou_ldpc_eco1,bench_workload_end_ns,35729
+ezhou_ldpc_eco1,bench_workload_start_ns,2351
+ezhou_ldpc_eco1,cell_area_um2,14886.1
+ezhou_ldpc_eco1,core_area_um2,38601.6
+ezhou_ldpc_eco1,die_area_um2,39612.4
+ezhou_ldpc_eco1,excepted_endpoints,316
+ezhou_ldpc_eco1,exceptions,13
+ezhou_ldpc_eco1,hold_slack_ns,0.012182
+ezhou_ldpc_eco1,max_delays_ns,0.889
+ezhou_ldpc_eco1,period_ns,0.889
+ezhou_ldpc_eco1,power_mw,81.5339
+ezhou_ldpc_eco1,setup_slack_ns,0.05241
+ezhou_ldpc_eco1,synth_cells,77344
+ezhou_ldpc_eco1,timed_endpoints,114550
+ezhou_ldpc_eco1,unit_iteration_cycles,6476
+ezhou_ldpc_eco1,wire_length_um,695936
