@@ -160,11 +160,22 @@ check-faults: $(SOURCE_STAMP)
 	-$(MAKE) --no-print-directory report-scan-enable CHECKS=$(CHECKS)/faults SCAN_ENABLE_SDC=$(CHECKS)/faults/shift_held.sdc \
 		> $(CHECKS)/faults/scan_enable.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/scan_enable.log,^FAIL scan enable: .*no setup check from scan_en,scan enable)
+ifeq ($(ECO),)
 	@echo "fault: placement session that never reads the SDC again after the scan swap"
 	rm -rf $(CHECKS)/faults/logs && mkdir -p $(CHECKS)/faults/logs && cp $(EXCEPTION_LOGS)/*.log $(CHECKS)/faults/logs/
 	sed -i '/constraints\/ezhou_ldpc_layout\.sdc/d' $(CHECKS)/faults/logs/3_1_place_gp_skip_io.log
 	-$(MAKE) --no-print-directory check-exceptions EXCEPTION_LOGS=$(CHECKS)/faults/logs > $(CHECKS)/faults/exceptions.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: 3_1,exceptions)
+else
+	@echo "fault: ECO repair session that drops an exception list after its last read of the SDC"
+	rm -rf $(CHECKS)/faults/logs && mkdir -p $(CHECKS)/faults/logs
+	cp $(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log $(CHECKS)/faults/logs/
+	echo "[WARNING STA-3294] set_false_path removed from the exceptions: its objects are gone" >> $(CHECKS)/faults/logs/repair.log
+	-$(MAKE) --no-print-directory check-exceptions \
+		EXCEPTION_SESSIONS="$(EXCEPTION_LOGS)/*.log $(CHECKS)/faults/logs/apply.log $(CHECKS)/faults/logs/repair.log $(FINAL_DIR)/*.log" \
+		> $(CHECKS)/faults/exceptions.log 2>&1
+	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: repair,exceptions)
+endif
 
 # scan_en in the test mode at SS and FF, on sign-off's parasitics: every scan-enable pin of the
 # flops and clock gates timed from the port and met, and the tree within its limits
