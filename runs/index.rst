@@ -6,7 +6,10 @@ speed grade: 1,125 MHz (release 1.0, 889 ps) or 1,250 MHz (800 ps). Setup and ho
 read at SS 0.63 V 100 C with 5% OCV and the specification's uncertainty.
 Before the clock tree is built the clocks are ideal, and every figure that
 involves an SRAM rests on its typical-only view, so it is an estimate.
-From run 16 a row may cover both grades, with the 1,125 MHz figure first;
+From run 26 the ECO's rows give the patched RTL, and their overflow is that
+of an incremental route of the patch's nets, which stored no congestion
+marker (its report holds release 1.2's markers only). From run 16
+a row may cover both grades, with the 1,125 MHz figure first;
 figures marked "flow" are the flow's own final extraction, not sign-off's,
 and cell area is that of the final netlist's standard cells.
 
@@ -325,6 +328,114 @@ and cell area is that of the final netlist's standard cells.
      - 78,197
      - 14,978
      - ``013_release_1_2.rst``
+   * - 26
+     - 1,125 MHz
+     - 73ac444 with the sketch of ECO 1
+     - ECO stage to GDS on release 1.2's layout (16 new flops)
+     - +40.2 (flow)
+     - 0
+     - +12.8 (FF, flow)
+     - incremental
+     - 0
+     - 77,909
+     - not read
+     - ``014_eco1.rst``
+   * - 27
+     - both
+     - 73ac444 with ECO 1
+     - ECO stage to GDS, frozen check failed (no exceptions yet)
+     - +39.0 / +32.5 (flow)
+     - 0
+     - +12.8 / +12.7 (FF, flow)
+     - incremental
+     - 0
+     - 77,344 / 77,640
+     - 14,886 / 14,990
+     - ``014_eco1.rst``
+   * - 28
+     - both
+     - 73ac444 with ECO 1
+     - sign-off without the bench's checks, 20 of 20 PASS
+     - +52.4 / +44.4
+     - 0
+     - +12.2 / +12.3 (FF)
+     - incremental
+     - 0
+     - 77,344 / 77,640
+     - 14,886 / 14,990
+     - ``014_eco1.rst``
+   * - 29
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - release 1.2's configuration in release 1.3's clean build at 3751008, whole sign-off PASS, record unchanged
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - 23 edges
+     - 0
+     - 77,331
+     - 14,875
+     - ``015_release_1_3.rst``
+   * - 30
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - clean build at 3751008, whole sign-off PASS, record written
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - incremental
+     - 0
+     - 77,344
+     - 14,886
+     - ``015_release_1_3.rst``
+   * - 31
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - release 1.2's configuration in release 1.3's clean build at 3751008, whole sign-off PASS, record unchanged
+     - +43.8
+     - 0
+     - +12.3 (FF)
+     - 1 edge
+     - 0
+     - 78,197
+     - 14,978
+     - ``015_release_1_3.rst``
+   * - 32
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - clean build at 3751008, whole sign-off PASS, record written
+     - +44.4
+     - 0
+     - +12.3 (FF)
+     - incremental
+     - 0
+     - 77,640
+     - 14,990
+     - ``015_release_1_3.rst``
+   * - 33
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - release run at a6c5d49 on run 30's build
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - incremental
+     - 0
+     - 77,344
+     - 14,886
+     - ``015_release_1_3.rst``
+   * - 34
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - release run at a6c5d49 on run 32's build
+     - +44.4
+     - 0
+     - +12.3 (FF)
+     - incremental
+     - 0
+     - 77,640
+     - 14,990
+     - ``015_release_1_3.rst``
 
 RTL freeze
 ----------
