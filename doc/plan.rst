@@ -362,11 +362,12 @@ on 65,536 random states of the cone boundary (register, SRAM and clock-gate
 outputs and ports, named alike in both netlists and in the layout). It finds
 exactly the 8 added and 32 changed registers above, and no changed output
 or clock, at both grades. The cones of those registers in the new netlist
-hold 124 gates at 1,125 MHz, 132 cells with the flops, about 0.15% of the
-placed cells; buffers of the new netlist are left out, since the layout's
+hold 124 gates at 1,125 MHz and 126 at 1,250 MHz, 132 and 134 cells with
+the flops, about 0.15% of the placed cells; buffers of the new netlist are left out, since the layout's
 repair buffers where the loads need it. The old next-state gates of the 32
 changed flops that feed nothing else are removed: 64 cells in release 1.2's
-1,125 MHz layout.
+1,125 MHz layout and 65 in its 1,250 MHz layout. Where a figure of a table
+below has two values, the first is the 1,125 MHz grade's.
 
 Placement, scan and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,8 +421,10 @@ added flops for the clock tree, and the removed dead gates for placement.
 target                      derivation                                      value
 ==========================  ==============================================  ============
 cells moved                 every start cell locked                         0
-cells added                 the estimate, 132 cells, + 50%                  at most 198
-cells removed               the dead gates, 64, + 50%                       at most 96
+cells added                 the estimate, 132 / 134 cells, + 50%            at most 198 /
+                                                                            201
+cells removed               the dead gates, 64 / 65, + 50%                  at most 96 /
+                                                                            97
 nets rerouted               new nets (about 130), nets with a changed load  at most 600
                             or driver (about 100), scan (16) and clock
                             (4), about 250; twice that for the router's

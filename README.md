@@ -28,77 +28,125 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.2, both grades signed off.** Release 1.2 is commit
-19225ec, tagged `v1.2` (`doc/release.rst`, Release 1.2). It keeps release
-1.1's RTL, outline, pins, SRAM placement and targets, and changes how the
-layout is closed:
+**Status: release 1.3, both grades signed off.** Release 1.3 is a
+functional ECO of release 1.2's routed layouts of both grades: the status
+beat now carries, in bits 39:32, the number of check rows whose parity check
+failed in the codeword's last iteration (`doc/interface.rst`, Output
+stream), so that a controller's read-retry policy can tell how far a
+codeword that stopped at its limit was from converging. Release 1.2's RTL,
+bench, cases, constraints and flow stay as they are, and make still builds
+release 1.2's layouts from them, byte for byte. The change is a set of
+patches under `eco/eco1` that make applies to a copy, and a scripted stage
+on release 1.2's final database (`make ECO=eco1 final`, `doc/plan.rst`,
+Functional ECO 1):
 
-* The scan chains follow the built clock tree: the flops of each leaf net
-  are neighbours in a chain (`doc/plan.rst`, Scan). Hold buffers on scan
-  shift paths fell from 8,261 to 154 (1,125 MHz) and from 7,458 to 174
-  (1,250 MHz), and all hold buffers from about a tenth of the placed cells to
-  under 2%.
-* `scan_en` is timed. The test mode of both configurations gives it the
-  specification's 5 ns input budget at 100 MHz instead of a constant, so
-  sign-off times it to all 22,602 scan-enable pins of flops and clock gates,
-  and the capture edge with it; the layout times its tree instead of a false
-  path.
-* Setup is repaired to 25 ps behind the clock tree and in the routed ECO,
-  and hold repair may use the kit's `HB4xp67`, its cell with the most delay
-  per area.
+* `eco/netlist_patch.py` synthesizes nothing itself. It compares the
+  synthesis of the patched RTL with release 1.2's, register by register, by
+  simulating each register's next-state cone on 65,536 random states of its
+  boundary. It finds the 8 added registers (the scheduler's count) and the
+  32 changed ones (the status beat's bits in the output FIFO), and writes
+  their cones (124 and 126 gates) as a patch.
+* `eco/apply.tcl` applies the patch to the routed database, removes the 64
+  and 65 gates that the change leaves dead, places the new cells beside
+  what they connect to with every start cell locked, stitches the new scan
+  flops into the nearest chains (chains 0 to 14 within 1,479 to 1,481
+  flops), clocks them from leaves of the scheduler's gate, and routes the
+  touched nets incrementally. `eco/repair.tcl` repairs only the patch's
+  cells and nets.
+* Each grade has its own sign-off configuration (`signoff/ezhou_ldpc_eco1.toml`,
+  `signoff/ezhou_ldpc_1250_eco1.toml`) with a `[frozen]` table against
+  release 1.2's final layout (ports, pins, pin order, outline, placement,
+  clock tree, logic), whose exceptions name only the patch's registers,
+  rewired scan inputs and removed gates, and goals on the frozen figures.
 
-In a fresh clone with an empty build folder, both grades' layouts were
-rebuilt and `make signoff` gave SIGNOFF PASS and renewed the records (runs
-22 and 23); `make checks` and `make views` passed for both, each grade's LEF
-equal to release 1.0's, and `signoff run --release` gave SIGNOFF PASS with nothing open and the renewed
-records equal (runs 24 and 25). Release 1.1 is commit f17f983 (`v1.1`, runs 12 to 15) and
-release 1.0 commit 5d7b9eb (`v1.0`, runs 8 to 10). The RTL was frozen at
+![ECO cells of run 30 in red](doc/images/ezhou_ldpc_eco1_cells.png)
+
+The picture shows the 140 cells that the ECO added to the 1,125 MHz layout
+of run 30 in red, on the units drawn pale (`make ECO=eco1 eco-picture`;
+the grade's is `doc/images/ezhou_ldpc_1250_eco1_cells.png`). They sit
+between the two check-node units (the count's adder, fed by each unit's
+parity flags), beside the scheduler and under the output unit (the FIFO's
+status bits).
+
+In a fresh clone with an empty build folder, `make signoff` built release
+1.2's layouts and the ECO's for both grades and signed off all four: release
+1.2's configurations passed with their records unchanged (runs 29 and 31)
+and the ECO configurations passed and wrote theirs (runs 30 and 32); the
+project checks passed on all four layouts. `signoff run --release` of both
+ECO configurations and `make views` of both ECO layouts followed at the
+release commit (runs 33 and 34, `doc/release.rst`, Release 1.3). Release 1.2
+is commit 19225ec (`v1.2`, runs 22 to 25), release 1.1 commit f17f983
+(`v1.1`) and release 1.0 commit 5d7b9eb (`v1.0`). The RTL was frozen at
 ecda317 and changed once since, at 73ac444, for the reason in
-`runs/index.rst`. `runs/` has the table of runs, each row naming its grade,
-and a record of each.
+`runs/index.rst`; release 1.3's change is the ECO's patch. `runs/` has the
+table of runs, each row naming its grade, and a record of each.
 
 ## Targets and results
 
-Figures of release 1.2 come from runs 22 and 23 (commit 9d517c1 for the
-layouts and sign-off, 19225ec for the project checks on the same layouts),
-which runs 24 and 25 read again; release 1.1's are in `doc/release.rst` and
-beside them in `runs/013_release_1_2.rst`. Timing and power figures rest on
-the SRAMs' typical-only views, so they are estimates.
+Figures of release 1.3 come from runs 30 and 32 (commit 3751008, the
+layouts and sign-off, with the project checks on the same layouts), which
+runs 33 and 34 read again at the release commit; release 1.2's are beside
+them in `runs/015_release_1_3.rst`. Timing and power figures rest on the
+SRAMs' typical-only views, so they are estimates.
 
-| target | limit | 1,125 MHz (`ezhou_ldpc`) | 1,250 MHz (`ezhou_ldpc_1250`) | source |
+| target | limit | 1,125 MHz (`ezhou_ldpc_eco1`) | 1,250 MHz (`ezhou_ldpc_1250_eco1`) | source |
 |---|---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +52.4 ps (run 22; release 1.1 +43.1) | setup slack +43.8 ps (run 23; release 1.1 +23.6) | sign-off |
-| setup against release 1.1 | at most 5 ps worse | +9.3 ps better | +20.1 ps better | sign-off |
-| hold at SS and FF, both modes | at least +10 ps at FF | +12.2 ps at FF (run 22) | +12.3 ps at FF (run 23) | sign-off |
-| `scan_en` in the test mode, every enable pin | timed from the port, 5 ns input budget, met | 22,602 pins; setup +4,270.8 ps SS, hold +76.2 ps FF; slew 155.7 ps SS | 22,602 pins; setup +4,264.4 ps SS, hold +38.3 ps FF; slew 144.6 ps SS | sign-off, `make report-scan-enable` |
-| hold buffers on scan shift paths | at most 1,500 | 154 (release 1.1: 8,261) | 174 (release 1.1: 7,458) | `make report-hold` |
-| hold buffers in all: functional, SRAM inputs, scan enable | (none) | 1,463: 1,041, 268, 0 | 1,564: 1,128, 260, 2 | `make report-hold` |
-| crossing and reset bound | one core period | 889 ps | 800 ps | sign-off |
-| clock insertion at SS, registers and SRAM pins | at most 350 ps | 302.6 ps | 296.7 ps | project check |
-| clock skew at SS, registers and SRAM pins | at most 80 ps | 36.0 ps | 31.5 ps | project check |
-| SRAM clock pins ahead of their registers at SS | about 40 ps (plan, restated) | +0.7 to +14.1 ps | -3.9 to +11.7 ps | `make report-sram` |
+| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +52.4 ps (run 30) | setup slack +44.4 ps (run 32) | sign-off |
+| setup against release 1.2 | at most 5 ps worse (+47.4 / +38.8 ps) | equal (+52.4) | +0.6 ps better | sign-off |
+| hold at SS and FF, both modes | at least +10 ps at FF | +12.2 ps at FF | +12.3 ps at FF | sign-off |
+| frozen against release 1.2's layout | ports, pins, pin order, outline, placement, clock tree, logic | pass; 0 cells moved or resized | pass; 0 cells moved or resized | sign-off |
+| cells added, removed | plan's estimate + 50% (198 / 96; 201 / 97) | 140, 64 | 139, 65 | sign-off goals |
+| nets rerouted | at most 600 (plan) | 347 | 340 | sign-off goal |
+| LEF | equal to release 1.0's | equal | equal | `make views` |
+| `scan_en` in the test mode, every enable pin | timed from the port, 5 ns input budget, met | 22,610 pins; setup +4,271.0 ps SS, hold +76.5 ps FF | 22,610 pins; setup +4,263.6 ps SS, hold +38.5 ps FF | sign-off, `make report-scan-enable` |
+| scan | 16 chains at 100 MHz, every flop; core chains within 2 flops | 16 chains shift, 22,430 flops; 1,479 to 1,481 | 16 chains shift, 22,430 flops; 1,479 to 1,481 | project check |
+| hold buffers on scan shift paths | at most 1,500 | 162 | 178 | `make report-hold` |
+| clock insertion at SS, registers and SRAM pins | at most 350 ps | 302.7 ps | 296.8 ps | project check |
+| clock skew at SS, registers and SRAM pins | at most 80 ps | 36.1 ps | 31.4 ps | project check |
+| clock slew at TT | at most 60 ps | 48.1 ps (release 1.2: 42.1) | 51.0 ps (release 1.2: 43.3) | sign-off |
 | iteration time x units | at most 6,930 cycles | 3,238 x 2 = 6,476 | 3,238 x 2 = 6,476 | bench, sign-off goal |
-| synthesized cells | about 49,000 planned, at most 98,000 | 77,331 | 78,197 | sign-off |
-| placed cells, standard-cell area | (none) | 85,992, 14,874.6 um2 (release 1.1: 94,417, 15,523.1) | 86,586, 14,978.0 um2 (release 1.1: 94,047, 15,496.2) | sign-off |
+| synthesized cells | about 49,000 planned, at most 98,000 | 77,344 | 77,640 | sign-off |
+| placed cells, standard-cell area | (none) | 86,068, 14,886.1 um2 | 86,660, 14,989.6 um2 | sign-off |
 | die area | 39,500 to 39,700 um2 | 39,612 um2 (235.494 x 168.210 um) | 39,612 um2, same outline | sign-off goal |
-| starting utilization, outline aspect | 54%, 1.4 | 54.02%, 1.4000 | 54.25%, 1.4000 | floorplan check |
-| SLVT share | at most 32% of cells | 6.63% | 7.77% | project check |
+| SLVT share | at most 32% of cells | 6.64% | 7.79% | project check |
 | flops behind clock gates | at least 85% | 99.73% | 99.73% | project check |
 | static IR drop, VDD and VSS | at most 3% per rail | 1.19% and 1.40% | 1.38% and 1.49% | sign-off |
-| full-load power, sign-off workload at TT | (none) | 81.5 mW (release 1.1: 82.1) | 87.6 mW (release 1.1: 87.5) | sign-off |
-| full-load standard-cell power, SS and TT | (none) | 26.30 mW at SS, 31.83 mW at TT | 29.44 mW at SS, 35.48 mW at TT | project check |
+| full-load power, sign-off workload at TT | (none) | 81.5 mW | 87.6 mW | sign-off |
+| full-load standard-cell power, SS and TT | (none) | 26.32 mW at SS, 31.86 mW at TT | 29.46 mW at SS, 35.51 mW at TT | project check |
 | idle standard-cell power at SS (TT beside) | at most 15% of full load | 6.11% (TT 3.20%) | 5.93% (TT 2.88%) | project check |
 | partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 29.43% (TT 27.00%) | 29.30% (TT 26.76%) | project check |
-| power of a shift of every chain, SS and TT | (none) | 11.93 and 13.16 mW (release 1.1: 12.24 and 13.51) | 12.15 and 13.31 mW (release 1.1: 12.09 and 13.39) | `make report-shift-power` |
-| scan | 16 chains at 100 MHz, every flop | 16 chains shift, 22,422 flops | 16 chains shift, 22,422 flops | project check |
 | DRC, LVS, routing, antennas | no marker | pass | pass | sign-off |
-| M8 and M9 | power only | no signal above M7 | no signal above M7 | sign-off, floorplan check |
-| testbench, gate-level runs, coverage, mutants | pass | pass (29 of 30, 20 of 20 mutants; mutant 19 proved equivalent) | pass at 0.8 ns, the same draw | sign-off, `make formal-mutant19` |
-| equivalence of synthesized, placed and final netlists | proved, unknowns free | proved (run 22's build) | proved (run 23's build) | equivalence jobs |
+| M8 and M9 | power only | no signal above M7 | no signal above M7 | sign-off |
+| testbench, gate-level runs, coverage, mutants | pass | pass: 12 runs, lines 100%, branches 99.53%, 29 of 30 mutants (mutant 19 proved equivalent) | pass at 0.8 ns, the same draw | sign-off, `make formal-mutant19` |
+| equivalence: patched RTL against the ECO's synthesis and final netlist | proved, unknowns free | proved | proved | sign-off `equiv`, equivalence jobs |
 
 ## Open items
 
-`tb/pending`, the one list of open items, is empty for both grades. What is weak or unchecked:
+`tb/pending`, the one list of open items, is empty for both grades and
+both levels. What is weak or unchecked:
+
+* The ECO's new flops have the design's slowest clock edges: they hang at
+  the ends of leaf wires of the scheduler's gate, and sign-off's clock slew
+  at TT rose from 42.1 to 48.1 ps (1,125 MHz) and from 43.3 to 51.0 ps
+  (1,250 MHz), within the 60 ps limit. A leaf buffer of their own, or
+  placing them by their leaf rather than by their logic, was not tried.
+* The ECO's patch is derived by random simulation of each register's cone
+  (65,536 states). A change whose effect needs a rarer state would be
+  missed by the comparison; the sign-off equivalence of the final netlist
+  against the patched synthesis, which proves every register, is what
+  closes that gap, and the plan's list of registers must match too.
+* The ECO's synthesized netlist, the equivalence reference, is a new
+  synthesis of the whole design (77,640 cells at 1,250 MHz against release
+  1.2's 78,197); only the changed registers' cones of it are in the layout.
+* Release 1.3's scan chains differ from release 1.2's by 8 flops, so test
+  patterns of release 1.2 do not apply.
+* The patched bench tries a core reset at three points of a codeword, not
+  swept, and none falls in the cycle of the stop or of the status beat's
+  push; the unit benches under `tests/unit` run on release 1.2's RTL only
+  (`doc/verification.rst`, Release 1.3).
+* Running both grades' `make signoff` at once, four sign-off runs side by
+  side, ran the machine out of memory (47 GB); run the grades one after
+  the other (`runs/015_release_1_3.rst`).
 
 * The largest remaining class of hold buffers is functional paths (1,041
   and 1,128): short paths between flops under different clock gates, above
@@ -147,14 +195,17 @@ the SRAMs' typical-only views, so they are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check and early sign-off |
+| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check and early sign-off; then release 1.3's patches applied to a copy, both grades' ECO design descriptions checked, and the patched design's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off) |
 | `GRADE=1250` | with any target below, builds and checks the 1,250 MHz grade under `build/ezhou_ldpc_1250/` with `signoff/ezhou_ldpc_1250.toml` and `design_1250.json`; without it, release 1.0's grade |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
 | `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios at SS and TT, exception lists, `scan_en` in the test mode), the SRAM clock and hold report, the hold buffers by class with the scan wire length, and the power of a shift |
 | `make check-faults` | each project check on a bad input, which it must fail (`GRADE=1250 check-grade-faults` for the grade's own two checks) |
 | `make report-endpoints` | the worst 200 setup endpoints of a stage at SS, grouped by where they start and end (`ENDPOINT_STAGE=4_cts` by default) |
 | `make GRADE=1250 grade-design` | writes `design_1250.json` from `design.json` with the grade's clock (`check-grade-design` compares) |
-| `make signoff` | the layout to GDS, the whole sign-off run and the project checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | release 1.2's layout and release 1.3's ECO of it to GDS, the whole sign-off run and the project checks on both, side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS=--record` the ECO's rows alone) |
+| `ECO=eco1` | with any target below, builds and checks release 1.3's ECO level under `build/ezhou_ldpc_eco1/` (with `GRADE=1250`, `build/ezhou_ldpc_1250_eco1/`) from the patched sources in `build/eco1/`, with `signoff/ezhou_ldpc_eco1.toml` and `design_eco1.json` |
+| `make ECO=eco1 final` | the ECO stage: patched sources, synthesis, netlist patch, patch, placement, scan, clock and routing on release 1.2's final database, repair, fill and GDS |
+| `make ECO=eco1 frozen-except`, `check-frozen-except`, `eco-design`, `check-eco-design`, `check-eco-faults`, `eco-picture` | the ECO's frozen exceptions and design description written or compared, its own checks on bad inputs, and its picture |
 | `make views` | the hand-off views under `build/ezhou_ldpc/views/` (`build/ezhou_ldpc_1250/views/` for the grade, whose LEF must equal release 1.0's), checked against the layout, with their manifest |
 | `make integration-tables` | the tables of `doc/integration.rst`, written from the layout |
 | `make readme-picture` | the picture above |
@@ -179,5 +230,6 @@ and the step that each runs are listed in `tools/README.rst`, and
 * `doc/verification.rst`, `doc/checks.rst`: the testbench and the project's checks.
 * `doc/design_review.rst`: faults found in the plan and what covers each.
 * `doc/integration.rst`: notes for the top level.
-* `doc/release.rst`: releases 1.0, 1.1 and 1.2, their sign-off runs and the manifests of their views.
+* `doc/release.rst`: releases 1.0 to 1.3, their sign-off runs and the manifests of their views.
+* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts.
 * `runs/`: the table of runs and a record of each run that decided something.
