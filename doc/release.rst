@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of release 1.2's routed layouts of both
+grades. The status beat carries the failed-row count in bits 39:32
+(Interface, Output stream); nothing else of the interface changes. Release
+1.2's RTL, bench, cases, constraints and flow stay as they are, and the
+change is the patches in ``eco/eco1`` with the ECO stage in ``eco/``
+(``doc/plan.rst``, Functional ECO 1). ``runs/014_eco1.rst`` records the
+runs that built and judged the stage (runs 26 to 28), and
+``runs/015_release_1_3.rst`` the release build with both releases' figures
+side by side.
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 was built in a fresh clone with an empty build folder:
+
+#. ``make final bumps``, ``make ECO=eco1 final`` and their ``GRADE=1250``
+   twins at 9cf936a: release 1.2's final DEFs byte for byte equal to release
+   1.2's own.
+#. ``make signoff ECO_SIGNOFF_ARGS=--record`` and ``make GRADE=1250 signoff
+   ECO_SIGNOFF_ARGS=--record`` at 3751008: release 1.2's configurations
+   passed with their records unchanged (runs 29 and 31), the ECO
+   configurations passed and wrote their records (runs 30 and 32), and the
+   project checks passed on all four layouts. The ECO rows of
+   ``runs/signoff.csv`` were committed as a6c5d49; commits 3751008 to
+   a6c5d49 change no design, constraint, flow or sign-off file.
+#. ``signoff run signoff/ezhou_ldpc_eco1.toml --release`` at a6c5d49 (run
+   33) and ``signoff run signoff/ezhou_ldpc_1250_eco1.toml --release`` at
+   ec5374d (run 34), each with its own ``--out``; commits a6c5d49 to ec5374d
+   change only documents, the ECO's picture and the fault target below.
+   ``make ECO=eco1 views`` and ``make GRADE=1250 ECO=eco1 views`` with
+   ``BASE_VIEWS_DIR`` at release 1.2's views (whose LEF is release 1.0's,
+   ``b619eeb4``).
+#. ``make ECO=eco1 check-faults check-eco-faults`` and the same with
+   ``GRADE=1250``, from 7c77e76, which adds the ECO level's bad input for
+   the exception check.
+#. The equivalence of the patched RTL with the ECO's synthesized and final
+   netlists, unknowns free, for both grades: exit 0 in all four jobs, run on
+   a development build whose ECO layouts are byte for byte the release
+   build's (run 28).
+
+RELEASE_VERDICTS
+
+Views
+~~~~~
+
+The manifests of the release build:
+
+RELEASE_MANIFESTS
+
+What is open
+~~~~~~~~~~~~
+
+Nothing is open in ``tb/pending`` for either level of either grade. The
+README's open items list what is weak: the new flops' clock slew, the
+random-simulation comparison behind the patch, and the patched bench's
+limits.
+
 Release 1.2
 -----------
 

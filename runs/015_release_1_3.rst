@@ -18,12 +18,15 @@ A fresh clone of main with an empty build folder:
 #. The ECO rows of ``runs/signoff.csv`` were committed as a6c5d49. Commits
    3751008 to a6c5d49 change no design, constraint, flow or sign-off file;
    they add ``eco/picture.py`` and its make target, documents and records.
-#. At a6c5d49: ``signoff run signoff/ezhou_ldpc_eco1.toml --release`` (run
-   33) and ``signoff run signoff/ezhou_ldpc_1250_eco1.toml --release`` (run
-   34), each with its own ``--out``; ``make ECO=eco1 views`` and ``make
-   GRADE=1250 ECO=eco1 views``, with ``BASE_VIEWS_DIR`` at release 1.2's
-   views, whose LEF is release 1.0's.
-#. At 7c77e76 (a6c5d49 with the exception check's bad input for an ECO
+#. ``signoff run signoff/ezhou_ldpc_eco1.toml --release`` at a6c5d49 (run
+   33) and ``signoff run signoff/ezhou_ldpc_1250_eco1.toml --release`` at
+   ec5374d (run 34), each with its own ``--out``; ``make ECO=eco1 views``
+   and ``make GRADE=1250 ECO=eco1 views``, with ``BASE_VIEWS_DIR`` at
+   release 1.2's views, whose LEF is release 1.0's. The first start of run
+   34, with its views and faults, went by mistake to the development
+   checkout's build folder (the same layouts, not a clean build); it was
+   stopped and started again in the release clone.
+#. From 7c77e76 (a6c5d49 with the exception check's bad input for an ECO
    level): ``make ECO=eco1 check-faults check-eco-faults`` and the same with
    ``GRADE=1250``.
 
