@@ -279,7 +279,7 @@ $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 	mkdir -p $(FLOORPLAN_DIR) $(SCAN_DIR) $(RESULTS)
 	cp $(START_DIR)/floorplan/floorplan.mk $(START_DIR)/floorplan/macros.tcl $(START_DIR)/floorplan/pins.tcl \
 		$(START_DIR)/floorplan/inputs.sha $(FLOORPLAN_DIR)/
-	cp $(START_DIR)/scan/ezhou_ldpc.def $(SCAN_DIR)/
+	ODB=$(APPLY_DIR)/1_patch.odb DEF=$(SCAN_DIR)/ezhou_ldpc.def $(PNR) -exit flow/write_def.tcl > $(SCAN_DIR)/write_def.log
 	rm -f $(RESULTS)/6_*
 	cp $(APPLY_DIR)/3_repair.odb $(RESULTS)/5_route.odb
 	cp $(START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
