@@ -24,7 +24,9 @@ register map, the beat order and timing, and the port budgets are release
 1.2's. Release 1.3's views replace release 1.2's under the same file names,
 and each grade keeps its own views, as before. The scan chains hold 8 more
 flops, so chains 0 to 14 hold 1,479 to 1,481 flops instead of 1,479 or
-1,480, and a tester's patterns for release 1.2 do not fit release 1.3.
+1,480, chains that took an odd number of new flops invert where they did
+not (or no longer invert), as the chain table shows, and a tester's
+patterns for release 1.2 do not fit release 1.3.
 
 Pins and placement
 ------------------
