@@ -312,11 +312,13 @@ not be handed on. The target reads only the outputs of the final stage, and
 takes 16 to 18 minutes with 2 threads.
 
 The figures in this section come from release 1.3's views, whose layouts are
-the ECO layouts of run 30 (1,125 MHz) and run 32 (1,250 MHz). The views were
-built at commit 1eadb57 from a clean work tree, from final DEFs byte-identical
-to those of the release build (SHA-256 ``796849ad`` at 1,125 MHz and
-``23730b22`` at 1,250 MHz). The release build's own views are written at the
-release commit, and their manifests are in ``doc/release.rst``. Where a figure
+the ECO layouts of run 30 (1,125 MHz) and run 32 (1,250 MHz). The release
+build wrote its views at commits 7c77e76 and 93ea031 from clean work trees,
+and their manifests are in ``doc/release.rst``. The figures were read from a
+second build of views from final DEFs byte-identical to the release build's
+(SHA-256 ``796849ad`` at 1,125 MHz and ``23730b22`` at 1,250 MHz), whose
+files equal the release views except the GDS, which differs in 1,554 bytes
+of the stream but not in size. Where a figure
 is not among the outputs of ``make views``, the text keeps an earlier
 release's figure and says which. The figures rest on the SRAMs' typical-only
 views, so they are estimates.
@@ -730,7 +732,7 @@ since the chains follow the grade's own clock tree. All nine tables are in
 ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
 integration-tables`` from the layout of run 23.
 
-``make GRADE=1250 ECO=eco1 views`` at commit 1eadb57, on the ECO layout of
+``make GRADE=1250 ECO=eco1 views`` at commit 93ea031, on the ECO layout of
 run 32, passed every check that the 1,125 MHz views pass. Through the grade's
 models the port groups read 3.1 to 9.7 ps pessimistic at SS and 1.7 to
 10.3 ps at FF (50.9 ps on the resets at SS), never optimistic; the ring inputs

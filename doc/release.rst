@@ -51,7 +51,46 @@ Views
 
 The manifests of the release build:
 
-RELEASE_MANIFESTS
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_eco1, core clock 889 ps
+  commit 7c77e76fdad344efd628a872d980d14e1af2ed3c
+  work tree clean
+
+     131636774  a6685d5ee0517931d82cd9d8916df08696ef81b9ee59954b82dc823d2374e10c  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        763021  865db62b68fba8b91aadf15ada5e4ea044bfbc526e22405588a02cc78ffba7c1  ezhou_ldpc_SS.lib
+        756394  6b450c5f98509279617bd55e37386891e8d3a6278c8634a830536708216e2d8e  ezhou_ldpc_FF.lib
+      12821846  dd8d387e5f8a06a43e9a6f1713c6b757e2a74990ea3e57d387cbef31de7eb4d6  ezhou_ldpc.v
+     116569167  77541897e9f84294c10f8acf9c8c063ec0f6b54acbb0c5eb80fa5fde034cd931  ezhou_ldpc.spef
+          5280  1b20fcc38f86e8d0a51749a421b2cb4934a1b90dba3d6f51fd1180794ffae839  ezhou_ldpc_func_SS.sdc
+          5272  6f8806da4dae6cc46bfbd632bb3d44de460c617e0064a21533129cc20963c93d  ezhou_ldpc_func_FF.sdc
+          5757  76d8837021fd6d0100d10fd4a3ab4cef511e6085e858c00704a164ecd94d441a  ezhou_ldpc_shift_SS.sdc
+          5749  baa733f1138df7d3363fc3b61dba96f3ddfd6b3b96bbb1013a751c58c7ba1b91  ezhou_ldpc_shift_FF.sdc
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_1250_eco1, core clock 800 ps
+  commit 93ea031d3daf9639d03ee5498acb71f553a431ea
+  work tree clean
+
+     133081076  b6bcb94b166d58208b8db47cc91bfc716bfc6dbaa700deb5e44a4ba5c4fd43d4  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        750212  5e88cd1a21087a62c3b9a49b77118c4aafa21bf2ae8164e4792c04473853e73f  ezhou_ldpc_SS.lib
+        754695  22b78875ace26e7f717ef714db52bc6d7b3cdeadfdfd2b1a6a16551738f5f2ac  ezhou_ldpc_FF.lib
+      12859908  c225ce5165b8073b407acaa5eb4f78b0293164c912ec699eb24c259150383399  ezhou_ldpc.v
+     115899829  37f4cc24d79d78d47e2be626f1365335242e296ae02232a47d03b17ca98ac85f  ezhou_ldpc.spef
+          5283  247fcfbf46306374582189bce60b85af594250fe41560cc623f8185cae2abefd  ezhou_ldpc_func_SS.sdc
+          5262  f9176610eb498be8f4b57117a034caa95f2720861b8861dfe8082823acc2d558  ezhou_ldpc_func_FF.sdc
+          5760  13a8af85d103072689ca8ed117e7949f492c2313a4cc0e50f11084642301368b  ezhou_ldpc_shift_SS.sdc
+          5739  f978aaf8c7984f8c08a692e9781dc30da310754f1dfd92fb0e32fdf5917c0e6d  ezhou_ldpc_shift_FF.sdc
+
+Both LEFs equal release 1.0's (``b619eeb4``). The views that the
+integration notes' figures come from were built from the same final layouts
+in the development build; their files equal these but for the GDS, which
+differs in 1,554 bytes from the stream writer's run (its size is the same).
 
 What is open
 ~~~~~~~~~~~~
