@@ -317,8 +317,8 @@ build wrote its views at commits 7c77e76 and 93ea031 from clean work trees,
 and their manifests are in ``doc/release.rst``. The figures were read from a
 second build of views from final DEFs byte-identical to the release build's
 (SHA-256 ``796849ad`` at 1,125 MHz and ``23730b22`` at 1,250 MHz), whose
-files equal the release views except the GDS, which differs in 1,554 bytes
-of the stream but not in size. Where a figure
+files equal the release views except the GDS, which differs in 1,554 and
+1,596 bytes of the stream but not in size. Where a figure
 is not among the outputs of ``make views``, the text keeps an earlier
 release's figure and says which. The figures rest on the SRAMs' typical-only
 views, so they are estimates.

@@ -90,7 +90,7 @@ The manifests of the release build:
 Both LEFs equal release 1.0's (``b619eeb4``). The views that the
 integration notes' figures come from were built from the same final layouts
 in the development build; their files equal these but for the GDS, which
-differs in 1,554 bytes from the stream writer's run (its size is the same).
+differs in 1,554 and 1,596 bytes of the stream (its size is the same).
 
 What is open
 ~~~~~~~~~~~~
