@@ -730,7 +730,7 @@ The grade's pin, supply, grid and feed-point tables equal release 1.0's above.
 Its scan chains have the same clocks and lengths, but another flop order,
 since the chains follow the grade's own clock tree. All nine tables are in
 ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
-integration-tables`` from the layout of run 23.
+integration-tables`` from the layout of run 32 (release 1.3).
 
 ``make GRADE=1250 ECO=eco1 views`` at commit 93ea031, on the ECO layout of
 run 32, passed every check that the 1,125 MHz views pass. Through the grade's
