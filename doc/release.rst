@@ -31,8 +31,12 @@ Release 1.3 was built in a fresh clone with an empty build folder:
    a6c5d49 change no design, constraint, flow or sign-off file.
 #. ``signoff run signoff/ezhou_ldpc_eco1.toml --release`` at a6c5d49 (run
    33) and ``signoff run signoff/ezhou_ldpc_1250_eco1.toml --release`` at
-   ec5374d (run 34), each with its own ``--out``; commits a6c5d49 to ec5374d
-   change only documents, the ECO's picture and the fault target below.
+   ec5374d (run 34), each with its own ``--out``. From a6c5d49 on, no RTL,
+   bench, case, constraint, flow, ECO, sign-off or design-description file
+   changes; the Makefile gains the ECO's picture target and writes the ECO
+   level's stitching DEF from its patched database (93ea031), which the
+   release build's was written from by the same command, and ``checks.mk``
+   gains the fault below.
    ``make ECO=eco1 views`` and ``make GRADE=1250 ECO=eco1 views`` with
    ``BASE_VIEWS_DIR`` at release 1.2's views (whose LEF is release 1.0's,
    ``b619eeb4``).
