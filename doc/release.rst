@@ -48,7 +48,29 @@ Release 1.3 was built in a fresh clone with an empty build folder:
    a development build whose ECO layouts are byte for byte the release
    build's (run 28).
 
-RELEASE_VERDICTS
+Runs 30 and 32 gave SIGNOFF PASS with 29 checks and ``record`` not
+applicable; runs 33 and 34 ended with the release bars met and nothing open,
+the records equal and the frozen comparison and its goals met
+(``runs/excerpts/029_032_signoff_verdicts.txt`` and
+``033_034_release_verdicts.txt``)::
+
+  PASS  frozen       8 of 8 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_eco1: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+  PASS  frozen       8 of 8 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_1250_eco1: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+
+Release 1.2's configurations passed again in runs 29 and 31 with their
+records unchanged. ``make check-faults`` and ``make check-eco-faults`` of
+both ECO levels then ran, and every check failed on its bad input. CI
+(``bash .ci/run`` on a clean clone at ffba2bc) passed 16 steps of 16 in 19
+minutes.
 
 Views
 ~~~~~

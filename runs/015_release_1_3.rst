@@ -126,8 +126,11 @@ project's check reads 65.7 and 72.2 ps at SS. Insertion and skew moved by
 input (``eco1__108239_/B``, 227.9 ps at SS against 320 ps), a wire of the
 count's adder. The 8 new scan links added 8 and 4 hold buffers.
 
-The release runs' verdicts and the views' manifests are in
-``doc/release.rst`` (Release 1.3).
+The release runs 33 and 34 gave SIGNOFF PASS with 30 checks, the records
+equal (24 of 24), the frozen comparison and goals met and nothing open
+(``runs/excerpts/033_034_release_verdicts.txt``); the views' manifests are in
+``doc/release.rst`` (Release 1.3). ``make check-faults`` and ``make
+check-eco-faults`` failed every check on its bad input on both ECO layouts.
 
 Not run here: the unit benches under ``tests/unit``, which run on release
 1.2's RTL; a tester's patterns.
