@@ -72,6 +72,11 @@ both ECO levels then ran, and every check failed on its bad input. CI
 (``bash .ci/run`` on a clean clone at ffba2bc) passed 16 steps of 16 in 19
 minutes.
 
+Release 1.3 is tagged ``v1.3``, on the commit that carries these notes. No
+file that the sign-off runs read (RTL, bench, cases, constraints, flow, the
+ECO's patches and scripts, sign-off configurations and design descriptions)
+differs between a6c5d49, ec5374d and that commit.
+
 Views
 ~~~~~
 

@@ -28,7 +28,7 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.3, both grades signed off.** Release 1.3 is a
+**Status: release 1.3, both grades signed off, tagged `v1.3`.** Release 1.3 is a
 functional ECO of release 1.2's routed layouts of both grades: the status
 beat now carries, in bits 39:32, the number of check rows whose parity check
 failed in the codeword's last iteration (`doc/interface.rst`, Output
@@ -73,8 +73,9 @@ In a fresh clone with an empty build folder, `make signoff` built release
 1.2's configurations passed with their records unchanged (runs 29 and 31)
 and the ECO configurations passed and wrote theirs (runs 30 and 32); the
 project checks passed on all four layouts. `signoff run --release` of both
-ECO configurations and `make views` of both ECO layouts followed at the
-release commit (runs 33 and 34, `doc/release.rst`, Release 1.3). Release 1.2
+ECO configurations gave SIGNOFF PASS with nothing open and the records
+equal (runs 33 and 34), and `make views` of both ECO layouts passed, each
+LEF equal to release 1.0's (`doc/release.rst`, Release 1.3). Release 1.2
 is commit 19225ec (`v1.2`, runs 22 to 25), release 1.1 commit f17f983
 (`v1.1`) and release 1.0 commit 5d7b9eb (`v1.0`). The RTL was frozen at
 ecda317 and changed once since, at 73ac444, for the reason in
