@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Write the design description of a functional ECO from its level's committed description.
+"""Design description of a functional ECO, from its level's committed one.
 
-The ECO's RTL, bench, model and cases are the repository's with the ECO's patches applied to a
-copy under build/ECO (make eco-source), so every path of the base description that names one
-of them is moved there, and the bench runs the ECO's extra tests (eco/ECO/bench_tests.txt, one
-line of plusargs each) after the base ones. Everything else is copied. The output is committed
-beside the base description, and --check fails when the committed file differs from what this
-script writes, so the two cannot drift apart.
+The output is committed beside the base description; --check fails when they have drifted apart.
 """
 import argparse
 import json
