@@ -9,7 +9,12 @@ found while the design was built. Rows 22 to 28 come from the review of the
 plan of functional ECO 1 (release 1.3, failed check rows) by a reviewer who
 had no part in it, made on the plan and on a sketch of the change before the
 patch was written; the reviewer ran the bench's runs on the sketch and
-counted the rows with the model. A change to the architecture is reviewed in
+counted the rows with the model. Rows 29 to 33 come from the review of the
+leakage recovery plan (release 1.4) by a reviewer who had no part in it,
+made on the plan and on the stage's first script before the stage was
+built; the reviewer ran the script's first step on release 1.3's layouts
+and timing sessions of their own, and read the Liberty files and the DRC
+deck. A change to the architecture is reviewed in
 the same way and gets its own row.
 
 .. list-table::
@@ -281,3 +286,54 @@ the same way and gets its own row.
      - low
      - The count sums over ``UNITS`` in a loop.
      - RTL review of the patch; the design is built with two units
+   * - 29
+     - The stage's candidate list left out every instance with a bus bit in
+       its name, so no flop could be swapped.
+     - The leakage figures were looked up by the timer's name and the
+       instances by the database's, which escapes the brackets; the list
+       held 2 of 527 SLVT and LVT flops at 1,125 MHz, and the reachable
+       saving fell to 34% of the leakage.
+     - high
+     - Names are mapped between the two forms, and the first step stops if
+       an SLVT or LVT instance has no leakage figure.
+     - the first step's counts by threshold and reason (``leakage/1_start.log``)
+   * - 30
+     - ``make ECO=eco2 final`` would have run the functional ECO's patch,
+       placement and routing on release 1.2's layout.
+     - The ECO make rules took the start level, the patched sources and the
+       steps from the functional ECO alone.
+     - high
+     - An ECO's settings name its kind, start level and source; the leakage
+       kind starts from ECO 1's final database and sources and runs only
+       its own steps.
+     - ``make ECO=eco2 final`` of both grades
+   * - 31
+     - A swap lowers its input capacitance, so a short path beside it gains
+       speed and can lose hold, with no swap on the path.
+     - ``SDFHx1`` D at FF is 0.607 fF in RVT against 0.678 fF in SLVT; 2,207
+       scan-input nets carry 5,658 candidate loads at 1,125 MHz, and the
+       plan undid only swaps on the failing path. The hold bound had no
+       figure.
+     - medium
+     - Hold is timed at FF in both modes after the swaps; an endpoint below
+       its bound (17.4 ps, 10 ps plus the largest gap seen at FF, or its
+       start slack) has swaps undone on its path, then beside it, then in
+       its fan-in, round after round.
+     - the stage's checks of both modes at FF; sign-off hold at FF
+   * - 32
+     - The plan promised port paths with exactly release 1.3's timing.
+     - The port budgets count from the mean clock arrival, which swapped
+       flops' clock pins move, and three nets driven from port cones have
+       swapped loads.
+     - low
+     - The plan claims no exact equality; the views' checks and the
+       integration tables give both releases' figures.
+     - ``make views`` of both ECO 2 layouts, integration tables
+   * - 33
+     - DRC and LVS say nothing about the thresholds of neighbouring cells.
+     - The deck's only threshold rule forbids overlapping threshold layers,
+       which end at each cell's edge, and LVS compares cells by name.
+     - low
+     - The plan names the checks that do cover the swaps: the stage's DEF
+       comparison, the frozen check, the GDS cell check and the SLVT share.
+     - ``eco/unchanged.py`` in the stage, sign-off frozen and drc

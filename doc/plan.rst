@@ -438,3 +438,196 @@ chains                      every flop, core chains within 2 flops          16 c
 
 Every other target of the specification is measured again on the ECO
 layouts with the patched bench.
+
+Leakage recovery (release 1.4)
+-------------------------------
+
+Release 1.4 lowers the standard-cell leakage of release 1.3's routed layouts
+of both grades by swapping cells with setup slack to spare to a
+higher-threshold twin in place. The kit's RVT, LVT and SLVT cells of one name
+share one footprint and one pin geometry, so a swap moves no cell and changes
+no wire: only the cell's master, and so its delay, pin capacitance, leakage
+and implant layers, change. Function, RTL, bench and cases are release 1.3's
+(the ECO 1 patches), and so is the design description. The stage is ECO 2
+(``make ECO=eco2 final``, ``GRADE=1250`` too), on the grade's ECO 1 final
+database; its settings (``eco/eco2/settings.mk``) name ECO 1 as the start
+level and as the source of the patched RTL, so no patch, placement or
+routing step runs. This section was reviewed before the stage was first
+built, and the design review's rows 29 to 33 give what the review changed. Where a figure below has two values, the first is the 1,125 MHz
+grade's.
+
+Leakage and slack of release 1.3's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/leakage_report.tcl`` times release 1.3's final databases at SS in the
+functional mode and reports each instance's leakage (state-dependent
+Liberty leakage at the timer's default input probabilities) and the worst
+setup slack at its outputs. It was run with the flow's extraction and with
+sign-off's SS parasitics of the same layouts (runs 30 and 32). Its
+standard-cell total, 0.677 / 0.802 mW, is below the power check's 0.755 /
+0.902 mW, which takes the states from the patched bench's workload; the
+split below is the default activity's.
+
+=====================  =====  =================  =================
+group                  Vt     cells              leakage at SS, mW
+=====================  =====  =================  =================
+clock tree buffers     SLVT   1,041 / 908        0.245 / 0.293
+clock gates            RVT    180 / 180          0.001 / 0.001
+flops                  SLVT   172 / 237          0.033 / 0.044
+flops                  LVT    357 / 393          0.009 / 0.010
+flops                  RVT    21,901 / 21,800    0.084 / 0.084
+logic                  SLVT   4,485 / 5,545      0.186 / 0.232
+logic                  LVT    9,357 / 12,320     0.065 / 0.086
+logic                  RVT    45,963 / 42,627    0.048 / 0.045
+hold buffers           RVT    1,471 / 1,569      0.002 / 0.002
+scan_en tree           all    1,085 / 1,025      0.003 / 0.005
+tie                    LVT    56 / 56            0.000
+tap, fill, decap       all    not in the netlist no leakage in the
+                                                 Liberty; not counted
+=====================  =====  =================  =================
+
+Logic means every other cell: synthesized gates and the flow's repair
+buffers and inverters. The clock tree alone is 36% of the leakage and stays
+as it is. RVT is the kit's highest threshold, so only SLVT and LVT cells
+can be swapped. SLVT logic and flops have 40 to 300 ps of setup slack
+through them on sign-off's parasitics (most between 60 and 150 ps), LVT
+cells 40 to 200 ps; none has less than 40 ps.
+
+If every SLVT and LVT flop and logic cell became RVT, the leakage at the
+default activity would fall by about 0.275 / 0.352 mW, 41% / 44%. The
+target, 30% below release 1.3's on the power check, needs about 74% / 69%
+of that, since the clock tree's share cannot move. SLVT to LVT keeps most
+of an SLVT cell's saving (about 6 against 40 times RVT's leakage) for a
+smaller delay, so SLVT cells go to LVT first, and then as many LVT cells
+(the former SLVT ones among them) as slack allows go to RVT.
+
+Which cells may be swapped
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidates are the SLVT and LVT flops and logic cells, except:
+
+- clock tree buffers, clock gates and every cell that drives a clock net,
+  so that insertion, skew and the clock tree check stay as they are;
+- the ``scan_en`` tree, so that the scan-enable report and its budget do not
+  move;
+- cells in a port's cone: every cell between an input port (other than the
+  clocks and ``scan_en``) and the first register or SRAM, and between the
+  last register or SRAM and an output port, those registers included. The
+  port budgets and the hand-off timing models then keep release 1.3's
+  arcs, and the ports' paths keep their timing exactly;
+- cells in an SRAM's cone (between an SRAM output and the first register,
+  between the last register and an SRAM input, those registers included),
+  since the SRAM's views are typical only and the paths through its pins are
+  estimates;
+- hold buffers, tie, tap, fill and decap cells, which are RVT or have no
+  leakage to speak of, and fill stays as it is.
+
+The stage's first step lists every SLVT and LVT instance with its leakage
+and the reason it is kept or its candidacy, and stops if one has no leakage
+figure, so that no cell drops out of the list unseen.
+
+Swap order and timing of each swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage times the functional mode at SS with the full incremental timer:
+after each batch every arrival, slew and load that the swaps change is
+timed again, so the driver of a swapped cell sees the new input capacitance
+and its other loads see the new slew. A higher threshold has a lower input
+capacitance in this kit (``SDFHx1`` D at FF: 0.607 fF in RVT against
+0.678 fF in SLVT), so a swap speeds its driver and the driver's other
+loads: setup there can only gain, hold can lose. Two passes: SLVT to LVT,
+then LVT to RVT. In each pass the candidates whose worst slack exceeds the
+floor by 2 ps are taken in order of start leakage, largest first (with a
+near-constant ratio between the thresholds this is the order of leakage
+saved), in batches of at most 1,000. After each batch every endpoint that
+fell below its bound (below) is traced back along its worst path, and on
+each such path the batch's swap that saves least is undone, round after
+round, until no endpoint is below its bound. A swap on the path is taken
+first, then one beside it (a cell that shares a net with the path's cells,
+such as a side load or a flop on the same clock leaf), then one in the
+endpoint's fan-in. A cell is tried at most three times in a pass, and a
+pass ends when a batch keeps less than 1% of its swaps.
+
+Corners, modes and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage extracts the start layout once with the flow's extraction (the
+rules of the stock flow's final report), since no wire changes; the same
+parasitics serve every session of the stage. Setup is timed at SS in the
+functional mode during the swaps, and then at SS in the shift mode; hold is
+timed at FF in both modes, each mode and corner in a session of its own.
+
+The floor on the flow's extraction is each grade's sign-off target plus the
+largest gap seen between sign-off and the flow's extraction, where the
+flow reads better. On release 1.3's layouts, at every register and SRAM
+endpoint, the flow's extraction read at most 6.8 ps better than sign-off's
+parasitics at both grades (it reads worse at most endpoints, by 2.8 ps at
+the median and up to 34 ps); the scan outputs read up to 13.5 ps better,
+but their cones are not swapped. The floors are therefore 47.4 + 6.8 =
+54.2 ps and 39.4 + 6.8 = 46.2 ps (``eco/eco2/settings.mk``). An endpoint's
+bound is the floor, or its start slack where that is lower (the flow reads
+release 1.3's worst paths at 39.0 / 32.5 ps, below the floors): such an
+endpoint may not get worse at all.
+
+Hold and the hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A higher threshold slows a cell, so a path through swapped cells gains hold
+slack, and so does one launched by a swapped flop. Hold can still be lost
+in three ways: a swapped capturing flop's hold time, a swapped load that
+speeds the driver of a short path (2,207 scan-input nets of the 1,125 MHz
+layout carry 5,658 candidate loads), and the clock leaf whose load a
+swapped flop's clock pin changes (an RVT ``SDFHx1`` clock pin is 0.448 fF
+against 0.476 fF in SLVT). After the swaps the stage times hold at FF in
+both modes and setup at SS in both modes, each in a session of its own.
+The hold bound is 10 ps plus the most that the flow's extraction read
+better than sign-off's at a register endpoint at FF on release 1.3's
+layouts (7.1 / 7.4 ps), so 17.4 ps, or the start slack where that is
+lower. An endpoint below its bound has swaps undone as above: on its path,
+then beside it (which takes in the side loads), then in its fan-in. The
+checks run again after each round of undoing, since an undone swap raises
+a pin capacitance again, and the stage fails if any endpoint is still below
+its bound after five rounds.
+
+The hand-off timing models are written from the final layout as before. No
+cell in a port's cone is swapped, but the arcs need not equal release
+1.3's to the fs: the port budgets count from the mean clock arrival, which
+the flops' clock-pin loads move, and three nets driven from port cones have
+swapped loads. The views' own checks compare the models with the layout,
+and the integration notes give the figures of both releases.
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage checks that no instance moved and no wire, via or special wire
+changed against the start DEF, and that every changed master is the same
+cell in another threshold (``eco/unchanged.py``). Fill is not touched, and
+the GDS is merged again from the swapped database. The kit's DRC deck has
+one threshold rule (threshold layers may not overlap), and each cell's
+threshold layer ends at its edge, so abutting cells of different thresholds
+are legal; LVS compares cells by name, pins and nets, not by threshold. The
+swaps are therefore covered by the stage's comparison, sign-off's frozen
+check (``cells_resized``), its cell check of the GDS and the SLVT share. The sign-off configuration
+of each grade compares the final layout with the grade's ECO 1 final
+layout and keeps ports, pins, pin order, outline, placement, clock tree and
+logic, with the wires, vias and fill of every routing and via layer from M1
+to M9; no exception is needed.
+
+==========================  ==============================================  ============
+target                      derivation                                      value
+==========================  ==============================================  ============
+cells added, removed,       a swap in place                                 0
+moved; nets rerouted
+cells resized               the SLVT and LVT candidates, about 14,000 /     at most the
+                            18,000 of 14,371 / 18,495                       candidates
+leakage, std cells, SS      release 1.3's less 30%, power check             0.528 /
+                                                                            0.631 mW
+setup at SS, both modes     release 1.3's sign-off less 5 ps                +47.4 /
+                                                                            +39.4 ps
+hold at FF, both modes      the specification's                             +10 ps
+insertion, skew at SS       unchanged; the specification's                  350, 80 ps
+SLVT share                  release 1.3's at most                           6.64 /
+                                                                            7.79%
+idle, partial load          the specification's                             15%, 40%
+LEF                         release 1.0's                                   equal
+==========================  ==============================================  ============
