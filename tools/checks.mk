@@ -25,7 +25,7 @@ CHECK_TIMER := $(PNR_EXE) -no_splash -threads $(THREADS) -exit
 # when it warns of no other exception and reads the project's SDC after its last drop.
 EXCEPTION_WARNINGS := STA-3294
 EXCEPTION_LOGS ?= $(BUILD)/logs/asap7/ezhou_ldpc/base
-EXCEPTION_SESSIONS ?= $(if $(ECO),$(EXCEPTION_LOGS)/*.log $(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log $(FINAL_DIR)/*.log,\
+EXCEPTION_SESSIONS ?= $(if $(ECO),$(EXCEPTION_LOGS)/*.log $(ECO_SESSION_LOGS) $(FINAL_DIR)/*.log,\
 	$(EXCEPTION_LOGS)/*.log $(CTS_DIR)/*.log $(ECO_DIR)/eco.log $(FINAL_DIR)/*.log)
 .PHONY: check-exceptions
 check-exceptions:
