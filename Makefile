@@ -10,6 +10,13 @@ GRADE ?=
 # Functional ECO. Empty builds the release 1.2 layout; ECO=eco1 builds release 1.3's ECO of that
 # layout from the patches under eco/eco1, applied to a copy of the sources under build/eco1.
 ECO ?=
+# An ECO's settings may name the level that it starts from and the ECO whose patched sources it
+# keeps (ECO 2 starts from ECO 1's layout and changes no function)
+ifneq ($(ECO),)
+include eco/$(ECO)/settings.mk
+endif
+ECO_KIND ?= patch
+ECO_SOURCE ?= $(ECO)
 BASE_LEVEL := ezhou_ldpc$(if $(GRADE),_$(GRADE))
 LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
 BASE_BUILD := build/$(BASE_LEVEL)
@@ -29,7 +36,7 @@ include tools/unit.mk
 
 BASE_RTL_FILES := rtl/ezhou_pkg.sv $(filter-out rtl/ezhou_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Sources of the level: the repository's, or the patched copy of an ECO
-SOURCE_DIR := $(if $(ECO),build/$(ECO),.)
+SOURCE_DIR := $(if $(ECO),build/$(ECO_SOURCE),.)
 RTL_FILES ?= $(if $(ECO),$(addprefix $(SOURCE_DIR)/,$(BASE_RTL_FILES)),$(BASE_RTL_FILES))
 TB_DIR := $(SOURCE_DIR)/tb
 # The bench reads its cases from the level's sources
@@ -48,7 +55,9 @@ ECO_DIR := $(BUILD)/eco
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FINAL_DIR := $(BUILD)/final
 RESULTS := $(BUILD)/results/asap7/ezhou_ldpc/base
-NETLIST := $(SYNTH_DIR)/ezhou_ldpc.v
+# A leakage ECO keeps its start level's synthesized netlist as the equivalence reference
+START_DIR := $(if $(ECO_START),build/$(BASE_LEVEL)_$(ECO_START),$(BASE_BUILD))
+NETLIST := $(if $(filter leakage,$(ECO_KIND)),$(START_DIR)/synth,$(SYNTH_DIR))/ezhou_ldpc.v
 
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -73,8 +82,7 @@ endef
 # Patched copy of the sources for an ECO: the RTL, model, bench and cases of the repository
 # with the ECO's patches applied in name order. A patch that does not apply exactly fails.
 ifneq ($(ECO),)
-ECO_PATCH_DIR := eco/$(ECO)
-include $(ECO_PATCH_DIR)/settings.mk
+ECO_PATCH_DIR := eco/$(ECO_SOURCE)
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_SOURCES := $(sort $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f))
 $(SOURCE_DIR)/inputs.sha: FORCE
@@ -101,6 +109,7 @@ SOURCE_STAMP := eco-source
 endif
 
 # Synthesis
+ifneq ($(ECO_KIND),leakage)
 $(SYNTH_DIR)/inputs.sha: $(SOURCE_STAMP) FORCE
 	$(call signature,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,core period $(or $(EZHOU_CORE_PERIOD_PS),889) ps)
 
@@ -110,6 +119,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(PYTHON) scripts/check_floorplan.py cells --netlist $@ --lef $(CELL_LEFS) --lef $(MACRO_LEFS) | tee $(SYNTH_DIR)/cells.txt
 
 synth: $(NETLIST)
+endif
 
 # Stage reports: timing in both modes at both corners, and the clock tree at SS
 define report_stage
@@ -220,11 +230,13 @@ $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 
 final: $(FINAL_DIR)/ezhou_ldpc.gds
 
+else ifeq ($(ECO_KIND),leakage)
+include eco/leakage.mk
+
 else
 # Functional ECO on the base level's final layout, which must be built first. The patch is
 # derived from the two synthesized netlists, applied, placed and routed on the routed database,
 # repaired, and handed to the stock flow's fill, report and GDS steps.
-START_DIR := $(BASE_BUILD)
 START_RESULTS := $(START_DIR)/results/asap7/ezhou_ldpc/base
 PATCH_DIR := $(BUILD)/patch
 APPLY_DIR := $(BUILD)/apply
@@ -375,30 +387,56 @@ bench: $(SOURCE_STAMP)
 bench-runs: $(SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench-runs
 
-# Whole sign-off from a clean checkout: release 1.2's layout to GDS with its timing ECO, release
-# 1.3's functional ECO on it, then the sign-off command and the project's own checks on both
-# levels, side by side. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures, and ECO_SIGNOFF_ARGS=--record renews the ECO level's alone. With ECO set, only that
-# level is built and signed off.
+# Whole sign-off from a clean checkout: every level of both grades built (release 1.2's layout to
+# GDS with its timing ECO, release 1.3's functional ECO on it, release 1.4's leakage recovery on
+# that), then the sign-off command and the project's own checks on each level, at most
+# SIGNOFF_PARALLEL at a time, since four at once ran the machine out of memory. SIGNOFF_ARGS,
+# ECO_SIGNOFF_ARGS and ECO2_SIGNOFF_ARGS go to the levels without an ECO, of ECO 1 and of ECO 2
+# (--record renews a level's rows in runs/signoff.csv). With GRADE or ECO set, only that level is
+# built and signed off.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
+ECO2_SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-run signoff-levels signoff-eco1
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVELS := signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 signoff-eco1 signoff-eco1-1250
+.PHONY: signoff-run signoff-levels signoff-build signoff-build-1250 $(SIGNOFF_LEVELS) validate
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
-ifeq ($(ECO),)
+ifeq ($(ECO)$(GRADE),)
 signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-1250
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-levels
+signoff-build:
 	$(MAKE) --no-print-directory final bumps
 	$(MAKE) --no-print-directory ECO=eco1 final
-	$(MAKE) --no-print-directory -j 2 signoff-levels
-signoff-levels: signoff-run signoff-eco1
+	$(MAKE) --no-print-directory ECO=eco2 final
+signoff-build-1250:
+	$(MAKE) --no-print-directory GRADE=1250 final
+	$(MAKE) --no-print-directory GRADE=1250 ECO=eco1 final
+	$(MAKE) --no-print-directory GRADE=1250 ECO=eco2 final
+signoff-levels: $(SIGNOFF_LEVELS)
+signoff-base:
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+signoff-base-1250:
+	$(MAKE) --no-print-directory GRADE=1250 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 signoff-eco1:
 	$(MAKE) --no-print-directory ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
+signoff-eco1-1250:
+	$(MAKE) --no-print-directory GRADE=1250 ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
+signoff-eco2:
+	$(MAKE) --no-print-directory ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
+signoff-eco2-1250:
+	$(MAKE) --no-print-directory GRADE=1250 ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
 else
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
 endif
+
+# Keys and limits of the level's sign-off configuration, without running a check
+validate:
+	signoff validate $(SIGNOFF_CONFIG)
 
 # Continuous integration: the README's test command, release 1.0's steps and then the
 # 1,250 MHz grade's design description, flow through placement, floorplan and scan check
@@ -407,6 +445,8 @@ ci: model-test bench formal-mutant19 ci-flow
 	$(MAKE) GRADE=1250 check-grade-design place check-floorplan early
 	$(MAKE) ECO=eco1 eco-source check-eco-design bench-runs
 	$(MAKE) GRADE=1250 ECO=eco1 check-eco-design
+	$(MAKE) ECO=eco2 validate
+	$(MAKE) GRADE=1250 ECO=eco2 validate
 
 clean:
 	rm -rf $(BUILD)

@@ -5,6 +5,8 @@ CHECK_NETLIST ?= $(FINAL_DIR)/ezhou_ldpc.v
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 CHECK_SYNTH ?= $(NETLIST)
+# Sessions of an ECO stage that read the constraints
+ECO_SESSION_LOGS := $(if $(filter leakage,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/leakage/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
 SRAM_MODELS := $(abspath tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
 GATE_MODEL := $(abspath tb/models/ICGx2_ASAP7_75t_R.sv)
 TYPICAL_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -167,14 +169,15 @@ ifeq ($(ECO),)
 	-$(MAKE) --no-print-directory check-exceptions EXCEPTION_LOGS=$(CHECKS)/faults/logs > $(CHECKS)/faults/exceptions.log 2>&1
 	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: 3_1,exceptions)
 else
-	@echo "fault: ECO repair session that drops an exception list after its last read of the SDC"
+	@echo "fault: ECO session that drops an exception list after its last read of the SDC"
 	rm -rf $(CHECKS)/faults/logs && mkdir -p $(CHECKS)/faults/logs
-	cp $(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log $(CHECKS)/faults/logs/
-	echo "[WARNING STA-3294] set_false_path removed from the exceptions: its objects are gone" >> $(CHECKS)/faults/logs/repair.log
+	cp $(ECO_SESSION_LOGS) $(CHECKS)/faults/logs/
+	echo "[WARNING STA-3294] set_false_path removed from the exceptions: its objects are gone" \
+		>> $(CHECKS)/faults/logs/$(notdir $(lastword $(ECO_SESSION_LOGS)))
 	-$(MAKE) --no-print-directory check-exceptions \
-		EXCEPTION_SESSIONS="$(EXCEPTION_LOGS)/*.log $(CHECKS)/faults/logs/apply.log $(CHECKS)/faults/logs/repair.log $(FINAL_DIR)/*.log" \
+		EXCEPTION_SESSIONS="$(EXCEPTION_LOGS)/*.log $(addprefix $(CHECKS)/faults/logs/,$(notdir $(ECO_SESSION_LOGS))) $(FINAL_DIR)/*.log" \
 		> $(CHECKS)/faults/exceptions.log 2>&1
-	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: repair,exceptions)
+	$(call expect_failure,$(CHECKS)/faults/exceptions.log,^FAIL exceptions: $(basename $(notdir $(lastword $(ECO_SESSION_LOGS)))),exceptions)
 endif
 
 # scan_en in the test mode at SS and FF, on sign-off's parasitics: every scan-enable pin of the
@@ -259,3 +262,22 @@ check-eco-faults: $(SOURCE_STAMP)
 	-$(PYTHON) eco/frozen_except.py --cells $(APPLY_DIR)/cells.txt --summary $(PATCH_DIR)/summary.json \
 		--config $(CHECKS)/eco-faults/config.toml --check > $(CHECKS)/eco-faults/frozen.log 2>&1
 	$(call expect_failure,$(CHECKS)/eco-faults/frozen.log,^FAIL frozen exceptions,frozen exceptions)
+
+# The leakage stage's own check on bad inputs: a final DEF with one cell moved, and one with a cell
+# changed to another function of the same threshold
+.PHONY: check-leakage-faults
+check-leakage-faults:
+	@test "$(ECO_KIND)" = leakage || { echo "check-leakage-faults: give a leakage ECO"; exit 1; }
+	@mkdir -p $(CHECKS)/leakage-faults
+	@echo "fault: final DEF with one cell moved by one site"
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+		text = re.sub(r'(\+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+		open(sys.argv[2], 'w').write(text)" $(FINAL_DIR)/ezhou_ldpc.def $(CHECKS)/leakage-faults/moved.def
+	-$(PYTHON) eco/unchanged.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(CHECKS)/leakage-faults/moved.def \
+		--swaps $(LEAKAGE_DIR)/swaps.tsv > $(CHECKS)/leakage-faults/moved.log 2>&1
+	$(call expect_failure,$(CHECKS)/leakage-faults/moved.log,^FAIL unchanged: .*differences,moved cell)
+	@echo "fault: final DEF with a NAND2 made a NOR2 of its threshold"
+	sed '0,/NAND2xp33_ASAP7_75t_R /s//NOR2xp33_ASAP7_75t_R /' $(FINAL_DIR)/ezhou_ldpc.def > $(CHECKS)/leakage-faults/function.def
+	-$(PYTHON) eco/unchanged.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(CHECKS)/leakage-faults/function.def \
+		--swaps $(LEAKAGE_DIR)/swaps.tsv > $(CHECKS)/leakage-faults/function.log 2>&1
+	$(call expect_failure,$(CHECKS)/leakage-faults/function.log,not a threshold twin,changed function)
