@@ -45,7 +45,9 @@ FUNC_SDC := constraints/ezhou_ldpc_func.sdc
 SHIFT_SDC := constraints/ezhou_ldpc_shift.sdc
 LAYOUT_SDC := constraints/ezhou_ldpc_layout.sdc
 
-SYNTH_DIR := $(BUILD)/synth
+# A leakage ECO keeps its start level's synthesized netlist, the equivalence reference
+START_DIR := $(if $(ECO_START),build/$(BASE_LEVEL)_$(ECO_START),$(BASE_BUILD))
+SYNTH_DIR := $(if $(filter leakage,$(ECO_KIND)),$(START_DIR)/synth,$(BUILD)/synth)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
@@ -55,9 +57,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FINAL_DIR := $(BUILD)/final
 RESULTS := $(BUILD)/results/asap7/ezhou_ldpc/base
-# A leakage ECO keeps its start level's synthesized netlist as the equivalence reference
-START_DIR := $(if $(ECO_START),build/$(BASE_LEVEL)_$(ECO_START),$(BASE_BUILD))
-NETLIST := $(if $(filter leakage,$(ECO_KIND)),$(START_DIR)/synth,$(SYNTH_DIR))/ezhou_ldpc.v
+NETLIST := $(SYNTH_DIR)/ezhou_ldpc.v
 
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -355,6 +355,13 @@ eco-picture: $(FINAL_DIR)/ezhou_ldpc.gds eco/picture.py
 	$(PYTHON) eco/picture.py --def $(FINAL_DIR)/ezhou_ldpc.def --start-def $(START_DIR)/final/ezhou_ldpc.def \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --width 900 --out doc/images/$(LEVEL)_cells.png
 
+# The layout's cells by threshold, those swapped by a leakage ECO marked, committed with the figures
+.PHONY: threshold-picture
+threshold-picture: $(FINAL_DIR)/ezhou_ldpc.gds eco/picture_vt.py
+	mkdir -p doc/images
+	$(PYTHON) eco/picture_vt.py --def $(FINAL_DIR)/ezhou_ldpc.def $(if $(filter leakage,$(ECO_KIND)),--start-def $(START_DIR)/final/ezhou_ldpc.def) \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --width 900 --out doc/images/$(LEVEL)_threshold.png
+
 ci-flow: place check-floorplan early equivalence equivalence-placed
 
 # Design description of the grade, written from design.json with the grade's core period
@@ -392,8 +399,9 @@ bench-runs: $(SOURCE_STAMP)
 # that), then the sign-off command and the project's own checks on each level, at most
 # SIGNOFF_PARALLEL at a time, since four at once ran the machine out of memory. SIGNOFF_ARGS,
 # ECO_SIGNOFF_ARGS and ECO2_SIGNOFF_ARGS go to the levels without an ECO, of ECO 1 and of ECO 2
-# (--record renews a level's rows in runs/signoff.csv). With GRADE or ECO set, only that level is
-# built and signed off.
+# (--record renews a level's rows in runs/signoff.csv). Each level builds and runs its checks one
+# step at a time, since the stock flow's steps are not ordered for a parallel make. With GRADE or
+# ECO set, only that level is built and signed off.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 ECO2_SIGNOFF_ARGS ?=
@@ -403,32 +411,32 @@ SIGNOFF_LEVELS := signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 
 .PHONY: signoff-run signoff-levels signoff-build signoff-build-1250 $(SIGNOFF_LEVELS) validate
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j 1 checks
 ifeq ($(ECO)$(GRADE),)
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-1250
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-levels
 signoff-build:
-	$(MAKE) --no-print-directory final bumps
-	$(MAKE) --no-print-directory ECO=eco1 final
-	$(MAKE) --no-print-directory ECO=eco2 final
+	$(MAKE) --no-print-directory -j 1 final bumps
+	$(MAKE) --no-print-directory -j 1 ECO=eco1 final
+	$(MAKE) --no-print-directory -j 1 ECO=eco2 final
 signoff-build-1250:
-	$(MAKE) --no-print-directory GRADE=1250 final
-	$(MAKE) --no-print-directory GRADE=1250 ECO=eco1 final
-	$(MAKE) --no-print-directory GRADE=1250 ECO=eco2 final
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 final
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco1 final
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco2 final
 signoff-levels: $(SIGNOFF_LEVELS)
 signoff-base:
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory -j 1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 signoff-base-1250:
-	$(MAKE) --no-print-directory GRADE=1250 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 signoff-eco1:
-	$(MAKE) --no-print-directory ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory -j 1 ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
 signoff-eco1-1250:
-	$(MAKE) --no-print-directory GRADE=1250 ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)"
 signoff-eco2:
-	$(MAKE) --no-print-directory ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory -j 1 ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
 signoff-eco2-1250:
-	$(MAKE) --no-print-directory GRADE=1250 ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
 else
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
