@@ -17,8 +17,10 @@ POWER_RUNS := workload idle partial
 include tools/checks.mk
 
 .PHONY: check-eco-faults
+PHONY_LEAKAGE := report-leakage
+.PHONY: $(PHONY_LEAKAGE)
 .PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-scan-enable report-hold report-shift-power
-checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power
+checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power report-leakage
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -96,6 +98,20 @@ check-power-report:
 	done
 	$(PYTHON) scripts/check_power.py judge --activity-dir $(ACTIVITY_DIR) --slow-report $(ACTIVITY_DIR)/slow.log \
 		--typical-report $(ACTIVITY_DIR)/typical.log --out $(ACTIVITY_DIR)/power.json
+
+# Standard-cell leakage at SS, TT and FF by threshold, with the full-load activity of the power check
+report-leakage:
+	@mkdir -p $(CHECKS)/leakage
+	test -f $(CHECKS)/power/workload.saif || { echo "FAIL leakage: no workload activity, run check-power first"; exit 1; }
+	for corner in SS TT FF; do \
+		LIBS="$$(case $$corner in SS) echo $(SLOW_LIBS);; TT) echo $(TYPICAL_LIBS);; FF) echo $(FAST_LIBS);; esac)" \
+		NETLIST=$(CHECK_NETLIST) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) SCOPE=ezhou_ldpc_tb/dut \
+		SAIF=$(CHECKS)/power/workload.saif OUT=$(CHECKS)/leakage/$$corner.tsv \
+			$(CHECK_TIMER) scripts/report_leakage.tcl > $(CHECKS)/leakage/$$corner.log 2>&1 \
+			|| { tail -5 $(CHECKS)/leakage/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/report_leakage.py --table SS=$(CHECKS)/leakage/SS.tsv --table TT=$(CHECKS)/leakage/TT.tsv \
+		--table FF=$(CHECKS)/leakage/FF.tsv --out $(CHECKS)/leakage/leakage.json
 
 # Power of a shift of every chain in the test mode at SS and TT, from the scan bench's activity once
 # the chains are full, for the release figures

@@ -73,15 +73,18 @@ def read_report(path, corner, runs=RUNS):
     results = {}
     for run, body in re.findall(r"^power run (\w+)\n(.*?)^power end \1", text, re.M | re.S):
         groups = {}
+        leakage = {}
         for line in body.splitlines():
             fields = line.split()
             if fields and fields[0] in GROUPS and len(fields) >= 5:
                 try:
                     groups[fields[0]] = float(fields[4])
+                    leakage[fields[0]] = float(fields[3])
                 except ValueError:
                     raise common.CheckError(f"unparsed line '{line.strip()}' for {run} in {path}")
         if set(GROUPS) - set(groups):
             raise common.CheckError(f"unparsed power report for {run} in {path}")
+        groups["leakage"] = leakage
         results[run] = groups
     for run, annotated, bare in re.findall(r"^power annotation (\w+)\n.*?^saif\s+(\d+)\s*\nunannotated\s+(\d+)",
                                            text, re.M | re.S):
@@ -126,6 +129,9 @@ def judge(arguments):
                             f"macros {results[run]['Macro'] * 1e3:7.3f} mW, "
                             f"{results[run]['annotated_pct']:.1f}% of pins annotated")
         common.progress(f"power: {code} idle {ratios['idle']:.2f}% and partial {ratios['partial']:.2f}% of full load")
+        leakage = {run: (results[run]["leakage"]["Total"] - results[run]["leakage"]["Macro"]) * 1e3 for run in RUNS}
+        common.progress(f"power: {code} standard-cell leakage " +
+                        ", ".join(f"{run} {value:.3f} mW" for run, value in leakage.items()))
 
         # Collect this corner's misses
         corner_misses = [f"{run} over {limit}%" for run, limit in limits.items() if ratios[run] > limit]
@@ -141,6 +147,7 @@ def judge(arguments):
             "standard_cell_mw": {run: round(value, 4) for run, value in cells.items()},
             "macro_mw": {run: round(results[run]["Macro"] * 1e3, 4) for run in RUNS},
             "clock_mw": {run: round(results[run]["Clock"] * 1e3, 4) for run in RUNS},
+            "standard_cell_leakage_mw": {run: round(value, 4) for run, value in leakage.items()},
             "idle_pct": round(ratios["idle"], 2),
             "partial_pct": round(ratios["partial"], 2),
             "annotated_pct": {run: round(results[run]["annotated_pct"], 2) for run in RUNS},
