@@ -293,7 +293,7 @@ check-leakage-faults:
 		--swaps $(LEAKAGE_DIR)/swaps.tsv > $(CHECKS)/leakage-faults/moved.log 2>&1
 	$(call expect_failure,$(CHECKS)/leakage-faults/moved.log,^FAIL unchanged: .*differences,moved cell)
 	@echo "fault: final DEF with a NAND2 made a NOR2 of its threshold"
-	sed '0,/NAND2xp33_ASAP7_75t_R /s//NOR2xp33_ASAP7_75t_R /' $(FINAL_DIR)/ezhou_ldpc.def > $(CHECKS)/leakage-faults/function.def
+	sed '0,/NAND2x1_ASAP7_75t_R /s//NOR2x1_ASAP7_75t_R /' $(FINAL_DIR)/ezhou_ldpc.def > $(CHECKS)/leakage-faults/function.def
 	-$(PYTHON) eco/unchanged.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(CHECKS)/leakage-faults/function.def \
 		--swaps $(LEAKAGE_DIR)/swaps.tsv > $(CHECKS)/leakage-faults/function.log 2>&1
 	$(call expect_failure,$(CHECKS)/leakage-faults/function.log,not a threshold twin,changed function)
