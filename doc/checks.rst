@@ -293,6 +293,29 @@ Three checks belong to the ECO itself:
 ``make ECO=eco1 check-eco-faults`` runs them on bad inputs, together with a
 patch whose context no longer matches, which ``eco-source`` must refuse.
 
+Leakage recovery
+----------------
+
+With ``ECO=eco2`` every check reads release 1.4's level, whose final layout
+is under ``build/ezhou_ldpc_eco2/`` (``build/ezhou_ldpc_1250_eco2/`` with
+``GRADE=1250``). Its sources, bench and cases are release 1.3's patched copy
+in ``build/eco1/``, and its chain list is ECO 1's, copied into its ``cts/``
+folder, since a swap changes no connection. The exception check reads the
+stage's sessions (``leakage/*.log``) and the stock flow's final steps.
+
+``make report-leakage`` gives the standard-cell leakage of the full-load run
+at SS, TT and FF, split by threshold and with the clock tree's share, from
+the power check's activity file; the power check itself now also prints each
+run's standard-cell leakage at SS and TT.
+
+The stage checks its own result. ``eco/unchanged.py`` compares the final DEF
+with the start DEF and fails when a component is added, removed or moved,
+when any line outside the components differs (nets, special nets, pins,
+rows, vias), when a master changes to anything but its twin in another
+threshold, or when the changed masters differ from the stage's list.
+``make ECO=eco2 check-leakage-faults`` runs it on two bad inputs: a final
+DEF with one cell moved by one site, and one with a NAND2 made a NOR2.
+
 Bad inputs
 ----------
 

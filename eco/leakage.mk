@@ -41,14 +41,14 @@ $(LEAKAGE_DIR)/3_check.odb: $(LEAKAGE_DIR)/inputs.sha
 	cp $(START_RESULTS)/6_final.odb $(LEAKAGE_DIR)/1_start.odb
 	$(call leakage_step,start,$(LEAKAGE_DIR)/1_start.odb,,,1_start)
 	for check in $(LEAKAGE_CHECKS); do \
-		$(call leakage_check,$$check,$(LEAKAGE_DIR)/1_start.odb,start) || exit 1; \
+		$(call leakage_check,$${check},$(LEAKAGE_DIR)/1_start.odb,start) || exit 1; \
 	done
 	$(call leakage_step,swap,$(LEAKAGE_DIR)/1_start.odb,$(LEAKAGE_DIR)/2_swap.odb,,2_swap)
 	cp $(LEAKAGE_DIR)/2_swap.odb $(LEAKAGE_DIR)/round_0.odb
 	for round in 1 2 3 4 5; do \
 		odb=$(LEAKAGE_DIR)/round_$$((round - 1)).odb; \
 		for check in $(LEAKAGE_CHECKS); do \
-			$(call leakage_check,$$check,$$odb,compare) || exit 1; \
+			$(call leakage_check,$${check},$$odb,compare) || exit 1; \
 		done; \
 		cat $(LEAKAGE_DIR)/take_back_*.txt | sort -u > $(LEAKAGE_DIR)/undo_round_$$round.txt; \
 		if [ ! -s $(LEAKAGE_DIR)/undo_round_$$round.txt ]; then cp $$odb $@; break; fi; \
