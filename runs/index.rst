@@ -436,6 +436,30 @@ and cell area is that of the final netlist's standard cells.
      - 77,640
      - 14,990
      - ``015_release_1_3.rst``
+   * - 35
+     - both
+     - 73ac444 with ECO 1
+     - ECO 2 stage on run 30's and run 32's layouts: 5,755 / 7,222 cells swapped in place, leakage at SS 0.626 / 0.758 mW
+     - +39.7 / +33.5 (flow)
+     - 0
+     - +12.8 / +12.7 (FF, flow)
+     - none (no wire changed)
+     - not run
+     - 77,344 / 77,640
+     - 14,886 / 14,990
+     - ``016_eco2.rst``
+   * - 36
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - sign-off of frozen items and timing on run 35's layout, 9 of 9 PASS
+     - +52.4
+     - 0
+     - +12.4 (FF)
+     - none
+     - not run
+     - 77,344
+     - 14,886
+     - ``016_eco2.rst``
 
 RTL freeze
 ----------
