@@ -87,3 +87,15 @@ $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 	$(call report_stage,$(FINAL_DIR),6_final,extraction)
 
 final: $(FINAL_DIR)/ezhou_ldpc.gds
+
+# The final GDS and SPEF against the start's: placements and top-level shapes equal, and the
+# SPEF equal but for the threshold in the swapped pins' cell names
+.PHONY: compare-start
+compare-start: $(FINAL_DIR)/ezhou_ldpc.gds
+	$(or $(PYTHON_EXE),$(PYTHON)) eco/compare_gds.py --start $(START_DIR)/final/ezhou_ldpc.gds --final $(FINAL_DIR)/ezhou_ldpc.gds
+	sed -E 's/_ASAP7_75t_(SL|L|R)$$//' $(START_RESULTS)/6_final.spef > $(FINAL_DIR)/start.spef.plain
+	sed -E 's/_ASAP7_75t_(SL|L|R)$$//' $(RESULTS)/6_final.spef > $(FINAL_DIR)/final.spef.plain
+	diff $(FINAL_DIR)/start.spef.plain $(FINAL_DIR)/final.spef.plain > $(FINAL_DIR)/spef.diff || true
+	rm $(FINAL_DIR)/start.spef.plain $(FINAL_DIR)/final.spef.plain
+	echo "compare spef: $$(grep -c '^<' $(FINAL_DIR)/spef.diff) lines differ beyond the threshold of cell names"
+	grep '^[<>]' $(FINAL_DIR)/spef.diff | head -10
