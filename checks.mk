@@ -297,3 +297,7 @@ check-leakage-faults:
 	-$(PYTHON) eco/unchanged.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(CHECKS)/leakage-faults/function.def \
 		--swaps $(LEAKAGE_DIR)/swaps.tsv > $(CHECKS)/leakage-faults/function.log 2>&1
 	$(call expect_failure,$(CHECKS)/leakage-faults/function.log,not a threshold twin,changed function)
+	@echo "fault: GDS compared with release 1.2's, which lacks ECO 1's cells"
+	-$(or $(PYTHON_EXE),$(PYTHON)) eco/compare_gds.py --start $(BASE_BUILD)/final/ezhou_ldpc.gds --final $(FINAL_DIR)/ezhou_ldpc.gds \
+		> $(CHECKS)/leakage-faults/gds.log 2>&1
+	$(call expect_failure,$(CHECKS)/leakage-faults/gds.log,^FAIL compare gds,other GDS)

@@ -34,16 +34,17 @@ def main():
     referenced = []
     for layout in layouts:
         counts = collections.Counter()
-        cells = collections.Counter()
+        cells = {}
         for instance in layout.top_cell().each_inst():
-            counts[(function(instance.cell.name), str(instance.trans))] += 1
-            cells[instance.cell.name] += 1
+            key = (function(instance.cell.name), str(instance.trans))
+            counts[key] += 1
+            cells[key] = instance.cell.name
         placed.append(counts)
         referenced.append(cells)
     misses = []
     if placed[0] != placed[1]:
         misses.append(f"{sum((placed[0] - placed[1]).values())} placements differ beyond the threshold")
-    swapped = sum((referenced[1] - referenced[0]).values())
+    swapped = sum(1 for key, name in referenced[1].items() if referenced[0].get(key, name) != name)
 
     # Compare the top cell's own shapes, layer by layer
     layers = 0
@@ -65,9 +66,7 @@ def main():
         print("FAIL compare gds: the GDS differs beyond the threshold of its cells")
         sys.exit(1)
     print(f"PASS compare gds: {sum(placed[1].values())} placements equal by function, top-level shapes equal "
-          f"on {layers} layers, {swapped} placements of another threshold, "
-          f"{len(set(referenced[0]) - set(referenced[1]))} cells no longer and "
-          f"{len(set(referenced[1]) - set(referenced[0]))} newly referenced")
+          f"on {layers} layers, {swapped} placements now of another threshold")
 
 
 if __name__ == "__main__":
