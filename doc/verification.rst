@@ -510,6 +510,26 @@ model's own test checks but the bench does not; the combined run stops after
 five errors, so a failing part can hide later ones (run the parts by name);
 and the unit benches under ``tests/unit`` run on release 1.2's RTL only.
 
+Release 1.4: leakage recovery
+-----------------------------
+
+Release 1.4 changes no function. Its layouts are release 1.3's with cells
+swapped to a higher threshold in place, so its RTL, bench, cases and design
+description are release 1.3's (``design_eco1.json``, ``design_1250_eco1.json``)
+and the bench is not changed. The sign-off configurations of the new level
+(``signoff/ezhou_ldpc_eco2.toml``, ``signoff/ezhou_ldpc_1250_eco2.toml``) run
+release 1.3's twelve bench runs, coverage and mutants on the patched RTL,
+gate-level runs on the recovered netlist, and the equivalence of that
+netlist with release 1.3's synthesized netlist. The project's checks run on
+the recovered layouts too (``doc/checks.rst``, Leakage recovery): scan shift
+through every chain, the four-state reset run on the final netlist, the clock
+tree, the threshold mix and the power runs with the patched bench.
+
+A threshold swap can only change timing, which no zero-delay simulation sees.
+What stands for it is sign-off's timing of both modes at SS, TT and FF, the
+stage's own checks of both modes at SS and FF, and the gate-level runs,
+which read the recovered netlist's cells.
+
 Not covered
 -----------
 
