@@ -28,6 +28,54 @@ flops, so chains 0 to 14 hold 1,479 to 1,481 flops instead of 1,479 or
 not (or no longer invert), as the chain table shows, and a tester's
 patterns for release 1.2 do not fit release 1.3.
 
+Release 1.4
+-----------
+
+Release 1.4 lowers the leakage of release 1.3's routed layouts of both
+grades. Cells with setup slack to spare were swapped in place to a
+higher-threshold twin with the same footprint and pins (SLVT to LVT or RVT,
+and LVT to RVT): 5,755 cells at 1,125 MHz and 7,222 at 1,250 MHz. No cell
+moved, none was added or removed, and no wire changed (``doc/plan.rst``,
+Leakage recovery (release 1.4)). The function, the pins with their order
+and sides, the outline, the LEF (equal to release 1.0's), the register map,
+the beat order and timing, the port budgets and the scan chains are release
+1.3's.
+
+The power check on the final layouts, with the testbench's full-load, idle
+and partial-load activity, gives these figures:
+
+====================================  ===========  ===========  ===========  ===========
+figure                                1,125 MHz    1,125 MHz    1,250 MHz    1,250 MHz
+                                      release 1.3  release 1.4  release 1.3  release 1.4
+====================================  ===========  ===========  ===========  ===========
+standard-cell leakage at SS, mW       0.755        0.626        0.902        0.758
+standard-cell leakage at TT, mW       0.101        0.080        0.124        0.100
+standard-cell leakage at FF, mW       0.063        0.049        0.077        0.062
+standard-cell power at SS, mW         26.32        26.05        29.46        29.10
+idle at SS, % of full load            6.11         5.66         5.93         5.48
+partial load at SS, % of full load    29.43        28.99        29.30        28.87
+SLVT share of cells, %                6.64         3.63         7.79         4.59
+====================================  ===========  ===========  ===========  ===========
+
+The leakage and power rows are at full load. The clock tree and its gates
+were not swapped. Their leakage at SS, 0.324 mW at 1,125 MHz and 0.389 mW at
+1,250 MHz, is the same in both releases and included in the table. At TT the full-load
+standard-cell power of the 1,125 MHz grade falls from 31.86 to 31.75 mW.
+
+Release 1.4's views replace release 1.3's under the same file names, and
+each grade keeps its own views. The LEF is the same file. The netlist, SPEF
+and GDS carry the swapped cells, and the timing models and SDC files are
+written again from the new layouts. No cell in a port's cone was swapped,
+but the models' arcs can still differ from release 1.3's by small amounts,
+for two reasons. The clock pin of a swapped flop loads its clock leaf
+differently, which moves the clock arrivals and the mean arrival that the
+port budgets are counted from. A few nets driven from port cones also have
+swapped loads. Compared table by table, every value of release 1.4's models
+lies within 0.71 ps of release 1.3's at 1,125 MHz and within 1.14 ps at
+1,250 MHz, the largest on the clock-to-output arcs of ``s_axis_tready``.
+If you timed the ports with release 1.3's models, time them again with
+release 1.4's.
+
 Pins and placement
 ------------------
 
@@ -309,26 +357,24 @@ that ``make views`` writes from the final layout in ``$(BUILD)``. The same
 target checks each view against that layout and writes the manifest only
 when every check has passed, so a views folder without ``MANIFEST.txt`` must
 not be handed on. The target reads only the outputs of the final stage, and
-takes 16 to 18 minutes with 2 threads.
+takes 16 to 18 minutes with 2 threads and about 10 minutes with 4.
 
-The figures in this section come from release 1.3's views, whose layouts are
-the ECO layouts of run 30 (1,125 MHz) and run 32 (1,250 MHz). The release
-build wrote its views at commits 7c77e76 and 93ea031 from clean work trees,
-and their manifests are in ``doc/release.rst``. The figures were read from a
-second build of views from final DEFs byte-identical to the release build's
-(SHA-256 ``796849ad`` at 1,125 MHz and ``23730b22`` at 1,250 MHz), whose
-files equal the release views except the GDS, which differs in 1,554 and
-1,596 bytes of the stream but not in size. Where a figure
-is not among the outputs of ``make views``, the text keeps an earlier
-release's figure and says which. The figures rest on the SRAMs' typical-only
-views, so they are estimates.
+The figures in this section come from release 1.4's views, whose layouts are
+those of the release build's runs 37 (1,125 MHz) and 38 (1,250 MHz), with
+final DEFs of SHA-256 ``e693ef55`` and ``d7acf64d``. The figures were read
+from views that the development build wrote at commit c9f71f2 from a clean
+work tree, from final DEFs byte-identical to the release build's (the same
+SHA-256). The release build's own views and their manifests will be listed
+in ``doc/release.rst``. Where a figure is not among the outputs of ``make
+views``, the text keeps an earlier release's figure and says which. The
+figures rest on the SRAMs' typical-only views, so they are estimates.
 
 Delivered files
 ~~~~~~~~~~~~~~~
 
-``build/ezhou_ldpc_eco1/views/`` holds these files, written by ``make
-ECO=eco1 views``. The check sessions and their logs stay in
-``build/ezhou_ldpc_eco1/views-work/`` and are not handed on.
+``build/ezhou_ldpc_eco2/views/`` holds these files, written by ``make
+ECO=eco2 views``. The check sessions and their logs stay in
+``build/ezhou_ldpc_eco2/views-work/`` and are not handed on.
 
 ============================  ==========================================================
 file                          content
@@ -382,13 +428,13 @@ are copied as they are. Each file names its reference registers in a comment.
 =====  ======  ============  ===================================================================  =======  =======
 mode   corner  clock         reference register                                                   early    late
 =====  ======  ============  ===================================================================  =======  =======
-func   SS      ``clk``       ``u_core.u_crossbar.g_bank[3].u_queue.entry_data[230]$_DFFE_PP_``    240.494  284.259
+func   SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_minima.cost1[23]$_DFFE_PP_``              240.198  284.583
 func   SS      ``ring_clk``  ``u_ring.u_fifo.entries[1][2]$_DFFE_PP_``                            103.035  122.087
-func   FF      ``clk``       ``u_core.g_unit[0].u_cnu.u_buffer.g_entry[4].stored[100]$_DFF_P_``   155.480  182.853
+func   FF      ``clk``       ``u_core.g_unit[1].u_cnu.u_backward.stage_c_cost[46]$_DFF_P_``       156.888  181.293
 func   FF      ``ring_clk``  ``u_ring.u_node.pushed[0]$_SDFFE_PP0P_``                             62.459   73.069
-shift  SS      ``clk``       ``u_core.u_crossbar.g_bank[3].u_queue.entry_data[230]$_DFFE_PP_``    240.494  284.259
+shift  SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_minima.cost1[23]$_DFFE_PP_``              240.198  284.583
 shift  SS      ``ring_clk``  ``u_ring.u_fifo.entries[1][2]$_DFFE_PP_``                            103.035  122.087
-shift  FF      ``clk``       ``u_core.g_unit[0].u_cnu.u_buffer.g_entry[4].stored[100]$_DFF_P_``   155.480  182.853
+shift  FF      ``clk``       ``u_core.g_unit[1].u_cnu.u_backward.stage_c_cost[46]$_DFF_P_``       156.888  181.293
 shift  FF      ``ring_clk``  ``u_ring.u_node.pushed[0]$_SDFFE_PP0P_``                             62.459   73.069
 =====  ======  ============  ===================================================================  =======  =======
 
@@ -405,17 +451,17 @@ rounding of the written figures.
 =====  ======  =============  ============  ==================  =================  ==============
 mode   corner  ``clk`` setup  ``clk`` hold  ``ring_clk`` setup  ``ring_clk`` hold  maximum delays
 =====  ======  =============  ============  ==================  =================  ==============
-func   SS      39.493         34.893        4,299.749           46.880             503.409
-func   FF      251.978        12.737        4,637.322           14.962             654.809
-shift  SS      4,276.649      34.893        4,254.139           46.880             503.409
-shift  FF      4,605.350      12.737        4,576.919           14.962             654.809
+func   SS      40.112         34.893        4,299.749           46.880             503.085
+func   FF      253.531        12.737        4,637.322           14.962             656.369
+shift  SS      4,187.245      34.893        4,190.979           46.880             503.085
+shift  FF      4,574.378      12.737        4,559.739           14.962             656.369
 =====  ======  =============  ============  ==================  =================  ==============
 
 Slacks are in ps, from the delivered SPEF. The sign-off command extracts its
 own parasitics, so its figures differ. On release 1.0's layout of run 8,
 ``clk`` setup at SS was 43.1 ps in sign-off (``runs/008_closure_signoff.rst``).
 The outputs of ``make views`` hold no sign-off figure, so none is given here
-for release 1.3.
+for release 1.4.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -468,7 +514,7 @@ the 50% delay of an RC tree. The Elmore delay counts every capacitance of the
 tree, so ``t`` adds the load pin's input capacitance from the kit's Liberty at
 the model's corner (the largest of its rise, fall and range values) to the
 wire's own capacitance from the SPEF. This matters where a short net ends at
-a large input. In release 1.3's layout, as in run 8, ``clk`` reaches a
+a large input. In release 1.4's layout, as in run 8, ``clk`` reaches a
 ``BUFx16f_ASAP7_75t_SL`` through 0.13 fF of wire, which alone gives 0.01 ps,
 while the buffer's 2.34 fF input brings ``t`` to 0.26 ps. On the layout of
 run 8 the flat timing at SS had that clock 0.20 ps later than the top did with
@@ -477,7 +523,7 @@ no clock arrival through the model. Wires and drivers carry the SDC's 5%
 late derate in the flat timing, so the term is ``1.05 t``.
 
 The table gives ``t`` at SS. ``scripts/write_views_lib.py`` prints ``t`` for
-the two clock wires only, so the clock rows are release 1.3's and the other
+the two clock wires only, so the clock rows are release 1.4's and the other
 rows are release 1.0's, from the layout of run 8. At FF the clock wires'
 ``t`` is 0.32 ps and 2.71 ps, and on the layout of run 8 every port's ``t``
 was up to 0.4 ps larger at FF than at SS.
@@ -555,13 +601,13 @@ paths cross gates that the router times with their inputs switching together.
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
 group                SS flat    SS model   pessimism  tolerance  FF flat  FF model  pessimism  tolerance
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
-input stream         89.125     76.203     12.922     20.22      21.538   14.930    6.608      21.73
-output stream        50.719     48.203     2.516      7.76       31.564   29.413    2.151      5.25
+input stream         88.778     75.857     12.921     20.22      22.946   16.338    6.608      21.73
+output stream        50.388     47.870     2.518      7.76       32.972   30.821    2.151      5.25
 ring in              4,299.749  4,294.496  5.253      15.19      14.961   9.599     5.362      13.64
 ring out and status  4,646.819  4,641.204  5.615      12.66      59.146   55.933    3.213      8.94
-scan in              217.429    206.547    10.882     31.54      24.421   22.306    2.115      30.27
-scan out             154.646    151.480    3.166      8.50       66.042   63.358    2.684      7.18
-resets               503.409    445.920    57.489     107.36     none     none
+scan in              217.105    206.223    10.882     31.54      25.829   23.714    2.115      30.27
+scan out             154.969    151.815    3.154      8.50       64.634   61.950    2.684      7.18
+resets               503.085    445.596    57.489     107.36     none     none
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
 
 Slacks are setup at SS and hold at FF, in ps. Each of the 272 ports timed for
@@ -578,8 +624,8 @@ figures are release 1.0's, because ``make views`` times only the models with
 their guard bands.
 
 The guard band costs hold margin at FF. Through the model, the ring inputs
-read 9.6 ps and the input stream 14.9 ps, where the flat layout has 15.0 ps
-and 21.5 ps. On the layout of run 6, ``scan_in`` read -7.3 ps and the input
+read 9.6 ps and the input stream 16.3 ps, where the flat layout has 15.0 ps
+and 22.9 ps. On the layout of run 6, ``scan_in`` read -7.3 ps and the input
 stream -6.0 ps through the model against 14.3 ps and 12.8 ps flat. Time such
 a port with the netlist and SPEF before you add a hold buffer for it.
 
@@ -588,7 +634,7 @@ Abstract
 
 The LEF comes from the router's abstract writer, which blocks every layer in
 use over the whole die. The check compares it with the final DEF. Release
-1.3's LEF is the same file as release 1.0's (SHA-256 ``b619eeb4``) at both
+1.4's LEF is the same file as release 1.0's (SHA-256 ``b619eeb4``) at both
 grades.
 
 * ``SIZE`` is the die, 235.494 by 168.210 um, with the origin at 0 0.
@@ -666,7 +712,7 @@ What was not checked
 
 * The GDS is copied from the final layout and not compared with the LEF or
   the DEF. Sign-off checks DRC and LVS on the release build's layouts of
-  runs 30 and 32, whose final DEFs are byte-identical to those of these
+  runs 37 and 38, whose final DEFs are byte-identical to those of these
   views, but this copy was not compared with that build's GDS.
 * The SPEF is the one that the checks time with, but it was not compared with
   sign-off's own extraction.
@@ -692,14 +738,14 @@ controller that runs ``clk`` at 1,250 MHz (800 ps). It is built from the same
 RTL, in the same outline, with the same pins, SRAM placement, power grid,
 bumps and scan chains (``doc/plan.rst``, Speed grade 1,250 MHz). A top level
 takes one grade or the other: both deliver the cell ``ezhou_ldpc`` with the
-same file names. For release 1.3 they are in ``build/ezhou_ldpc_eco1/views/``
-at 1,125 MHz and in ``build/ezhou_ldpc_1250_eco1/views/`` for the grade,
-written by ``make ECO=eco1 views`` and ``make GRADE=1250 ECO=eco1 views``.
+same file names. For release 1.4 they are in ``build/ezhou_ldpc_eco2/views/``
+at 1,125 MHz and in ``build/ezhou_ldpc_1250_eco2/views/`` for the grade,
+written by ``make ECO=eco2 views`` and ``make GRADE=1250 ECO=eco2 views``.
 
 What is the same
 ~~~~~~~~~~~~~~~~
 
-* The LEF: ``make GRADE=1250 ECO=eco1 views`` fails unless the grade's LEF
+* The LEF: ``make GRADE=1250 ECO=eco2 views`` fails unless the grade's LEF
   has release 1.0's macro name, size, origin and every pin alike in
   direction, use, layer and shape (``scripts/compare_lef.py``). The pin table
   above holds for both grades.
@@ -732,9 +778,9 @@ since the chains follow the grade's own clock tree. All nine tables are in
 ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
 integration-tables`` from the layout of run 32 (release 1.3).
 
-``make GRADE=1250 ECO=eco1 views`` at commit 93ea031, on the ECO layout of
-run 32, passed every check that the 1,125 MHz views pass. Through the grade's
-models the port groups read 3.1 to 9.7 ps pessimistic at SS and 1.7 to
+``make GRADE=1250 ECO=eco2 views`` at commit c9f71f2, on the layout of
+run 38, passed every check that the 1,125 MHz views pass. Through the grade's
+models the port groups read 3.1 to 9.7 ps pessimistic at SS and 1.6 to
 10.3 ps at FF (50.9 ps on the resets at SS), never optimistic; the ring inputs
 keep 3.6 ps of hold at FF through the model against 14.0 ps flat. The
 delivered SDC files give the period and the bounds as 800 ps.
