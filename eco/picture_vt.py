@@ -44,7 +44,7 @@ def main():
 
     # Draw with the unit picture's outline, macros and pins
     picture.UNITS = [(key, label, "\0", fill) for key, label, fill in THRESHOLDS]
-    picture.LEGEND = [["rvt", "lvt"], ["slvt", "swapped"], ["fill"]]
+    picture.LEGEND = [["rvt", "lvt"], ["slvt", "swapped"]]
     picture.draw(design, sizes, unit_of, args.out, args.width)
 
 

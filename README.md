@@ -28,36 +28,61 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.3, both grades signed off, tagged `v1.3`.** Release 1.3 is a
-functional ECO of release 1.2's routed layouts of both grades: the status
-beat now carries, in bits 39:32, the number of check rows whose parity check
-failed in the codeword's last iteration (`doc/interface.rst`, Output
-stream), so that a controller's read-retry policy can tell how far a
-codeword that stopped at its limit was from converging. Release 1.2's RTL,
-bench, cases, constraints and flow stay as they are, and make still builds
-release 1.2's layouts from them, byte for byte. The change is a set of
-patches under `eco/eco1` that make applies to a copy, and a scripted stage
-on release 1.2's final database (`make ECO=eco1 final`, `doc/plan.rst`,
-Functional ECO 1):
+**Status: release 1.4, both grades signed off, leakage target open, tagged `v1.4`.**
+Release 1.4 recovers leakage on release 1.3's routed layouts of both grades
+by swapping cells with setup slack to spare to a higher-threshold twin of
+the same footprint and pins, in place: no cell moves, none is added or
+removed, and no wire, via or fill shape changes (`doc/plan.rst`, Leakage
+recovery). Function, RTL, bench, cases and design description are release
+1.3's, and make still builds releases 1.2's and 1.3's layouts, byte for
+byte. The stage (`make ECO=eco2 final`, `eco/leakage.mk`) runs on ECO 1's
+final database:
 
-* `eco/netlist_patch.py` synthesizes nothing itself. It compares the
-  synthesis of the patched RTL with release 1.2's, register by register, by
-  simulating each register's next-state cone on 65,536 random states of its
-  boundary. It finds the 8 added registers (the scheduler's count) and the
-  32 changed ones (the status beat's bits in the output FIFO), and writes
-  their cones (124 and 126 gates) as a patch.
-* `eco/apply.tcl` applies the patch to the routed database, removes the 64
-  and 65 gates that the change leaves dead, places the new cells beside
-  what they connect to with every start cell locked, stitches the new scan
-  flops into the nearest chains (chains 0 to 14 within 1,479 to 1,481
-  flops), clocks them from leaves of the scheduler's gate, and routes the
-  touched nets incrementally. `eco/repair.tcl` repairs only the patch's
-  cells and nets.
-* Each grade has its own sign-off configuration (`signoff/ezhou_ldpc_eco1.toml`,
-  `signoff/ezhou_ldpc_1250_eco1.toml`) with a `[frozen]` table against
-  release 1.2's final layout (ports, pins, pin order, outline, placement,
-  clock tree, logic), whose exceptions name only the patch's registers,
-  rewired scan inputs and removed gates, and goals on the frozen figures.
+* `eco/leakage.tcl` lists every SLVT and LVT cell with its leakage and
+  keeps the clock tree and gates, the `scan_en` tree, the cones of the ports
+  and of the SRAMs and the hold buffers as they are. It times the functional
+  mode at SS on the flow's extraction and swaps SLVT to LVT, then LVT to
+  RVT, largest leakage first, in batches of 1,000; on each endpoint that
+  falls below its bound (the floor of 54.2 / 46.2 ps, or its start slack
+  where that is lower) the batch's swap that saves least is undone, round
+  after round.
+* `eco/leakage_check.tcl` then times setup at SS and hold at FF in both
+  modes, each in a session of its own, and undoes swaps on, beside or
+  behind any endpoint below its bound until all four checks pass.
+  `eco/unchanged.py` compares the final DEF with the start's, and
+  `make ECO=eco2 compare-start` the GDS and SPEF.
+* Each grade has its own sign-off configuration
+  (`signoff/ezhou_ldpc_eco2.toml`, `signoff/ezhou_ldpc_1250_eco2.toml`) with
+  a `[frozen]` table against release 1.3's final layout that keeps ports,
+  pins, pin order, outline, placement, clock tree and logic and every layer
+  from M1 to M9, no exception, and goals of 0 cells added, removed and
+  moved and 0 nets rerouted.
+
+5,755 cells (1,125 MHz) and 7,222 cells (1,250 MHz) were swapped. The
+standard-cell leakage at SS fell from 0.755 to 0.626 mW and from 0.902 to
+0.758 mW, 17.1% and 16.0%: **the target of 30% (0.528 / 0.631 mW) is
+missed at both grades** and stays open in `tb/pending`. The clock tree and
+gates, which the plan keeps so that insertion and skew do not move, leak
+0.324 / 0.389 mW at SS, 43% of release 1.3's leakage; three ways of
+swapping gave 0.617 to 0.640 mW before the checks' rounds, and even
+spending every ps of setup slack on the flow's extraction leaves 0.552 mW
+(`runs/016_eco2.rst`).
+
+![Cells of release 1.4's 1,125 MHz layout by threshold](doc/images/ezhou_ldpc_eco2_threshold.png)
+
+The picture shows release 1.4's 1,125 MHz layout with the cells coloured by
+threshold: RVT grey, LVT blue, SLVT red, and the cells that the stage
+swapped yellow (`make ECO=eco2 threshold-picture`; the grade's is
+`doc/images/ezhou_ldpc_1250_eco2_threshold.png`). The red that remains is
+the clock tree's buffers, spread over the core, and clusters in the
+check-node units and in the crossbar band, whose paths have no slack to
+spare.
+
+Release 1.3 is a functional ECO of release 1.2's routed layouts of both
+grades: the status beat carries, in bits 39:32, the number of check rows
+whose parity check failed in the codeword's last iteration
+(`doc/interface.rst`, Output stream). Its patches are under `eco/eco1` and
+its stage is `make ECO=eco1 final` (`doc/plan.rst`, Functional ECO 1).
 
 ![ECO cells of run 30 in red](doc/images/ezhou_ldpc_eco1_cells.png)
 
