@@ -766,17 +766,17 @@ What differs
 * The timing models (``ezhou_ldpc_SS.lib``, ``ezhou_ldpc_FF.lib``), the
   netlist, the SPEF and the GDS, which are the grade's own layout.
 * Power: the same work takes the same number of cycles in a shorter time,
-  so full-load power rises, from 81.5 to 87.6 mW in the sign-off workload at
+  so full-load power rises, from 81.4 to 87.4 mW in the sign-off workload at
   TT. The drop of the macro rises from 1.19% and 1.40% to 1.38% and 1.49% of
   VDD and VSS (table below), within the same limit, and leaves the top level
-  at least 1.51%. These power and drop figures are release 1.2's, from runs
-  22 and 23, because the views carry no power figure.
+  at least 1.51%. These power and drop figures are release 1.4's, from the
+  sign-off runs 37 and 38, since the views carry no power figure.
 
 The grade's pin, supply, grid and feed-point tables equal release 1.0's above.
 Its scan chains have the same clocks and lengths, but another flop order,
 since the chains follow the grade's own clock tree. All nine tables are in
 ``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
-integration-tables`` from the layout of run 32 (release 1.3).
+integration-tables`` from the layout of run 38 (release 1.4).
 
 ``make GRADE=1250 ECO=eco2 views`` at commit c9f71f2, on the layout of
 run 38, passed every check that the 1,125 MHz views pass. Through the grade's
