@@ -109,47 +109,74 @@ table of runs, each row naming its grade, and a record of each.
 
 ## Targets and results
 
-Figures of release 1.3 come from runs 30 and 32 (commit 3751008, the
-layouts and sign-off, with the project checks on the same layouts), which
-runs 33 and 34 read again at the release commit; release 1.2's are beside
-them in `runs/015_release_1_3.rst`. Timing and power figures rest on the
-SRAMs' typical-only views, so they are estimates.
+Figures of release 1.4 come from the release build's sign-off runs 37 and 38
+(commit 44bf149) and the project checks on the same layouts; release 1.3's
+figures are beside them in `runs/017_release_1_4.rst`. Timing and power
+figures rest on the SRAMs' typical-only views, so they are estimates.
 
-| target | limit | 1,125 MHz (`ezhou_ldpc_eco1`) | 1,250 MHz (`ezhou_ldpc_1250_eco1`) | source |
+| target | limit | 1,125 MHz (`ezhou_ldpc_eco2`) | 1,250 MHz (`ezhou_ldpc_1250_eco2`) | source |
 |---|---|---|---|---|
-| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +52.4 ps (run 30) | setup slack +44.4 ps (run 32) | sign-off |
-| setup against release 1.2 | at most 5 ps worse (+47.4 / +38.8 ps) | equal (+52.4) | +0.6 ps better | sign-off |
-| hold at SS and FF, both modes | at least +10 ps at FF | +12.2 ps at FF | +12.3 ps at FF | sign-off |
-| frozen against release 1.2's layout | ports, pins, pin order, outline, placement, clock tree, logic | pass; 0 cells moved or resized | pass; 0 cells moved or resized | sign-off |
-| cells added, removed | plan's estimate + 50% (198 / 96; 201 / 97) | 140, 64 | 139, 65 | sign-off goals |
-| nets rerouted | at most 600 (plan) | 347 | 340 | sign-off goal |
-| LEF | equal to release 1.0's | equal | equal | `make views` |
-| `scan_en` in the test mode, every enable pin | timed from the port, 5 ns input budget, met | 22,610 pins; setup +4,271.0 ps SS, hold +76.5 ps FF | 22,610 pins; setup +4,263.6 ps SS, hold +38.5 ps FF | sign-off, `make report-scan-enable` |
+| standard-cell leakage at SS, full load (TT, FF beside) | at most 0.528 / 0.631 mW (release 1.3's less 30%) | **0.626 mW, missed** (TT 0.080, FF 0.049; release 1.3: 0.755) | **0.758 mW, missed** (TT 0.100, FF 0.062; release 1.3: 0.902) | `make report-leakage` |
+| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +52.4 ps | setup slack +43.4 ps | sign-off |
+| setup against release 1.3, both modes | at most 5 ps worse (+47.4 / +39.4 ps) | +52.4 ps func, +502.6 ps shift | +43.4 ps func, +420.9 ps shift | sign-off |
+| hold at FF, both modes | at least +10 ps | +12.4 ps | +12.3 ps | sign-off |
+| frozen against release 1.3's layout | ports, pins, pin order, outline, placement, clock tree, logic, M1 to M9 | pass | pass | sign-off |
+| cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (5,755 resized) | 0, 0, 0; 0 (7,222 resized) | sign-off goals |
+| GDS and SPEF against release 1.3's | only the swapped cells' threshold | placements and top-level shapes equal on 43 layers; SPEF equal but for cell names and 2 resistances (0.1 mohm) | same | `make ECO=eco2 compare-start` |
+| LEF | equal to release 1.0's | equal (`b619eeb4`) | equal | `make views` |
+| SLVT share | at most release 1.3's (6.64 / 7.79%), and 32% | 3.63% | 4.59% | project check |
+| cells by threshold (SLVT / LVT / RVT) | (none) | 3,120 / 8,006 / 74,942 (release 1.3: 5,715 / 9,778 / 70,575) | 3,977 / 9,873 / 72,810 (release 1.3: 6,748 / 12,779 / 67,133) | project check |
+| `scan_en` in the test mode, every enable pin | timed from the port, 5 ns input budget, met | 22,610 pins; setup +4,204.8 ps SS, hold +83.3 ps FF | 22,610 pins; setup +4,134.5 ps SS, hold +46.6 ps FF | sign-off, `make report-scan-enable` |
+| port budgets | met | met | met | sign-off |
 | scan | 16 chains at 100 MHz, every flop; core chains within 2 flops | 16 chains shift, 22,430 flops; 1,479 to 1,481 | 16 chains shift, 22,430 flops; 1,479 to 1,481 | project check |
 | hold buffers on scan shift paths | at most 1,500 | 162 | 178 | `make report-hold` |
 | clock insertion at SS, registers and SRAM pins | at most 350 ps | 302.7 ps | 296.8 ps | project check |
 | clock skew at SS, registers and SRAM pins | at most 80 ps | 36.1 ps | 31.4 ps | project check |
-| clock slew at TT | at most 60 ps | 48.1 ps (release 1.2: 42.1) | 51.0 ps (release 1.2: 43.3) | sign-off |
+| clock slew at TT | at most 60 ps | 48.1 ps | 51.0 ps | sign-off |
 | iteration time x units | at most 6,930 cycles | 3,238 x 2 = 6,476 | 3,238 x 2 = 6,476 | bench, sign-off goal |
 | synthesized cells | about 49,000 planned, at most 98,000 | 77,344 | 77,640 | sign-off |
 | placed cells, standard-cell area | (none) | 86,068, 14,886.1 um2 | 86,660, 14,989.6 um2 | sign-off |
 | die area | 39,500 to 39,700 um2 | 39,612 um2 (235.494 x 168.210 um) | 39,612 um2, same outline | sign-off goal |
-| SLVT share | at most 32% of cells | 6.64% | 7.79% | project check |
 | flops behind clock gates | at least 85% | 99.73% | 99.73% | project check |
 | static IR drop, VDD and VSS | at most 3% per rail | 1.19% and 1.40% | 1.38% and 1.49% | sign-off |
-| full-load power, sign-off workload at TT | (none) | 81.5 mW | 87.6 mW | sign-off |
-| full-load standard-cell power, SS and TT | (none) | 26.32 mW at SS, 31.86 mW at TT | 29.46 mW at SS, 35.51 mW at TT | project check |
-| idle standard-cell power at SS (TT beside) | at most 15% of full load | 6.11% (TT 3.20%) | 5.93% (TT 2.88%) | project check |
-| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 29.43% (TT 27.00%) | 29.30% (TT 26.76%) | project check |
+| full-load power, sign-off workload at TT | (none) | 81.4 mW (release 1.3: 81.5) | 87.4 mW (release 1.3: 87.6) | sign-off |
+| full-load standard-cell power, SS and TT | (none) | 26.05 mW at SS, 31.75 mW at TT | 29.10 mW at SS, 35.35 mW at TT | project check |
+| idle standard-cell power at SS (TT beside) | at most 15% of full load | 5.66% (TT 3.15%), release 1.3: 6.11% | 5.48% (TT 2.83%), release 1.3: 5.93% | project check |
+| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 28.99% (TT 26.95%) | 28.87% (TT 26.71%) | project check |
 | DRC, LVS, routing, antennas | no marker | pass | pass | sign-off |
 | M8 and M9 | power only | no signal above M7 | no signal above M7 | sign-off |
 | testbench, gate-level runs, coverage, mutants | pass | pass: 12 runs, lines 100%, branches 99.53%, 29 of 30 mutants (mutant 19 proved equivalent) | pass at 0.8 ns, the same draw | sign-off, `make formal-mutant19` |
-| equivalence: patched RTL against the ECO's synthesis and final netlist | proved, unknowns free | proved | proved | sign-off `equiv`, equivalence jobs |
+| equivalence: recovered netlist against release 1.3's synthesis, and against the patched RTL | proved, unknowns free | proved | proved | sign-off `equiv`, `make ECO=eco2 equivalence-final` |
 
 ## Open items
 
-`tb/pending`, the one list of open items, is empty for both grades and
-both levels. What is weak or unchecked:
+`tb/pending`, the one list of open items, holds the leakage target of
+release 1.4 at both grades (0.626 against 0.528 mW and 0.758 against
+0.631 mW at SS), under a key of the project's own, since no check of the
+sign-off command measures it. Nothing that the sign-off command checks is
+open. What is weak or unchecked:
+
+* Release 1.4's leakage stays 17.1% and 16.0% below release 1.3's, short
+  of the 30% asked. The clock tree and gates, kept by the plan so that
+  insertion and skew stay, are 43% of the leakage; three ways of swapping
+  were tried, and even spending every ps of setup slack on the flow's
+  extraction leaves 0.552 mW at 1,125 MHz (`runs/016_eco2.rst`). Swapping
+  the clock tree's leaf buffers, a floor calibrated per endpoint against
+  sign-off's parasitics, or upsizing in place were not tried.
+* The stage's floor (54.2 / 46.2 ps on the flow's extraction) adds the
+  largest gap seen between the flow's extraction and sign-off's at any
+  register or SRAM endpoint, so it is conservative: sign-off's setup stayed
+  at +52.4 ps (1,125 MHz) where +47.4 ps was allowed. Endpoints that the
+  flow reads below the floor may not get worse at all.
+* DRC and LVS do not see the threshold of a cell (the kit's deck has one
+  rule on threshold layers, and LVS compares cells by name); the swaps are
+  covered by the stage's DEF comparison, the GDS comparison, sign-off's
+  frozen check and the threshold counts.
+* `make signoff` of release 1.4 in the release clone lost two sign-off runs
+  to the machine's out-of-memory killer when a fourth run started beside
+  three others, and was finished by its own level targets
+  (`runs/017_release_1_4.rst`). Run at most three sign-off runs at once,
+  with nothing else heavy beside them.
 
 * The ECO's new flops have the design's slowest clock edges: they hang at
   the ends of leaf wires of the scheduler's gate, and sign-off's clock slew
@@ -170,9 +197,6 @@ both levels. What is weak or unchecked:
   swept, and none falls in the cycle of the stop or of the status beat's
   push; the unit benches under `tests/unit` run on release 1.2's RTL only
   (`doc/verification.rst`, Release 1.3).
-* Running both grades' `make signoff` at once, four sign-off runs side by
-  side, ran the machine out of memory (47 GB); run the grades one after
-  the other (`runs/015_release_1_3.rst`).
 
 * The largest remaining class of hold buffers is functional paths (1,041
   and 1,128): short paths between flops under different clock gates, above
@@ -221,17 +245,21 @@ both levels. What is weak or unchecked:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check and early sign-off; then release 1.3's patches applied to a copy, both grades' ECO design descriptions checked, and the patched design's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off) |
+| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check and early sign-off; then release 1.3's patches applied to a copy, both grades' ECO design descriptions checked, and the patched design's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off); then release 1.4's sign-off configurations of both grades read (`validate`) |
 | `GRADE=1250` | with any target below, builds and checks the 1,250 MHz grade under `build/ezhou_ldpc_1250/` with `signoff/ezhou_ldpc_1250.toml` and `design_1250.json`; without it, release 1.0's grade |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
 | `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios at SS and TT, exception lists, `scan_en` in the test mode), the SRAM clock and hold report, the hold buffers by class with the scan wire length, and the power of a shift |
 | `make check-faults` | each project check on a bad input, which it must fail (`GRADE=1250 check-grade-faults` for the grade's own two checks) |
 | `make report-endpoints` | the worst 200 setup endpoints of a stage at SS, grouped by where they start and end (`ENDPOINT_STAGE=4_cts` by default) |
 | `make GRADE=1250 grade-design` | writes `design_1250.json` from `design.json` with the grade's clock (`check-grade-design` compares) |
-| `make signoff` | release 1.2's layout and release 1.3's ECO of it to GDS, the whole sign-off run and the project checks on both, side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS=--record` the ECO's rows alone) |
+| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1 and release 1.4's ECO 2), then the whole sign-off run and the project checks on each, three at a time (`SIGNOFF_PARALLEL`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS` and `ECO2_SIGNOFF_ARGS` go to the ECO levels alone; with `GRADE` or `ECO` set, only that level |
 | `ECO=eco1` | with any target below, builds and checks release 1.3's ECO level under `build/ezhou_ldpc_eco1/` (with `GRADE=1250`, `build/ezhou_ldpc_1250_eco1/`) from the patched sources in `build/eco1/`, with `signoff/ezhou_ldpc_eco1.toml` and `design_eco1.json` |
 | `make ECO=eco1 final` | the ECO stage: patched sources, synthesis, netlist patch, patch, placement, scan, clock and routing on release 1.2's final database, repair, fill and GDS |
 | `make ECO=eco1 frozen-except`, `check-frozen-except`, `eco-design`, `check-eco-design`, `check-eco-faults`, `eco-picture` | the ECO's frozen exceptions and design description written or compared, its own checks on bad inputs, and its picture |
+| `ECO=eco2` | with any target below, builds and checks release 1.4's level under `build/ezhou_ldpc_eco2/` (`build/ezhou_ldpc_1250_eco2/` with `GRADE=1250`) from ECO 1's final layout and sources, with `signoff/ezhou_ldpc_eco2.toml` and `design_eco1.json` |
+| `make ECO=eco2 final` | the leakage stage: candidates, swaps at SS, checks of both modes at SS and FF with undo rounds, the stock flow's report and GDS, and the comparison with the start DEF |
+| `make ECO=eco2 compare-start`, `check-leakage-faults`, `threshold-picture` | the GDS and SPEF compared with release 1.3's, the stage's comparisons on bad inputs, and the picture by threshold |
+| `make report-leakage` | standard-cell leakage at SS, TT and FF by threshold and the clock tree's share, from the power check's full-load activity (part of `make checks`) |
 | `make views` | the hand-off views under `build/ezhou_ldpc/views/` (`build/ezhou_ldpc_1250/views/` for the grade, whose LEF must equal release 1.0's), checked against the layout, with their manifest |
 | `make integration-tables` | the tables of `doc/integration.rst`, written from the layout |
 | `make readme-picture` | the picture above |
@@ -256,6 +284,6 @@ and the step that each runs are listed in `tools/README.rst`, and
 * `doc/verification.rst`, `doc/checks.rst`: the testbench and the project's checks.
 * `doc/design_review.rst`: faults found in the plan and what covers each.
 * `doc/integration.rst`: notes for the top level.
-* `doc/release.rst`: releases 1.0 to 1.3, their sign-off runs and the manifests of their views.
-* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts.
+* `doc/release.rst`: releases 1.0 to 1.4, their sign-off runs and the manifests of their views.
+* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts, and release 1.4's leakage stage (`eco/leakage.mk`, `eco/leakage.tcl`, `eco/leakage_check.tcl`, settings in `eco/eco2`).
 * `runs/`: the table of runs and a record of each run that decided something.
