@@ -1,6 +1,113 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 lowers the standard-cell leakage of release 1.3's routed layouts
+of both grades by swapping cells to a higher-threshold twin in place: no
+cell moves, none is added or removed, and no wire, via or fill shape
+changes. Function, RTL, bench, cases and design description are release
+1.3's. The stage is ``make ECO=eco2 final`` (``doc/plan.rst``, Leakage
+recovery (release 1.4)). ``runs/016_eco2.rst`` records the runs that built
+and judged the stage (runs 35 and 36), and ``runs/017_release_1_4.rst`` the
+release build with both releases' figures side by side.
+
+Sign-off
+~~~~~~~~
+
+Release 1.4 was built in a fresh clone with an empty build folder:
+
+#. ``make signoff ECO2_SIGNOFF_ARGS=--record`` at 44bf149 built all six
+   levels of both grades. Release 1.2's and 1.3's final DEFs came out byte
+   for byte equal to their releases', and the ECO 2 layouts equal to run
+   35's. Of its first three sign-off runs, the 1,125 MHz ECO 2 run (run 37,
+   record written) and release 1.2's 1,125 MHz run (run 39, record
+   unchanged) passed with their checks. The 1,250 MHz ECO 2 run was killed
+   by the machine's out-of-memory killer, and make stopped.
+#. The remaining levels were signed off with the targets that ``make
+   signoff`` runs, in the same clone at 44bf149: the 1,250 MHz ECO 2 run (run
+   38, record written) and release 1.2's 1,250 MHz run (run 40, record
+   unchanged), then release 1.3's configurations (runs 41 and 42, records
+   unchanged), each followed by the project checks.
+#. The ECO 2 rows of ``runs/signoff.csv`` were committed as c9a271a and
+   935a8a8, in the file's sorted order as e2d8591. Commits 44bf149 to e2d8591
+   change no design, constraint, flow, ECO, sign-off or design-description
+   file.
+#. ``signoff run --release`` of both ECO 2 configurations at e2d8591 (runs 43
+   and 44), each with its own ``--out``. ``make ECO=eco2 views`` at c9a271a
+   and ``make GRADE=1250 ECO=eco2 views`` at e2d8591, with ``BASE_VIEWS_DIR``
+   at release 1.3's views, whose LEF is release 1.0's (``b619eeb4``).
+#. ``make ECO=eco2 check-faults check-leakage-faults compare-start`` and the
+   same with ``GRADE=1250``.
+#. The equivalence of the patched RTL with both recovered netlists,
+   unknowns free: exit 0 at both grades (``make ECO=eco2
+   equivalence-final``), run on the development build, whose final netlists
+   are byte for byte the release build's. Sign-off's ``equiv`` proves each
+   recovered netlist against release 1.3's synthesized netlist.
+
+@@RESULTS@@
+
+Views
+~~~~~
+
+The manifests of the release build:
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_eco2, core clock 889 ps
+  commit c9a271a8b8357f106eb024e75e089c904677d62b
+  work tree clean
+
+     131480112  1271dddc0c952eef7fb0ca95fa7d0e1e1aee027802a5eb25583bc28056d3af11  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        763019  d385f57f29906c74be86b5b23c73f95f585df79145c4484323c18f06d0cae3e8  ezhou_ldpc_SS.lib
+        756394  9bb8563a4df8253bed5a9623e2cbe4914cc3a8745ac52864659a88c2c306051d  ezhou_ldpc_FF.lib
+      12819251  ac580bb2eb0d090d4b256d0675dbde7113d3d00f53022fa9b34786efc4633538  ezhou_ldpc.v
+     116561072  6c5bd823e6dd5b5afd13e70d83b96e50aa122d2ce5e67b8a4fba060051e9ee8a  ezhou_ldpc.spef
+          5270  c2e1e0457832f6382ccf349f0a79a166553992d7fd81c7e874defe03ed10ff96  ezhou_ldpc_func_SS.sdc
+          5268  14fad2917e43c1a5a48f570246440eec96ac8836088d9a49d2fcb86af713de86  ezhou_ldpc_func_FF.sdc
+          5747  f603d60b1f5f093a0615a9fc46e0a63c24911483845dd9de0de2b7663977faf6  ezhou_ldpc_shift_SS.sdc
+          5745  8bb62c02905d8af31ca192704acb1798863b43265edcab76aed9cedbeee8c35a  ezhou_ldpc_shift_FF.sdc
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_1250_eco2, core clock 800 ps
+  commit e2d8591d99b453b0425430068ded457d6e0b7da0
+  work tree clean
+
+     132995570  c1f40f22584e211952cd97ffd4590a6fde5954757443d81ef97b890d44198f2a  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        750208  f9a693f5752e04c2680db2ba6bd1aa772f9ff775716750c621640337cef390f5  ezhou_ldpc_SS.lib
+        754693  8da40ae296ea6fbed5ed6a413ffe93752ecb4d2563ff7c7a400c15e3342936ab  ezhou_ldpc_FF.lib
+      12857137  969f8e9530f789b54563800920bb0011ce8efc6957bf8c0b4a4dab71a1393ed0  ezhou_ldpc.v
+     115892144  a7729201600f2557a5de396b24719ec4ec4a396c67e228724ec8cb441da21596  ezhou_ldpc.spef
+          5278  7ffb39e45d5c04a8b111aa815167bb304cd5377eff68699ad91c76b30add5390  ezhou_ldpc_func_SS.sdc
+          5275  4f1fa42315f6cedfba47b76a898fde604e5b56a976dc51674ef84bcce85f971f  ezhou_ldpc_func_FF.sdc
+          5755  93f1871f3793613ca0228ac99c41ca1028ad44963baa1d9f68f9267440ad82d4  ezhou_ldpc_shift_SS.sdc
+          5752  7d487978adf9b1895ac1890b54210e3be2bd21b1b97ecc7639049d98a842a107  ezhou_ldpc_shift_FF.sdc
+
+Both LEFs equal release 1.0's (``b619eeb4``). The views that the
+integration notes' figures come from were built from the same final layouts
+in the development build; their files equal these but for the GDS.
+Against release 1.3's views, the netlist, SPEF and GDS carry the swapped
+cells' new names. ``make ECO=eco2 compare-start`` found every placement of
+the GDS equal by function and every top-level shape equal on all 43 layers,
+and the SPEF equal but for the swapped pins' cell names and two pin
+resistances that differ by 0.1 mohm (12.2624 and 12.2625 ohm at a ``CI``
+pin, 17.3499 and 17.3501 ohm at a ``B`` pin of the 1,125 MHz layout).
+
+What is open
+~~~~~~~~~~~~
+
+The leakage target is missed at both grades: 0.626 mW against 0.528 mW at
+1,125 MHz and 0.758 mW against 0.631 mW at 1,250 MHz, at SS on the power
+check. Both rows stand in ``tb/pending`` under a key of the project's own,
+since no check of the sign-off command measures this figure. Nothing that
+the sign-off command checks is open.
+
 Release 1.3
 -----------
 

@@ -460,6 +460,54 @@ and cell area is that of the final netlist's standard cells.
      - 77,344
      - 14,886
      - ``016_eco2.rst``
+   * - 37
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - ECO 2 in release 1.4's clean build at 44bf149, whole sign-off PASS, record written
+     - +52.4
+     - 0
+     - +12.4 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,344
+     - 14,886
+     - ``017_release_1_4.rst``
+   * - 38
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - ECO 2 in release 1.4's clean build at 44bf149, whole sign-off PASS, record written
+     - +43.4
+     - 0
+     - +12.3 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,640
+     - 14,990
+     - ``017_release_1_4.rst``
+   * - 39
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - release 1.2's configuration in release 1.4's clean build at 44bf149, whole sign-off PASS, record unchanged
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 77,331
+     - 14,875
+     - ``017_release_1_4.rst``
+   * - 40
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - release 1.2's configuration in release 1.4's clean build at 44bf149, whole sign-off PASS, record unchanged
+     - +43.8
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 78,197
+     - 14,978
+     - ``017_release_1_4.rst``
 
 RTL freeze
 ----------
