@@ -491,7 +491,7 @@ and cell area is that of the final netlist's standard cells.
      - +52.4
      - 0
      - +12.2 (FF)
-     - 0
+     - 23 edges
      - 0
      - 77,331
      - 14,875
@@ -503,7 +503,7 @@ and cell area is that of the final netlist's standard cells.
      - +43.8
      - 0
      - +12.3 (FF)
-     - 0
+     - 1 edge
      - 0
      - 78,197
      - 14,978
