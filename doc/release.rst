@@ -23,17 +23,19 @@ Release 1.4 was built in a fresh clone with an empty build folder:
    for byte equal to their releases', and the ECO 2 layouts equal to run
    35's. Of its first three sign-off runs, the 1,125 MHz ECO 2 run (run 37,
    record written) and release 1.2's 1,125 MHz run (run 39, record
-   unchanged) passed with their checks. The 1,250 MHz ECO 2 run was killed
-   by the machine's out-of-memory killer, and make stopped.
-#. The remaining levels were signed off with the targets that ``make
-   signoff`` runs, in the same clone at 44bf149: the 1,250 MHz ECO 2 run (run
-   38, record written) and release 1.2's 1,250 MHz run (run 40, record
-   unchanged), then release 1.3's configurations (runs 41 and 42, records
-   unchanged), each followed by the project checks.
+   unchanged) passed with their checks. The machine's out-of-memory killer
+   ended the 1,250 MHz ECO 2 run, and make stopped.
+#. The remaining levels were signed off in the same clone at 44bf149 with
+   the targets that ``make signoff`` runs: the 1,250 MHz ECO 2 run (run 38,
+   record written), release 1.2's 1,250 MHz run (run 40, record unchanged)
+   and release 1.3's runs (runs 41 and 42, records unchanged), each with the
+   project checks. Release 1.3's 1,125 MHz run was killed once more by the
+   out-of-memory killer, when a fourth run started beside three, and was run
+   again.
 #. The ECO 2 rows of ``runs/signoff.csv`` were committed as c9a271a and
-   935a8a8, in the file's sorted order as e2d8591. Commits 44bf149 to e2d8591
-   change no design, constraint, flow, ECO, sign-off or design-description
-   file.
+   935a8a8, and put in the file's sorted order in e2d8591. Commits 44bf149
+   to e2d8591 change no design, constraint, flow, ECO, sign-off or
+   design-description file.
 #. ``signoff run --release`` of both ECO 2 configurations at e2d8591 (runs 43
    and 44), each with its own ``--out``. ``make ECO=eco2 views`` at c9a271a
    and ``make GRADE=1250 ECO=eco2 views`` at e2d8591, with ``BASE_VIEWS_DIR``
