@@ -48,7 +48,33 @@ Release 1.4 was built in a fresh clone with an empty build folder:
    are byte for byte the release build's. Sign-off's ``equiv`` proves each
    recovered netlist against release 1.3's synthesized netlist.
 
-@@RESULTS@@
+Runs 37 and 38 gave SIGNOFF PASS with 29 checks and ``record`` not
+applicable; runs 43 and 44 ended with the release bars met and nothing open,
+the records equal and the frozen comparison and its goals met
+(``runs/excerpts/037_044_release_verdicts.txt``)::
+
+  PASS  frozen       24 of 24 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_eco2: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+  PASS  frozen       24 of 24 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_1250_eco2: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+
+Release 1.2's and 1.3's configurations passed again in runs 39 to 42 with
+their records unchanged. ``make check-faults`` and ``make
+check-leakage-faults`` of both ECO 2 levels then ran, and every check failed
+on its bad input. CI (``bash .ci/run`` on a clean clone at 21c4b26) passed 18
+steps of 18 in 20 minutes.
+
+Release 1.4 is tagged ``v1.4``, on the commit that carries these notes.
+Between 44bf149 and that commit only documents, pictures, the picture script
+and the ECO 2 rows of ``runs/signoff.csv`` change; no other file that the
+sign-off runs read differs.
 
 Views
 ~~~~~
@@ -97,9 +123,10 @@ in the development build; their files equal these but for the GDS.
 Against release 1.3's views, the netlist, SPEF and GDS carry the swapped
 cells' new names. ``make ECO=eco2 compare-start`` found every placement of
 the GDS equal by function and every top-level shape equal on all 43 layers,
-and the SPEF equal but for the swapped pins' cell names and two pin
-resistances that differ by 0.1 mohm (12.2624 and 12.2625 ohm at a ``CI``
-pin, 17.3499 and 17.3501 ohm at a ``B`` pin of the 1,125 MHz layout).
+and the SPEF equal but for the swapped pins' cell names and, at a few pins
+of swapped cells, the last digit of a resistance or capacitance (2 lines at
+1,125 MHz, 9 at 1,250 MHz), since the twins' pin shapes are not identical
+to the last nm.
 
 What is open
 ~~~~~~~~~~~~

@@ -40,7 +40,64 @@ A fresh clone of main with an empty build folder:
 Sign-off
 --------
 
-@@
+``runs/excerpts/037_044_release_verdicts.txt``::
+
+  SIGNOFF PASS ezhou_ldpc_eco2: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record
+  SIGNOFF PASS ezhou_ldpc_1250_eco2: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record
+  SIGNOFF PASS ezhou_ldpc: 29 passed ... PASS  record  24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_1250: 29 passed ... PASS  record  24 of 24 items passed
+
+Both ECO 2 configurations pass with their frozen comparison (24 items: the
+kept items and every routing and via layer) and their goals:
+
+  PASS  frozen       24 of 24 items passed
+  figures: cells_added=0 cells_removed=0 cells_resized=5755 cells_moved=0 nets_rerouted=0
+  PASS  goals        7 of 7 items passed
+
+(1,250 MHz: 7,222 cells resized, the rest 0.) The release runs 43 and 44
+ended with every release bar met and nothing open:
+
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_eco2: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+  SIGNOFF PASS ezhou_ldpc_1250_eco2: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+
+Release 1.3's configurations pass again with their records unchanged: run
+41 (1,125 MHz, 30 checks with ``record`` 24 of 24) and run 42 (1,250 MHz,
+@@RUN42@@). Release 1.2's pass with theirs (runs 39 and 40).
+
+The project checks passed on all the layouts that were signed off: 16
+chains shift through all 22,430 flops of the ECO 2 layouts, no control
+output is unknown after reset on the patched RTL and netlists, every
+scan-enable pin is timed and met, and the power ratios, clock tree and
+threshold mix are within their limits. The GDS and SPEF comparison with
+release 1.3's layouts and the bad inputs of the project's checks follow.
+
+Comparison with release 1.3 and bad inputs
+------------------------------------------
+
+``make ECO=eco2 compare-start`` at both grades:
+
+  PASS compare gds: 1267190 placements equal by function, top-level shapes
+  equal on 43 layers, 5755 placements now of another threshold
+  compare spef: 2 lines differ beyond the threshold of cell names
+
+(1,250 MHz: 1,276,573 placements, 7,222 swapped, 9 lines.) The GDS differs
+from release 1.3's only in which threshold's cell each swapped placement
+references, with the implant layers that those cells carry. The SPEF
+differs in the cell names of the swapped pins and, at a few pins of swapped
+cells, in the last digit of a resistance or capacitance (26.0963 against
+26.0965 ohm, for example), since the twins' pin shapes are not identical to
+the last nm.
+
+``make ECO=eco2 check-faults check-leakage-faults`` at both grades: every
+check failed on its bad input (scan, reset, clock tree, threshold mix, clock
+gating, power, scan enable, exceptions of the leakage stage's last session,
+a moved cell, a changed function, a GDS of another release).
+
 
 Release 1.3 against release 1.4
 -------------------------------

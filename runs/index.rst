@@ -508,6 +508,54 @@ and cell area is that of the final netlist's standard cells.
      - 78,197
      - 14,978
      - ``017_release_1_4.rst``
+   * - 41
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - release 1.3's configuration in release 1.4's clean build at 44bf149, whole sign-off PASS, record unchanged
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - incremental
+     - 0
+     - 77,344
+     - 14,886
+     - ``017_release_1_4.rst``
+   * - 42
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - release 1.3's configuration in release 1.4's clean build at 44bf149, @@RUN42ROW@@
+     - +44.4
+     - 0
+     - +12.3 (FF)
+     - incremental
+     - 0
+     - 77,640
+     - 14,990
+     - ``017_release_1_4.rst``
+   * - 43
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - ECO 2 release run at e2d8591 on run 37's build, SIGNOFF PASS, nothing open, record equal
+     - +52.4
+     - 0
+     - +12.4 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,344
+     - 14,886
+     - ``017_release_1_4.rst``
+   * - 44
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - ECO 2 release run at e2d8591 on run 38's build, SIGNOFF PASS, nothing open, record equal
+     - +43.4
+     - 0
+     - +12.3 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,640
+     - 14,990
+     - ``017_release_1_4.rst``
 
 RTL freeze
 ----------

@@ -122,7 +122,7 @@ figures rest on the SRAMs' typical-only views, so they are estimates.
 | hold at FF, both modes | at least +10 ps | +12.4 ps | +12.3 ps | sign-off |
 | frozen against release 1.3's layout | ports, pins, pin order, outline, placement, clock tree, logic, M1 to M9 | pass | pass | sign-off |
 | cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (5,755 resized) | 0, 0, 0; 0 (7,222 resized) | sign-off goals |
-| GDS and SPEF against release 1.3's | only the swapped cells' threshold | placements and top-level shapes equal on 43 layers; SPEF equal but for cell names and 2 resistances (0.1 mohm) | same | `make ECO=eco2 compare-start` |
+| GDS and SPEF against release 1.3's | only the swapped cells' threshold | placements and top-level shapes equal on 43 layers; SPEF equal but for cell names and the last digit of 2 values | same, 9 values | `make ECO=eco2 compare-start` |
 | LEF | equal to release 1.0's | equal (`b619eeb4`) | equal | `make views` |
 | SLVT share | at most release 1.3's (6.64 / 7.79%), and 32% | 3.63% | 4.59% | project check |
 | cells by threshold (SLVT / LVT / RVT) | (none) | 3,120 / 8,006 / 74,942 (release 1.3: 5,715 / 9,778 / 70,575) | 3,977 / 9,873 / 72,810 (release 1.3: 6,748 / 12,779 / 67,133) | project check |
