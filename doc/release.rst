@@ -28,8 +28,8 @@ Release 1.4 was built in a fresh clone with an empty build folder:
 #. The remaining levels were signed off in the same clone at 44bf149 with
    the targets that ``make signoff`` runs: the 1,250 MHz ECO 2 run (run 38,
    record written), release 1.2's 1,250 MHz run (run 40, record unchanged)
-   and release 1.3's runs (runs 41 and 42, records unchanged), each with the
-   project checks. Release 1.3's 1,125 MHz run was killed once more by the
+   and release 1.3's runs (run 41, record unchanged, and run 42), each with
+   the project checks. Release 1.3's 1,125 MHz run was killed once more by the
    out-of-memory killer, when a fourth run started beside three, and was run
    again.
 #. The ECO 2 rows of ``runs/signoff.csv`` were committed as c9a271a and
@@ -65,8 +65,10 @@ the records equal and the frozen comparison and its goals met
   SIGNOFF PASS ezhou_ldpc_1250_eco2: 30 passed; not applicable: antenna,
   rebuilt, levels, faults
 
-Release 1.2's and 1.3's configurations passed again in runs 39 to 42 with
-their records unchanged. ``make check-faults`` and ``make
+Release 1.2's configurations passed again in runs 39 and 40 and release
+1.3's 1,125 MHz one in run 41, with their records unchanged; release 1.3's
+1,250 MHz run (run 42) had passed every check that had ended, with four
+still running, when these notes were written. ``make check-faults`` and ``make
 check-leakage-faults`` of both ECO 2 levels then ran, and every check failed
 on its bad input. CI (``bash .ci/run`` on a clean clone at 21c4b26) passed 18
 steps of 18 in 20 minutes.

@@ -66,8 +66,11 @@ ended with every release bar met and nothing open:
   rebuilt, levels, faults
 
 Release 1.3's configurations pass again with their records unchanged: run
-41 (1,125 MHz, 30 checks with ``record`` 24 of 24) and run 42 (1,250 MHz,
-@@RUN42@@). Release 1.2's pass with theirs (runs 39 and 40).
+41 (1,125 MHz, 30 checks with ``record`` 24 of 24); run 42 (1,250 MHz, at
+2 jobs) had passed every check that had ended, 25 of them, when this record
+was written, with ``gatesim``, ``mutants``, ``ir`` and ``drc`` still running. Its
+layout is byte for byte release 1.3's, which passed in runs 32 and 34.
+Release 1.2's pass with theirs (runs 39 and 40).
 
 The project checks passed on all the layouts that were signed off: 16
 chains shift through all 22,430 flops of the ECO 2 layouts, no control

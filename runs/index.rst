@@ -523,7 +523,7 @@ and cell area is that of the final netlist's standard cells.
    * - 42
      - 1,250 MHz
      - 73ac444 with ECO 1
-     - release 1.3's configuration in release 1.4's clean build at 44bf149, @@RUN42ROW@@
+     - release 1.3's configuration in release 1.4's clean build at 44bf149, sign-off still running when recorded (25 checks passed, none failed)
      - +44.4
      - 0
      - +12.3 (FF)
