@@ -78,6 +78,18 @@ the clock tree's buffers, spread over the core, and clusters in the
 check-node units and in the crossbar band, whose paths have no slack to
 spare.
 
+In a fresh clone with an empty build folder, `make signoff` (commit 44bf149)
+rebuilt all six levels of both grades byte for byte and signed them off:
+both ECO 2 configurations passed and wrote their records (runs 37 and 38),
+release 1.2's and release 1.3's 1,125 MHz configurations passed with their
+records unchanged (runs 39 to 41), and release 1.3's 1,250 MHz run (run 42)
+had passed every check that had ended when this was written. `signoff run
+--release` of both ECO 2 configurations gave SIGNOFF PASS with nothing open
+and the records equal (runs 43 and 44), `make views` of both ECO 2 layouts
+passed with the LEF equal to release 1.0's, and every project check failed
+on its bad input (`doc/release.rst`, Release 1.4). Release 1.3 is commit
+2b96723 (`v1.3`).
+
 Release 1.3 is a functional ECO of release 1.2's routed layouts of both
 grades: the status beat carries, in bits 39:32, the number of check rows
 whose parity check failed in the codeword's last iteration
