@@ -14,7 +14,13 @@ leakage recovery plan (release 1.4) by a reviewer who had no part in it,
 made on the plan and on the stage's first script before the stage was
 built; the reviewer ran the script's first step on release 1.3's layouts
 and timing sessions of their own, and read the Liberty files and the DRC
-deck. A change to the architecture is reviewed in
+deck. Rows 34 to 40 come from the review of the clock tree leakage plan
+(release 1.5) by a reviewer who had no part in it, made on the plan and on
+the survey of release 1.4's trees before the stage was built; the reviewer
+replayed the swap and the undo rule on release 1.4's layouts in timing
+sessions of their own, read the constraints and the hand-off views' logs,
+and timed one grade with the sign-off command's parasitics of the same
+wires. A change to the architecture is reviewed in
 the same way and gets its own row.
 
 .. list-table::
@@ -337,3 +343,73 @@ the same way and gets its own row.
      - The plan names the checks that do cover the swaps: the stage's DEF
        comparison, the frozen check, the GDS cell check and the SLVT share.
      - ``eco/unchanged.py`` in the stage, sign-off frozen and drc
+   * - 34
+     - The undo rule could not finish at SS: endpoints stayed below their
+       bound with both of their leaves back on SLVT.
+     - An LVT leaf has a lower input capacitance, so swapped siblings speed
+       the shared branch and a leaf that was taken back clocks earlier than
+       at the start (``stage_b_best[232]`` 43.83 to 43.31 ps against a bound
+       of 43.78 ps). After five rounds 32 / 94 endpoints were left with
+       nothing to take back, on the flow's extraction.
+     - high
+     - Where neither end's leaf is swapped, the swapped siblings on either
+       end's branch net are taken back. The stage times with the sign-off
+       command's parasitics and bounds at each grade's target plus 1 ps, so
+       endpoints no longer start below a bound that forbids any loss.
+     - the stage's checks and rounds at both grades; sign-off setup at SS
+   * - 35
+     - The plan swapped all leaves "in one step" and gave the leakage for
+       every leaf kept.
+     - A trial of the checks took back 137 / 151 leaves, keeping 139 / 171
+       of 159 / 199 uW of saving.
+     - high
+     - The plan gives the estimate with leaves taken back (about 0.45 /
+       0.54 mW); the record gives the stage's own count and the power
+       check's figure.
+     - the power check on the final layouts of both grades
+   * - 36
+     - 400 / 650 flops hang directly on clock gates and have no leaf; the
+       plan's account of the skew put the SRAM pins first.
+     - Those flops are the earliest sinks at SS (266.7 ps at 1,125 MHz,
+       ahead of the SRAM pins at 268.7 ps), and paths between them and
+       leaf-clocked flops move by the whole added delay.
+     - low
+     - The plan names them; the checks time their paths like any other.
+     - the stage's checks; the project's clock check
+   * - 37
+     - The ring inputs' hold loss was given as 1 to 2 ps, and the hand-off
+       models already give the ring inputs less than 10 ps of hold at FF.
+     - The input delays count from the mean arrival, which moves too
+       (0.67 to 0.78 ps measured); release 1.4's models read 9.6 / 3.6 ps
+       where flat timing reads 15.0 / 14.0 ps.
+     - medium
+     - The plan gives the measured loss and the models' margin, which this
+       release does not change; the margin stays an open item of the
+       hand-off models.
+     - ``make views`` of both ECO 3 layouts; the stage's FF checks
+   * - 38
+     - The shift mode's capture cycle is untimed for hold between ``ring_clk``
+       and ``clk`` registers, which share the test clock there.
+     - The constraints keep the hold false path between the clocks in that
+       mode; data from ``u_ring.u_fifo.entries[0][6]`` reaches
+       ``u_ring.u_regs.entry[6]`` 61 ps before its clock edge at FF.
+     - medium
+     - Not fixed in this release, which changes no constraint; the swap
+       moves it by up to 3 ps. It is listed as an open item of the test mode.
+     - none; open
+   * - 39
+     - The clock gates' enable paths were left out of the setup section.
+     - The gates do not move and the launching leaves do: all 180 enable
+       paths lose 4.7 to 11.1 ps at SS (worst 62.1 to 57.4 ps).
+     - low
+     - The plan names them; the launch-first undo rule covers them.
+     - the stage's SS checks
+   * - 40
+     - Figures in the plan that the survey contradicts: the ring leaf
+       counts, a hold entry, and the set of buffers in the frozen probe.
+     - The ring leaves are 14 / 15; "all but roots to LVT" reads +12.7 ps
+       of hold; the probe's 843 buffers are named ``clkbuf_leaf_*`` and 52
+       of them are branches, while 56 leaves carry other names.
+     - low
+     - Figures corrected; leaves are found by the tree walk, never by name.
+     - ``eco/clock_swaps.py`` in the stage

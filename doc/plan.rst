@@ -631,3 +631,289 @@ SLVT share                  release 1.3's at most                           6.64
 idle, partial load          the specification's                             15%, 40%
 LEF                         release 1.0's                                   equal
 ==========================  ==============================================  ============
+
+Clock tree leakage (release 1.5)
+--------------------------------
+
+Release 1.5 lowers the leakage of release 1.4's routed layouts of both
+grades further, by swapping clock tree buffers in place to a
+higher-threshold twin. Release 1.4 missed its leakage target (0.626 /
+0.758 mW against at most 0.528 / 0.631 mW) because it kept the clock tree
+as it was, and the tree is built from SLVT buffers only (the root and every
+buffer in the tree builder's list are ``_SL``). The kit's SLVT, LVT and RVT
+buffers of one name share one footprint and one pin geometry, so a swap
+moves no cell and changes no wire, as in release 1.4. Function, RTL, bench,
+cases and design description are release 1.3's. The stage is ECO 3 (``make
+ECO=eco3 final``, ``GRADE=1250`` too), on the grade's ECO 2 final database;
+its settings (``eco/eco3/settings.mk``) name ECO 2 as the start level and
+ECO 1 as the source of the patched RTL and of the synthesized netlist that
+is the equivalence reference. Where a figure has two values, the first is
+the 1,125 MHz grade's. This section was written before the stage was
+built; the design review's rows from 34 on give what its review changed.
+
+The clock tree of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/clock_survey.tcl`` walks both trees from the ``clk`` and
+``ring_clk`` ports through buffers and clock gates, classes each buffer,
+and times it on release 1.4's final database with the flow's extraction
+(the rules of the stock flow's final report), one corner a session, the
+functional constraints, and leakage at the timer's default input
+probabilities. With the swaps of a scenario applied, it times the tree
+again (run 45 for 1,125 MHz, run 46 for 1,250 MHz; ``eco/clock_table.py``
+writes the tables). Kinds:
+
+- root: the buffer at each clock port;
+- branch: a buffer that drives buffers or clock gates (the trunk and the
+  branches between the root, the gates and the leaves);
+- leaf: a buffer that drives flops only (no leaf drives a flop and a
+  buffer, or a flop and a gate);
+- SRAM branch: the two buffers in front of each SRAM's clock pin, which the
+  tree's completion step hangs one stage up so that the SRAM is clocked
+  with its wrapper's registers (``Clock tree`` above);
+- clock gates: the 180 ``ICGx2`` cells, RVT already.
+
+=================  =======================  ===========================
+kind               buffers                  leakage at SS, default
+                                            activity, uW
+=================  =======================  ===========================
+root               2 / 2                    0.6 / 0.6
+branch             192 / 174                55.0 / 56.2
+leaf, ``clk``      833 / 717                186.8 / 234.1
+leaf, ``ring_clk`` 14 / 15                  2.2 / 2.4
+SRAM branch        20 / 20                  6.3 / 6.3
+clock gates        180 / 180                0.9 / 0.9
+=================  =======================  ===========================
+
+The leaves are 75% / 79% of the buffers' leakage. Their delay and the slew
+at their output, at their actual loads and input slews, mean / largest over
+the buffers of each size (1,125 MHz; the 1,250 MHz grade's leaves are mostly
+``BUFx12f`` and differ by under 2 ps):
+
+========  =====  ===================  ===================  ===================  ====================
+size      count  delay SS, ps         delay TT, ps         delay FF, ps         output slew, largest
+                 SLVT / LVT / RVT     SLVT / LVT / RVT     SLVT / LVT / RVT     SS and TT, ps,
+                                                                                SLVT / LVT / RVT
+========  =====  ===================  ===================  ===================  ====================
+BUFx4     271    42.8 / 52.5 / 69.5   31.3 / 36.9 / 46.5   24.6 / 28.0 / 33.7   SS 58.6 / 67.6 / 82.8;
+                                                                                TT 41.9 / 46.7 / 54.6
+BUFx8     325    34.2 / 41.4 / 54.4   25.3 / 29.7 / 37.2   20.3 / 22.9 / 27.4   SS 63.5 / 72.8 / 88.5;
+                                                                                TT 46.3 / 51.3 / 59.5
+BUFx12f   181    29.6 / 37.1 / 50.5   21.7 / 26.2 / 34.1   17.4 / 20.1 / 24.8   SS 45.9 / 51.8 / 62.0;
+                                                                                TT 34.0 / 37.3 / 42.6
+BUFx16f   56     21.5 / 24.5 / 32.4   15.9 / 17.7 / 22.3   12.9 / 14.0 / 16.6   SS 13.6 / 14.2 / 16.6;
+                                                                                TT 10.0 / 10.3 / 11.5
+========  =====  ===================  ===================  ===================  ====================
+
+An LVT buffer leaks about a sixth of its SLVT twin, an RVT one about a
+thirtieth. Moving a leaf from SLVT to LVT adds 3 to 10 ps at SS (mean 7),
+2 to 6 ps at TT and 1 to 4 ps at FF; RVT adds about twice that. The
+branches' buffers have the same delays for their sizes.
+
+Which buffers are swapped
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every leaf buffer of both trees goes from SLVT to LVT, 847 / 732 buffers,
+in one step, and the checks below then take back the leaves whose paths
+need them. The alternatives were timed as scenarios on the same
+databases (run 45, 1,125 MHz):
+
+==========================  =========  =========  ==============  =================  ================  ================
+scenario                    tree leak  insertion  skew at SS, ps  sink slew, ps      worst setup SS,   worst hold FF,
+                            SS, uW     SS, ps                     SS / TT            ps (flow)         ps (flow)
+==========================  =========  =========  ==============  =================  ================  ================
+release 1.4                 251        302.7      36.1            65.7 / 49.4        +39.7             +12.8
+leaves to LVT               92         312.4      45.7            74.6 / 54.0        +37.7             +12.7
+leaves to RVT               66         327.8      61.1            90.0 / 61.8        +34.4             +12.1
+all but roots to LVT        40         345.8      42.7            74.7 / 54.1        +22.8             +12.7
+all to RVT                  6          434.5      60.3            90.0 / 61.9        -51.3             +6.3
+==========================  =========  =========  ==============  =================  ================  ================
+
+At 1,250 MHz, leaves to LVT take the tree's leakage from 300 to 100 uW, the
+insertion from 296.8 to 304.7 ps, skew from 31.4 to 36.8 ps, sink slew at
+TT from 52.4 to 57.9 ps on the flow's extraction, setup from +33.5 to +32.5
+ps and hold at FF from +12.7 to +12.5 ps (run 46). (The flow's worst setup
+endpoints read below sign-off's +52.4 / +43.4 ps; see the floor below.)
+
+Why leaves, all of them, and LVT:
+
+- Sibling leaves keep their relative arrival. Every leaf of a gate's
+  subtree moves by its own added delay, 3 to 10 ps at SS, so two flops on
+  sibling leaves move apart by at most the difference (about 7 ps at SS and
+  3 ps at FF), where swapping one leaf and not its neighbour would move them
+  apart by the whole added delay. The scenario moves worst hold at FF by
+  0.1 / 0.2 ps. The worst endpoint hides how many endpoints move: on the
+  flow's extraction 83 / 45 hold endpoints at FF and about 200 / 400 setup
+  endpoints at SS lose some slack, and those already near their bound take
+  leaves back.
+- Flops that hang directly on a clock gate have no leaf and do not move:
+  400 / 650 of them (at 1,125 MHz the code table's entries, each clocked by
+  its entry gate). Paths between them and flops on a leaf move by the whole
+  added delay, and the checks time them like any other path.
+- RVT leaves would put the sinks' slew at TT over the sign-off command's
+  60 ps (61.8 ps), and add twice the delay for a sixth more saving.
+- Branches stay: they carry the SRAM branches and the gates with them, and
+  swapping them too would take insertion to 345.8 ps (within 4 ps of the
+  specification's 350 ps) and setup to +22.8 ps on the flow's extraction,
+  for 52 uW more. The roots stay for the same reason.
+- SRAM branches stay, so the SRAM clock pins keep their arrival (268.7 to
+  288.7 / 268.1 to 292.6 ps at SS) and the wrappers' balance is only moved
+  by the leaves of the wrapper registers.
+- The clock gates are RVT already.
+
+The leaves' saving at the default activity is 159 / 199 uW at SS. The
+power check's workload activity weighs the tree higher than the default
+(release 1.4's tree and gates, 0.252 mW at default activity, are 0.324 mW
+there). With every leaf kept the leakage would be about 0.626 - 0.159 x
+1.29 = 0.42 mW and 0.758 - 0.199 x 1.29 = 0.50 mW. With the 137 / 151
+leaves that a trial of the checks on the flow's extraction took back, 139 /
+171 uW of saving remain, about 0.45 / 0.54 mW, still within the targets of
+0.528 and 0.631 mW. The data
+path is not swapped again: release 1.4's masters stay, and only clock
+leaves are candidates in any step of the stage.
+
+Insertion, skew and the latency that the top level sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion at SS grows by the latest leaf's added delay: 302.7 to 312.4 ps
+and 296.8 to 304.7 ps on the flow's extraction, within 350 ps. Skew grows
+to 45.7 / 36.8 ps, within 80 ps, because the earliest sinks do not move
+(the flops on clock gates without a leaf, from 266.7 ps at 1,125 MHz, and
+the SRAM clock pins, from 268.7 / 268.1 ps), and the latest flops move
+most.
+The mean register arrival that the port budgets and the hand-off views
+count from moves by the mean leaf delay added, about +7 ps at SS, +4 ps at
+TT and +2 ps at FF. The integration notes give the new mean, least and
+greatest arrival of each corner from release 1.5's views, so a top level
+balances the channel data buffer's flops to the new figures. The macro's
+input and output delays are counted from that mean, so the budgets as
+written in the SDC move with it, and a register of the top clocked at the
+new mean sees the same budget as before.
+
+Hold where launch and capture move by different amounts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Between leaves of one gate or of different gates: both ends move later,
+  by 1 to 4 ps at FF each; the difference is at most about 3 ps, and hold
+  at FF stays within 0.2 ps of release 1.4's (runs 45, 46).
+- At the SRAM pins: the SRAM clock does not move and the wrapper registers'
+  leaves do, so data launched into an SRAM input arrives later and the
+  SRAM's 50 ps of hold gains 1 to 4 ps at FF, while setup there loses 3 to
+  10 ps at SS. Data from an SRAM output is captured later: setup gains,
+  hold loses 1 to 4 ps behind the SRAM's clock-to-output.
+- At the ring inputs and the synchronizers (``ring_clk``'s 14 / 15 leaves):
+  inputs are captured later, but the input delays count from the mean
+  arrival, which moves too, so hold from the ring input ports loses 0.7 to
+  0.8 ps at FF, and setup gains as much. The synchronizers'
+  first and second stages hang on leaves of one tree and move together;
+  the crossing between the clocks is bounded by ``set_max_delay
+  -ignore_clock_latency`` and has no hold check, so it does not see the
+  latency.
+- Scan shift: the chains of ``clk`` and ``ring_clk`` never mix (chain 15
+  alone is on ``ring_clk``), so shift hold is between leaves of one tree, as
+  in the functional mode. The stage times the shift mode on its own.
+
+The hand-off models of the block are written from the final layout in a
+session per corner, so a top level that times its ring inputs through them
+sees the new arcs. Note that release 1.4's models already give the ring
+inputs less than 10 ps of hold at FF (9.6 / 3.6 ps, against 15.0 / 14.0 ps
+in flat timing), and this release neither adds to that nor removes it; the
+integration notes give the margin.
+
+In the shift mode's capture cycle both clock pins take the one test clock,
+but the constraints keep the hold false path between ``clk`` and
+``ring_clk`` registers. Data from a ``ring_clk`` register can then reach a
+``clk`` register up to 71 ps before its clock edge at FF (``u_ring.u_regs``
+entries as well as the synchronizers' first stages). This is as old as the
+scan insertion and untimed in sign-off; the swap moves it by the difference
+of the two leaves, up to 3 ps. It stays an open item of the test mode.
+
+Setup, port budgets and the hand-off models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later launch costs setup on paths whose launch leaf moved more than the
+capture leaf, and on every path into an SRAM input, a clock gate's enable
+or an output port (launch later, capture fixed). The 180 enable paths lose
+4.7 to 11.1 ps at SS (worst 62.1 to 57.4 ps on the flow's extraction). Inputs gain. The output ports' budgets in
+the SDC are counted from the mean arrival, which moves by the mean added
+delay, so an output launched from a leaf that moved by more than the mean
+loses the difference (at most about 3 ps at SS). The stage times every
+endpoint, ports and SRAM pins included.
+
+Corners, modes, parasitics, bounds and undo rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wires are release 1.3's, so the parasitics that the sign-off command
+extracts from the start layout are those of the final layout too. The stage
+therefore asks the sign-off command for its parasitics of the grade's ECO 2
+layout (``signoff run ... --only parasitics``) and times every session with
+them, SS, TT and FF, so the flow's extraction and its gaps play no part.
+The two timers still differ a little: on release 1.4's layouts with these
+parasitics the project's timer read worst setup at SS 1.9 / 2.5 ps below
+the sign-off command's (+50.5 / +40.9 ps against +52.4 / +43.4 ps) and worst
+hold at FF equal (+12.4 / +12.3 ps). The bounds are each grade's target with
+1 ps for that difference: setup at least 48.4 / 40.4 ps at SS, hold at least
+11 ps at FF, clock pin slew at most 59 ps at TT. An endpoint that starts
+past its bound keeps its start figure as bound, less 0.05 ps.
+
+After the swap, setup at SS and hold at FF are timed in both modes and the
+sinks' slew at TT, each mode and corner in a session of its own. For each
+endpoint past its bound the stage takes back a leaf's swap:
+
+- setup: the leaf that clocks the launching register if it was swapped,
+  else the leaf of the capturing register (its slew moves the setup time);
+- hold: the leaf of the capturing register if it was swapped, else the
+  leaf of the launching register (its slew moves the clock-to-output);
+- a port or SRAM end has no leaf, so the register end's leaf is taken;
+- where neither end's leaf is swapped, the swapped leaves that share a
+  branch net with either end's leaf or gate: an LVT leaf has a lower input
+  capacitance, so swapped siblings speed the branch and move a leaf that
+  was taken back earlier than at the start (0.5 ps in a trial);
+- sink slew: the leaf that drives the sink.
+
+An endpoint with nothing to take back fails the stage. The checks run again
+after each round of undoing, at most five rounds, and the stage fails if an
+endpoint is still past its bound. At the end the stage measures insertion,
+skew and sink slew at SS, TT and FF and fails if insertion passes 345 ps or
+skew 75 ps at SS (5 ps inside the specification's limits); the project's
+clock check then measures them with the SRAM pins on the final SPEF.
+
+Frozen items, checks and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's DEF comparison (``eco/unchanged.py``) checks that no instance
+moved, none was added or removed, every net with its wires and every
+special net is equal to the start's, and that every changed master is the
+same cell in another threshold and on the stage's list, and
+``eco/clock_swaps.py`` checks that every swap on the list is a leaf of the
+start tree (by the survey's walk, not by name) going from SLVT to LVT. The sign-off
+configuration of each grade compares the final layout with the grade's ECO
+2 final layout and keeps ports, pins, pin order, outline, placement and
+logic, with the wires, vias and fill of every layer from M1 to M9. It does
+not keep ``clock_tree``: the sign-off command counts a swapped master in
+the tree as a change of the tree's cells (a probe with 843 tree buffers
+swapped to LVT failed that item on those 843 cells, their nets, places and
+sinks equal), so the item can't hold for a swap that this release makes on
+purpose. The stage's DEF comparison stands in
+for it: it shows that every tree cell keeps its place and its nets, and so
+its sinks.
+
+==========================  ==============================================  ============
+target                      derivation                                      value
+==========================  ==============================================  ============
+cells added, removed,       a swap in place                                 0
+moved; nets rerouted
+cells resized               the leaves                                      at most
+                                                                            847 / 732
+leakage, std cells, SS      release 1.4's targets, power check              0.528 /
+                                                                            0.631 mW
+setup at SS, both modes     release 1.3's sign-off less 5 ps                +47.4 /
+                                                                            +39.4 ps
+hold at FF, both modes      the specification's                             +10 ps
+insertion, skew at SS       the specification's                             350, 80 ps
+clock slew at TT            the sign-off command's                          60 ps
+SLVT share                  release 1.4's at most                           3.63 /
+                                                                            4.59%
+idle, partial load          the specification's                             15%, 40%
+LEF                         release 1.0's                                   equal
+==========================  ==============================================  ============
