@@ -45,9 +45,11 @@ FUNC_SDC := constraints/ezhou_ldpc_func.sdc
 SHIFT_SDC := constraints/ezhou_ldpc_shift.sdc
 LAYOUT_SDC := constraints/ezhou_ldpc_layout.sdc
 
-# A leakage ECO keeps its start level's synthesized netlist, the equivalence reference
+# A threshold ECO (leakage or clock) keeps the synthesized netlist of its source level, the
+# equivalence reference
 START_DIR := $(if $(ECO_START),build/$(BASE_LEVEL)_$(ECO_START),$(BASE_BUILD))
-SYNTH_DIR := $(if $(filter leakage,$(ECO_KIND)),$(START_DIR)/synth,$(BUILD)/synth)
+SWAP_KINDS := leakage clock
+SYNTH_DIR := $(if $(filter $(SWAP_KINDS),$(ECO_KIND)),build/$(BASE_LEVEL)_$(ECO_SOURCE)/synth,$(BUILD)/synth)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
@@ -109,7 +111,7 @@ SOURCE_STAMP := eco-source
 endif
 
 # Synthesis
-ifneq ($(ECO_KIND),leakage)
+ifeq ($(filter $(SWAP_KINDS),$(ECO_KIND)),)
 $(SYNTH_DIR)/inputs.sha: $(SOURCE_STAMP) FORCE
 	$(call signature,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,core period $(or $(EZHOU_CORE_PERIOD_PS),889) ps)
 
@@ -232,6 +234,9 @@ final: $(FINAL_DIR)/ezhou_ldpc.gds
 
 else ifeq ($(ECO_KIND),leakage)
 include eco/leakage.mk
+
+else ifeq ($(ECO_KIND),clock)
+include eco/clock.mk
 
 else
 # Functional ECO on the base level's final layout, which must be built first. The patch is
@@ -359,7 +364,7 @@ eco-picture: $(FINAL_DIR)/ezhou_ldpc.gds eco/picture.py
 .PHONY: threshold-picture
 threshold-picture: $(FINAL_DIR)/ezhou_ldpc.gds eco/picture_vt.py
 	mkdir -p doc/images
-	$(PYTHON) eco/picture_vt.py --def $(FINAL_DIR)/ezhou_ldpc.def $(if $(filter leakage,$(ECO_KIND)),--start-def $(START_DIR)/final/ezhou_ldpc.def) \
+	$(PYTHON) eco/picture_vt.py --def $(FINAL_DIR)/ezhou_ldpc.def $(if $(filter $(SWAP_KINDS),$(ECO_KIND)),--start-def $(START_DIR)/final/ezhou_ldpc.def) \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --width 900 --out doc/images/$(LEVEL)_threshold.png
 
 ci-flow: place check-floorplan early equivalence equivalence-placed
@@ -396,18 +401,20 @@ bench-runs: $(SOURCE_STAMP)
 
 # Whole sign-off from a clean checkout: every level of both grades built (release 1.2's layout to
 # GDS with its timing ECO, release 1.3's functional ECO on it, release 1.4's leakage recovery on
-# that), then the sign-off command and the project's own checks on each level, at most
-# SIGNOFF_PARALLEL at a time, since four at once ran the machine out of memory. SIGNOFF_ARGS,
-# ECO_SIGNOFF_ARGS and ECO2_SIGNOFF_ARGS go to the levels without an ECO, of ECO 1 and of ECO 2
-# (--record renews a level's rows in runs/signoff.csv). Each level builds and runs its checks one
+# that and release 1.5's clock leaf swap on that), then the sign-off command and the project's own
+# checks on each level, at most SIGNOFF_PARALLEL at a time, since four at once ran the machine out
+# of memory. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS, ECO2_SIGNOFF_ARGS and ECO3_SIGNOFF_ARGS go to the
+# levels without an ECO, of ECO 1, ECO 2 and ECO 3 (--record renews a level's rows in
+# runs/signoff.csv). Each level builds and runs its checks one
 # step at a time, since the stock flow's steps are not ordered for a parallel make. With GRADE or
 # ECO set, only that level is built and signed off.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 ECO2_SIGNOFF_ARGS ?=
+ECO3_SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS := signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 signoff-eco1 signoff-eco1-1250
+SIGNOFF_LEVELS := signoff-eco3 signoff-eco3-1250 signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 signoff-eco1 signoff-eco1-1250
 .PHONY: signoff-run signoff-levels signoff-build signoff-build-1250 $(SIGNOFF_LEVELS) validate
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
@@ -420,10 +427,12 @@ signoff-build:
 	$(MAKE) --no-print-directory -j 1 final bumps
 	$(MAKE) --no-print-directory -j 1 ECO=eco1 final
 	$(MAKE) --no-print-directory -j 1 ECO=eco2 final
+	$(MAKE) --no-print-directory -j 1 ECO=eco3 final
 signoff-build-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco1 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco2 final
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco3 final
 signoff-levels: $(SIGNOFF_LEVELS)
 signoff-base:
 	$(MAKE) --no-print-directory -j 1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
@@ -437,6 +446,10 @@ signoff-eco2:
 	$(MAKE) --no-print-directory -j 1 ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
 signoff-eco2-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco2 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS)"
+signoff-eco3:
+	$(MAKE) --no-print-directory -j 1 ECO=eco3 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO3_SIGNOFF_ARGS)"
+signoff-eco3-1250:
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco3 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO3_SIGNOFF_ARGS)"
 else
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
@@ -455,6 +468,8 @@ ci: model-test bench formal-mutant19 ci-flow
 	$(MAKE) GRADE=1250 ECO=eco1 check-eco-design
 	$(MAKE) ECO=eco2 validate
 	$(MAKE) GRADE=1250 ECO=eco2 validate
+	$(MAKE) ECO=eco3 validate
+	$(MAKE) GRADE=1250 ECO=eco3 validate
 
 clean:
 	rm -rf $(BUILD)

@@ -6,7 +6,7 @@ CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 CHECK_SYNTH ?= $(NETLIST)
 # Sessions of an ECO stage that read the constraints
-ECO_SESSION_LOGS := $(if $(filter leakage,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/leakage/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
+ECO_SESSION_LOGS := $(if $(filter leakage clock,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/$(ECO_KIND)/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
 SRAM_MODELS := $(abspath tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
 GATE_MODEL := $(abspath tb/models/ICGx2_ASAP7_75t_R.sv)
 TYPICAL_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -283,7 +283,7 @@ check-eco-faults: $(SOURCE_STAMP)
 # changed to another function of the same threshold
 .PHONY: check-leakage-faults
 check-leakage-faults:
-	@test "$(ECO_KIND)" = leakage || { echo "check-leakage-faults: give a leakage ECO"; exit 1; }
+	@test -n "$(filter leakage clock,$(ECO_KIND))" || { echo "check-leakage-faults: give a leakage or clock ECO"; exit 1; }
 	@mkdir -p $(CHECKS)/leakage-faults
 	@echo "fault: final DEF with one cell moved by one site"
 	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
@@ -301,3 +301,21 @@ check-leakage-faults:
 	-$(or $(PYTHON_EXE),$(PYTHON)) eco/compare_gds.py --start $(BASE_BUILD)/final/ezhou_ldpc.gds --final $(FINAL_DIR)/ezhou_ldpc.gds \
 		> $(CHECKS)/leakage-faults/gds.log 2>&1
 	$(call expect_failure,$(CHECKS)/leakage-faults/gds.log,^FAIL compare gds,other GDS)
+
+# The clock stage's list check on bad inputs: a branch buffer in the swap list, and a leaf taken
+# to RVT
+.PHONY: check-clock-faults
+check-clock-faults: check-leakage-faults
+	@test "$(ECO_KIND)" = clock || { echo "check-clock-faults: give a clock ECO"; exit 1; }
+	@echo "fault: swap list with a branch buffer"
+	awk -F'\t' 'NR == 1 || !done && $$5 == "branch" { print $$1 "\t" $$6 "\t" gensub(/_SL$$/, "_L", 1, $$6); if (NR > 1) done = 1 }' \
+		$(CLOCK_DIR)/survey/tree_start_SS.tsv > $(CHECKS)/leakage-faults/branch.tsv
+	-$(PYTHON) eco/clock_swaps.py --tree $(CLOCK_DIR)/survey/tree_start_SS.tsv --swaps $(CHECKS)/leakage-faults/branch.tsv \
+		> $(CHECKS)/leakage-faults/branch.log 2>&1
+	$(call expect_failure,$(CHECKS)/leakage-faults/branch.log,^FAIL clock swaps,branch buffer swapped)
+	@echo "fault: swap list with a leaf taken to RVT"
+	awk -F'\t' 'NR == 1 { print; next } NR == 2 { sub(/_L$$/, "_R", $$3) } { print $$1 "\t" $$2 "\t" $$3 }' \
+		$(CLOCK_DIR)/swaps.tsv > $(CHECKS)/leakage-faults/rvt.tsv
+	-$(PYTHON) eco/clock_swaps.py --tree $(CLOCK_DIR)/survey/tree_start_SS.tsv --swaps $(CHECKS)/leakage-faults/rvt.tsv \
+		> $(CHECKS)/leakage-faults/rvt.log 2>&1
+	$(call expect_failure,$(CHECKS)/leakage-faults/rvt.log,^FAIL clock swaps,leaf to RVT)
