@@ -12,8 +12,8 @@ import readme_picture as picture
 GROUPS = [
     ("slvt", "SLVT buffer", "#e00000"),
     ("lvt", "LVT leaf (swapped)", "#0072b2"),
-    ("rvt", "RVT clock gate", "#606060"),
-    ("other", "other", "#d0d0d0"),
+    ("rvt", "RVT clock gate", "#009e73"),
+    ("other", "other tree cell", "#000000"),
 ]
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
@@ -52,7 +52,9 @@ def main():
     if missing or len(unit_of) != len(tree):
         sys.exit(f"clock picture: {len(tree) - len(unit_of)} tree cells not drawn ({missing[:3]})")
 
-    # Draw with the unit picture's outline, macros and pins
+    # Draw with the unit picture's outline, macros and pins, the other cells faint
+    picture.REST_COLOR = "#ececec"
+    picture.FILL_COLOR = "#f8f8f8"
     picture.UNITS = [(key, label, "\0", fill) for key, label, fill in GROUPS]
     picture.LEGEND = [["slvt", "lvt"], ["rvt", "other"]]
     picture.draw(design, sizes, unit_of, args.out, args.width)
