@@ -405,7 +405,8 @@ bench-runs: $(SOURCE_STAMP)
 # checks on each level, at most SIGNOFF_PARALLEL at a time, since four at once ran the machine out
 # of memory. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS, ECO2_SIGNOFF_ARGS and ECO3_SIGNOFF_ARGS go to the
 # levels without an ECO, of ECO 1, ECO 2 and ECO 3 (--record renews a level's rows in
-# runs/signoff.csv). Each level builds and runs its checks one
+# runs/signoff.csv). A level that fails does not stop the others (-k). Each level builds and runs
+# its checks one
 # step at a time, since the stock flow's steps are not ordered for a parallel make. With GRADE or
 # ECO set, only that level is built and signed off.
 SIGNOFF_ARGS ?=
@@ -422,7 +423,7 @@ signoff-run:
 ifeq ($(ECO)$(GRADE),)
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-1250
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-levels
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-levels
 signoff-build:
 	$(MAKE) --no-print-directory -j 1 final bumps
 	$(MAKE) --no-print-directory -j 1 ECO=eco1 final
