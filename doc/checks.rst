@@ -316,6 +316,26 @@ threshold, or when the changed masters differ from the stage's list.
 ``make ECO=eco2 check-leakage-faults`` runs it on two bad inputs: a final
 DEF with one cell moved by one site, and one with a NAND2 made a NOR2.
 
+Clock leaf swap
+---------------
+
+With ``ECO=eco3`` every check reads release 1.5's level under
+``build/ezhou_ldpc_eco3/`` (``build/ezhou_ldpc_1250_eco3/`` with
+``GRADE=1250``), with release 1.3's patched sources and ECO 1's chain list,
+as for ECO 2. The exception check reads the stage's sessions
+(``clock/*.log``) and the stock flow's final steps.
+
+The stage checks its own result twice. ``eco/unchanged.py`` compares the
+final DEF with ECO 2's final DEF as for the leakage recovery, and
+``eco/clock_swaps.py`` fails when a swap on the stage's list is not a leaf
+of the start tree (by the survey's walk of the tree from the clock ports,
+not by name) or does not go from SLVT to its LVT twin. ``make ECO=eco3
+check-clock-faults`` runs the leakage recovery's bad inputs on this level
+and two more: a swap list with a branch buffer, and one with a leaf taken to
+RVT. The stage's last sessions measure insertion and skew at SS on the
+sign-off command's parasitics and fail past 345 and 75 ps
+(``eco/clock_survey.tcl``).
+
 Bad inputs
 ----------
 

@@ -530,6 +530,27 @@ What stands for it is sign-off's timing of both modes at SS, TT and FF, the
 stage's own checks of both modes at SS and FF, and the gate-level runs,
 which read the recovered netlist's cells.
 
+Release 1.5: clock leaf swap
+----------------------------
+
+Release 1.5 changes no function either. Its layouts are release 1.4's with
+clock tree leaves swapped from SLVT to LVT in place, so RTL, bench, cases and
+design description stay release 1.3's, and the new configurations
+(``signoff/ezhou_ldpc_eco3.toml``, ``signoff/ezhou_ldpc_1250_eco3.toml``) run
+the same bench runs, coverage, mutants, gate-level runs and equivalence with
+release 1.3's synthesized netlist as release 1.4's. The project's checks run
+on the new layouts as on release 1.4's (``doc/checks.rst``, Clock leaf
+swap).
+
+A leaf swap moves clock arrivals, which no zero-delay simulation sees and
+which the gate-level runs see only as a unit delay. What stands for it is
+sign-off's timing of both modes at SS, TT and FF with its clock checks, the
+stage's own checks of both modes at SS and FF and of the sinks' slew at TT
+on the sign-off command's parasitics, and the project's clock tree check
+with the SRAM pins. Hold in the shift mode's capture cycle between
+``ring_clk`` and ``clk`` registers is not timed anywhere (design review,
+row 38), and no simulation covers it.
+
 Not covered
 -----------
 
