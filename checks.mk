@@ -308,7 +308,7 @@ check-leakage-faults:
 check-clock-faults: check-leakage-faults
 	@test "$(ECO_KIND)" = clock || { echo "check-clock-faults: give a clock ECO"; exit 1; }
 	@echo "fault: swap list with a branch buffer"
-	awk -F'\t' 'NR == 1 || !done && $$5 == "branch" { print $$1 "\t" $$6 "\t" gensub(/_SL$$/, "_L", 1, $$6); if (NR > 1) done = 1 }' \
+	awk -F'\t' 'NR == 1 || !done && $$5 == "branch" { twin = $$6; sub(/_SL$$/, "_L", twin); print $$1 "\t" $$6 "\t" twin; if (NR > 1) done = 1 }' \
 		$(CLOCK_DIR)/survey/tree_start_SS.tsv > $(CHECKS)/leakage-faults/branch.tsv
 	-$(PYTHON) eco/clock_swaps.py --tree $(CLOCK_DIR)/survey/tree_start_SS.tsv --swaps $(CHECKS)/leakage-faults/branch.tsv \
 		> $(CHECKS)/leakage-faults/branch.log 2>&1
