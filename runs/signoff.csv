@@ -87,6 +87,28 @@ ezhou_ldpc_1250_eco2,synth_cells,77640
 ezhou_ldpc_1250_eco2,timed_endpoints,114550
 ezhou_ldpc_1250_eco2,unit_iteration_cycles,6476
 ezhou_ldpc_1250_eco2,wire_length_um,690662
+ezhou_ldpc_1250_eco3,bench_check_units,2
+ezhou_ldpc_1250_eco3,bench_idle_end_ns,11589
+ezhou_ldpc_1250_eco3,bench_idle_start_ns,2549
+ezhou_ldpc_1250_eco3,bench_iteration_cycles,3238
+ezhou_ldpc_1250_eco3,bench_partial_end_ns,151447
+ezhou_ldpc_1250_eco3,bench_partial_start_ns,2349
+ezhou_ldpc_1250_eco3,bench_workload_end_ns,32387
+ezhou_ldpc_1250_eco3,bench_workload_start_ns,2350
+ezhou_ldpc_1250_eco3,cell_area_um2,14989.6
+ezhou_ldpc_1250_eco3,core_area_um2,38601.6
+ezhou_ldpc_1250_eco3,die_area_um2,39612.4
+ezhou_ldpc_1250_eco3,excepted_endpoints,316
+ezhou_ldpc_1250_eco3,exceptions,13
+ezhou_ldpc_1250_eco3,hold_slack_ns,0.012281
+ezhou_ldpc_1250_eco3,max_delays_ns,0.8
+ezhou_ldpc_1250_eco3,period_ns,0.8
+ezhou_ldpc_1250_eco3,power_mw,87.1313
+ezhou_ldpc_1250_eco3,setup_slack_ns,0.043339
+ezhou_ldpc_1250_eco3,synth_cells,77640
+ezhou_ldpc_1250_eco3,timed_endpoints,114550
+ezhou_ldpc_1250_eco3,unit_iteration_cycles,6476
+ezhou_ldpc_1250_eco3,wire_length_um,690662
 ezhou_ldpc_eco1,bench_check_units,2
 ezhou_ldpc_eco1,bench_idle_end_ns,11589
 ezhou_ldpc_eco1,bench_idle_start_ns,2549
