@@ -556,6 +556,42 @@ and cell area is that of the final netlist's standard cells.
      - 77,640
      - 14,990
      - ``017_release_1_4.rst``
+   * - 45 / 46
+     - both
+     - 73ac444 with ECO 1
+     - survey of release 1.4's clock trees (runs 37 and 38's layouts), every leaf timed SLVT, LVT and RVT
+     - +50.5 / +40.9 (sign-off's parasitics)
+     - 0
+     - +12.4 / +12.3 (FF)
+     - none (no wire changed)
+     - not run
+     - 77,344 / 77,640
+     - 14,886 / 14,990
+     - ``018_eco3.rst``
+   * - 47 / 48
+     - both
+     - 73ac444 with ECO 1
+     - first ECO 3 stage on the flow's extraction: stopped in round 2 with 1 / 35 endpoints that no take-back could reach
+     - not finished
+     - not finished
+     - not finished
+     - none (no wire changed)
+     - not run
+     - 77,344 / 77,640
+     - 14,886 / 14,990
+     - ``018_eco3.rst``
+   * - 49 / 50
+     - both
+     - 73ac444 with ECO 1
+     - ECO 3 stage at 090c86a on sign-off's parasitics: 847 / 731 clock leaves SLVT to LVT in place
+     - +49.5 / +41.1 (sign-off's parasitics)
+     - 0
+     - +12.4 / +12.3 (FF)
+     - none (no wire changed)
+     - not run
+     - 77,344 / 77,640
+     - 14,886 / 14,990
+     - ``018_eco3.rst``
 
 RTL freeze
 ----------

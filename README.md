@@ -128,7 +128,10 @@ figures rest on the SRAMs' typical-only views, so they are estimates.
 
 | target | limit | 1,125 MHz (`ezhou_ldpc_eco2`) | 1,250 MHz (`ezhou_ldpc_1250_eco2`) | source |
 |---|---|---|---|---|
-| standard-cell leakage at SS, full load (TT, FF beside) | at most 0.528 / 0.631 mW (release 1.3's less 30%) | **0.626 mW, missed** (TT 0.080, FF 0.049; release 1.3: 0.755) | **0.758 mW, missed** (TT 0.100, FF 0.062; release 1.3: 0.902) | `make report-leakage` |
+| standard-cell leakage at SS, full load (TT, FF beside) | at most 0.528 / 0.631 mW (release 1.3's less 30%) | **0.626 mW, missed** (TT 0.080, FF 0.049; release 1.3: 0.755) | **0.758 mW, missed** (TT 0.100, FF 0.062; release 1.3: 0.902) | `ECO=eco3` | with any target below, builds and checks release 1.5's level under `build/ezhou_ldpc_eco3/` (`build/ezhou_ldpc_1250_eco3/` with `GRADE=1250`) from ECO 2's final layout and ECO 1's sources, with `signoff/ezhou_ldpc_eco3.toml` and `design_eco1.json` |
+| `make ECO=eco3 final` | the clock leaf stage: the sign-off command's parasitics of the ECO 2 layout, a survey of the tree, every clock leaf SLVT to LVT, checks of both modes at SS, TT and FF with undo rounds, final surveys, the swap list's check, the stock flow's report and GDS, and the comparison with the start DEF |
+| `make ECO=eco3 compare-start`, `check-leakage-faults`, `check-clock-faults`, `clock-picture` | the GDS and SPEF compared with release 1.4's, the stage's comparisons and swap-list check on bad inputs, and the picture of the tree by threshold |
+| `make report-leakage` |
 | clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +52.4 ps | setup slack +43.4 ps | sign-off |
 | setup against release 1.3, both modes | at most 5 ps worse (+47.4 / +39.4 ps) | +52.4 ps func, +502.6 ps shift | +43.4 ps func, +420.9 ps shift | sign-off |
 | hold at FF, both modes | at least +10 ps | +12.4 ps | +12.3 ps | sign-off |
@@ -264,13 +267,16 @@ open. What is weak or unchecked:
 | `make check-faults` | each project check on a bad input, which it must fail (`GRADE=1250 check-grade-faults` for the grade's own two checks) |
 | `make report-endpoints` | the worst 200 setup endpoints of a stage at SS, grouped by where they start and end (`ENDPOINT_STAGE=4_cts` by default) |
 | `make GRADE=1250 grade-design` | writes `design_1250.json` from `design.json` with the grade's clock (`check-grade-design` compares) |
-| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1 and release 1.4's ECO 2), then the whole sign-off run and the project checks on each, three at a time (`SIGNOFF_PARALLEL`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS` and `ECO2_SIGNOFF_ARGS` go to the ECO levels alone; with `GRADE` or `ECO` set, only that level |
+| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1, release 1.4's ECO 2 and release 1.5's ECO 3), then the whole sign-off run and the project checks on each, three at a time (`SIGNOFF_PARALLEL`), a failing level not stopping the others; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS`, `ECO2_SIGNOFF_ARGS` and `ECO3_SIGNOFF_ARGS` go to the ECO levels alone; with `GRADE` or `ECO` set, only that level |
 | `ECO=eco1` | with any target below, builds and checks release 1.3's ECO level under `build/ezhou_ldpc_eco1/` (with `GRADE=1250`, `build/ezhou_ldpc_1250_eco1/`) from the patched sources in `build/eco1/`, with `signoff/ezhou_ldpc_eco1.toml` and `design_eco1.json` |
 | `make ECO=eco1 final` | the ECO stage: patched sources, synthesis, netlist patch, patch, placement, scan, clock and routing on release 1.2's final database, repair, fill and GDS |
 | `make ECO=eco1 frozen-except`, `check-frozen-except`, `eco-design`, `check-eco-design`, `check-eco-faults`, `eco-picture` | the ECO's frozen exceptions and design description written or compared, its own checks on bad inputs, and its picture |
 | `ECO=eco2` | with any target below, builds and checks release 1.4's level under `build/ezhou_ldpc_eco2/` (`build/ezhou_ldpc_1250_eco2/` with `GRADE=1250`) from ECO 1's final layout and sources, with `signoff/ezhou_ldpc_eco2.toml` and `design_eco1.json` |
 | `make ECO=eco2 final` | the leakage stage: candidates, swaps at SS, checks of both modes at SS and FF with undo rounds, the stock flow's report and GDS, and the comparison with the start DEF |
 | `make ECO=eco2 compare-start`, `check-leakage-faults`, `threshold-picture` | the GDS and SPEF compared with release 1.3's, the stage's comparisons on bad inputs, and the picture by threshold |
+| `ECO=eco3` | with any target below, builds and checks release 1.5's level under `build/ezhou_ldpc_eco3/` (`build/ezhou_ldpc_1250_eco3/` with `GRADE=1250`) from ECO 2's final layout and ECO 1's sources, with `signoff/ezhou_ldpc_eco3.toml` and `design_eco1.json` |
+| `make ECO=eco3 final` | the clock leaf stage: the sign-off command's parasitics of the ECO 2 layout, a survey of the tree, every clock leaf SLVT to LVT, checks of both modes at SS, TT and FF with undo rounds, final surveys, the swap list's check, the stock flow's report and GDS, and the comparison with the start DEF |
+| `make ECO=eco3 compare-start`, `check-leakage-faults`, `check-clock-faults`, `clock-picture` | the GDS and SPEF compared with release 1.4's, the stage's comparisons and swap-list check on bad inputs, and the picture of the tree by threshold |
 | `make report-leakage` | standard-cell leakage at SS, TT and FF by threshold and the clock tree's share, from the power check's full-load activity (part of `make checks`) |
 | `make views` | the hand-off views under `build/ezhou_ldpc/views/` (`build/ezhou_ldpc_1250/views/` for the grade, whose LEF must equal release 1.0's), checked against the layout, with their manifest |
 | `make integration-tables` | the tables of `doc/integration.rst`, written from the layout |
@@ -296,6 +302,6 @@ and the step that each runs are listed in `tools/README.rst`, and
 * `doc/verification.rst`, `doc/checks.rst`: the testbench and the project's checks.
 * `doc/design_review.rst`: faults found in the plan and what covers each.
 * `doc/integration.rst`: notes for the top level.
-* `doc/release.rst`: releases 1.0 to 1.4, their sign-off runs and the manifests of their views.
-* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts, and release 1.4's leakage stage (`eco/leakage.mk`, `eco/leakage.tcl`, `eco/leakage_check.tcl`, settings in `eco/eco2`).
+* `doc/release.rst`: releases 1.0 to 1.5, their sign-off runs and the manifests of their views.
+* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts, release 1.4's leakage stage (`eco/leakage.mk`, `eco/leakage.tcl`, `eco/leakage_check.tcl`, settings in `eco/eco2`) and release 1.5's clock leaf stage (`eco/clock.mk`, `eco/clock.tcl`, `eco/clock_check.tcl`, `eco/clock_survey.tcl`, settings in `eco/eco3`).
 * `runs/`: the table of runs and a record of each run that decided something.
