@@ -153,3 +153,25 @@ ezhou_ldpc_eco2,synth_cells,77344
 ezhou_ldpc_eco2,timed_endpoints,114550
 ezhou_ldpc_eco2,unit_iteration_cycles,6476
 ezhou_ldpc_eco2,wire_length_um,695936
+ezhou_ldpc_eco3,bench_check_units,2
+ezhou_ldpc_eco3,bench_idle_end_ns,11589
+ezhou_ldpc_eco3,bench_idle_start_ns,2549
+ezhou_ldpc_eco3,bench_iteration_cycles,3238
+ezhou_ldpc_eco3,bench_partial_end_ns,168034
+ezhou_ldpc_eco3,bench_partial_start_ns,2349
+ezhou_ldpc_eco3,bench_workload_end_ns,35729
+ezhou_ldpc_eco3,bench_workload_start_ns,2351
+ezhou_ldpc_eco3,cell_area_um2,14886.1
+ezhou_ldpc_eco3,core_area_um2,38601.6
+ezhou_ldpc_eco3,die_area_um2,39612.4
+ezhou_ldpc_eco3,excepted_endpoints,316
+ezhou_ldpc_eco3,exceptions,13
+ezhou_ldpc_eco3,hold_slack_ns,0.012418
+ezhou_ldpc_eco3,max_delays_ns,0.889
+ezhou_ldpc_eco3,period_ns,0.889
+ezhou_ldpc_eco3,power_mw,81.1659
+ezhou_ldpc_eco3,setup_slack_ns,0.050879
+ezhou_ldpc_eco3,synth_cells,77344
+ezhou_ldpc_eco3,timed_endpoints,114550
+ezhou_ldpc_eco3,unit_iteration_cycles,6476
+ezhou_ldpc_eco3,wire_length_um,695936
