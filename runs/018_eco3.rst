@@ -76,4 +76,11 @@ found nothing, so 731 stay swapped. ``eco/clock_swaps.py`` and
 
 ``make ECO=eco3 compare-start``: every GDS placement equal by function,
 top-level shapes equal on all 43 layers, 847 placements of another
-threshold; the flow's SPEF equal but for the cell names.
+threshold; the flow's SPEF equal but for the cell names. The release build
+(``runs/019_release_1_5.rst``) made the same layouts again and compared the
+1,250 MHz one as well: 1,276,573 placements equal by function, 731 of
+another threshold, shapes equal on all 43 layers, and 0 SPEF lines that
+differ beyond the cell names.
+
+Release 1.4's swaps had left a few last-digit differences of resistance or
+capacitance at swapped pins; the leaf swaps leave none at either grade.
