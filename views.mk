@@ -65,3 +65,14 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 		printf '%12s  %s\n' $$(stat -c %s $$file) "$$(sha256sum $$file)"; \
 	  done; } > $(VIEWS_DIR)/MANIFEST.txt
 	cat $(VIEWS_DIR)/MANIFEST.txt
+
+# The timing models compared table by table with another level's views, for example
+# make ECO=eco3 compare-models MODEL_BASE_DIR=build/ezhou_ldpc_eco2/views
+.PHONY: compare-models
+compare-models:
+	@test -n "$(MODEL_BASE_DIR)" || { echo "compare-models: give MODEL_BASE_DIR, the views folder to compare with"; exit 1; }
+	for corner in SS FF; do \
+		echo "compare models at $$corner: $(MODEL_BASE_DIR) -> $(VIEWS_DIR)"; \
+		$(PYTHON) scripts/compare_models.py --old $(MODEL_BASE_DIR)/ezhou_ldpc_$$corner.lib \
+			--new $(VIEWS_DIR)/ezhou_ldpc_$$corner.lib || exit 1; \
+	done

@@ -122,7 +122,7 @@ def grid(axes):
 
 
 def kind(key):
-    if key[4].endswith('constraint'):
+    if key[4].endswith('constraint') or 'clock_tree_path' in key[2]:
         return key[2]
     return 'clock to output' if key[4].startswith('cell') else 'output transition'
 
