@@ -482,7 +482,7 @@ logic                  RVT    45,963 / 42,627    0.048 / 0.045
 hold buffers           RVT    1,471 / 1,569      0.002 / 0.002
 scan_en tree           all    1,085 / 1,025      0.003 / 0.005
 tie                    LVT    56 / 56            0.000
-tap, fill, decap       all    not in the netlist no leakage in the
+tap, fill, decap       all    not in netlist     no leakage in the
                                                  Liberty; not counted
 =====================  =====  =================  =================
 
@@ -673,17 +673,17 @@ writes the tables). Kinds:
   with its wrapper's registers (``Clock tree`` above);
 - clock gates: the 180 ``ICGx2`` cells, RVT already.
 
-=================  =======================  ===========================
-kind               buffers                  leakage at SS, default
-                                            activity, uW
-=================  =======================  ===========================
-root               2 / 2                    0.6 / 0.6
-branch             192 / 174                55.0 / 56.2
-leaf, ``clk``      833 / 717                186.8 / 234.1
-leaf, ``ring_clk`` 14 / 15                  2.2 / 2.4
-SRAM branch        20 / 20                  6.3 / 6.3
-clock gates        180 / 180                0.9 / 0.9
-=================  =======================  ===========================
+==================  =======================  ===========================
+kind                buffers                  leakage at SS, default
+                                             activity, uW
+==================  =======================  ===========================
+root                2 / 2                    0.6 / 0.6
+branch              192 / 174                55.0 / 56.2
+leaf, ``clk``       833 / 717                186.8 / 234.1
+leaf, ``ring_clk``  14 / 15                  2.2 / 2.4
+SRAM branch         20 / 20                  6.3 / 6.3
+clock gates         180 / 180                0.9 / 0.9
+==================  =======================  ===========================
 
 The leaves are 75% / 79% of the buffers' leakage. Their delay and the slew
 at their output, at their actual loads and input slews, mean / largest over
