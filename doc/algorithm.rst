@@ -53,15 +53,15 @@ dM(y xor z).
 
 A check-sum word holds one row's result of its last update:
 
-=========  =========================================================
-bits       content
-=========  =========================================================
-15k+4:15k  cost Q of deviation delta = k + 1 (k = 0 to 14)
-15k+9:15k+5  edge A of that path
+=============  =========================================================
+bits           content
+=============  =========================================================
+15k+4:15k      cost Q of deviation delta = k + 1 (k = 0 to 14)
+15k+9:15k+5    edge A of that path
 15k+14:15k+10  edge B of that path (equal to A for one deviation)
-228:225    row syndrome beta
-255:229    zero
-=========  =========================================================
+228:225        row syndrome beta
+255:229        zero
+=============  =========================================================
 
 Check message of an edge
 ------------------------
@@ -179,15 +179,15 @@ Word formats
 
 A posterior word and an input symbol share one layout:
 
-=========  ===========================================
-bits       content
-=========  ===========================================
-10p+3:10p  value of entry p (p = 0 to 4)
+===========  ===========================================
+bits         content
+===========  ===========================================
+10p+3:10p    value of entry p (p = 0 to 4)
 10p+9:10p+4  cost of entry p
-53:50      e(0), edge hard decision of layer 0
-57:54      e(1)
-61:58      e(2)
-63:62      zero
-=========  ===========================================
+53:50        e(0), edge hard decision of layer 0
+57:54        e(1)
+61:58        e(2)
+63:62        zero
+===========  ===========================================
 
 On the input stream bits 63:50 of each symbol are ignored.

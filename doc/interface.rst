@@ -8,31 +8,31 @@ The two clocks are asynchronous to each other.
 Ports
 -----
 
-=====================  =====  =========  =============================================
-port                   dir    clock      function
-=====================  =====  =========  =============================================
-``clk``                in                core clock
-``rst_n``              in                core reset, active low, asynchronous
-``ring_clk``           in                ring clock
-``ring_rst_n``         in                ring reset, active low, asynchronous
-``s_axis_tdata[127:0]``  in   clk        two input symbols
-``s_axis_tvalid``      in     clk        input beat valid
-``s_axis_tlast``       in     clk        last beat of a frame
-``s_axis_tready``      out    clk        input beat accepted
-``m_axis_tdata[63:0]`` out    clk        hard decisions or status word
-``m_axis_tvalid``      out    clk        output beat valid
-``m_axis_tlast``       out    clk        status beat
-``m_axis_tready``      in     clk        output beat taken
-``ring_in_valid``      in     ring_clk   incoming flit valid
-``ring_in_data[31:0]`` in     ring_clk   incoming flit
-``ring_out_valid``     out    ring_clk   outgoing flit valid
-``ring_out_data[31:0]``  out  ring_clk   outgoing flit
-``status_busy``        out    ring_clk   a codeword is in the decoder
-``status_error``       out    ring_clk   an error flag is set
-``scan_en``            in     both       scan shift enable
-``scan_in[15:0]``      in     both       scan chain inputs
-``scan_out[15:0]``     out    both       scan chain outputs
-=====================  =====  =========  =============================================
+=======================  =====  =========  =============================================
+port                     dir    clock      function
+=======================  =====  =========  =============================================
+``clk``                  in                core clock
+``rst_n``                in                core reset, active low, asynchronous
+``ring_clk``             in                ring clock
+``ring_rst_n``           in                ring reset, active low, asynchronous
+``s_axis_tdata[127:0]``  in     clk        two input symbols
+``s_axis_tvalid``        in     clk        input beat valid
+``s_axis_tlast``         in     clk        last beat of a frame
+``s_axis_tready``        out    clk        input beat accepted
+``m_axis_tdata[63:0]``   out    clk        hard decisions or status word
+``m_axis_tvalid``        out    clk        output beat valid
+``m_axis_tlast``         out    clk        status beat
+``m_axis_tready``        in     clk        output beat taken
+``ring_in_valid``        in     ring_clk   incoming flit valid
+``ring_in_data[31:0]``   in     ring_clk   incoming flit
+``ring_out_valid``       out    ring_clk   outgoing flit valid
+``ring_out_data[31:0]``  out    ring_clk   outgoing flit
+``status_busy``          out    ring_clk   a codeword is in the decoder
+``status_error``         out    ring_clk   an error flag is set
+``scan_en``              in     both       scan shift enable
+``scan_in[15:0]``        in     both       scan chain inputs
+``scan_out[15:0]``       out    both       scan chain outputs
+=======================  =====  =========  =============================================
 
 A beat is taken on a rising edge of ``clk`` where valid and ready are both
 high. Ready never waits for valid, and valid never waits for ready.

@@ -128,27 +128,27 @@ Check-node unit ports
 
 Every unit of a group sees the same control inputs in the same cycle.
 
-=======================  ====  ==========================================================
-signal                   dir   meaning
-=======================  ====  ==========================================================
-``edge_valid``           in    a posterior word arrives; a row's 32 words arrive in column
-                               order, with any number of idle cycles between them
-``row_start``            in    with ``edge_valid``: the word is edge 0 of a row
-``row_active``           in    with ``row_start``: the unit has a row in this group; an
-                               inactive row makes no write, check word or parity result
-``first_iteration``      in    with ``row_start``: old check messages are zero
-``layer[1:0]``           in    with ``row_start``: the row's layer
-``old_check_word[255:0]``  in  with ``row_start``: the row's stored check-sum word
-``coefficient[3:0]``     in    with every ``edge_valid``: h of the edge
-``posterior_word[63:0]``   in  with every ``edge_valid``: the posterior as read
-``write_valid``          out   the new posterior of edge k, in cycle A + 16 + k
-``write_word[63:0]``     out   with ``write_valid``
-``decision_changed``     out   with ``write_valid``: entry 0's value differs from the read
-``check_valid``          out   one-cycle pulse: the row's new check-sum word is ready
-``check_word[255:0]``    out   held from ``check_valid`` until cycle A + 47
-``parity_valid``         out   one-cycle pulse after the row's last edge
-``parity_ok``            out   with ``parity_valid``: the row's posterior parity is zero
-=======================  ====  ==========================================================
+=========================  ====  ==========================================================
+signal                     dir   meaning
+=========================  ====  ==========================================================
+``edge_valid``             in    a posterior word arrives; a row's 32 words arrive in column
+                                 order, with any number of idle cycles between them
+``row_start``              in    with ``edge_valid``: the word is edge 0 of a row
+``row_active``             in    with ``row_start``: the unit has a row in this group; an
+                                 inactive row makes no write, check word or parity result
+``first_iteration``        in    with ``row_start``: old check messages are zero
+``layer[1:0]``             in    with ``row_start``: the row's layer
+``old_check_word[255:0]``  in    with ``row_start``: the row's stored check-sum word
+``coefficient[3:0]``       in    with every ``edge_valid``: h of the edge
+``posterior_word[63:0]``   in    with every ``edge_valid``: the posterior as read
+``write_valid``            out   the new posterior of edge k, in cycle A + 16 + k
+``write_word[63:0]``       out   with ``write_valid``
+``decision_changed``       out   with ``write_valid``: entry 0's value differs from the read
+``check_valid``            out   one-cycle pulse: the row's new check-sum word is ready
+``check_word[255:0]``      out   held from ``check_valid`` until cycle A + 47
+``parity_valid``           out   one-cycle pulse after the row's last edge
+``parity_ok``              out   with ``parity_valid``: the row's posterior parity is zero
+=========================  ====  ==========================================================
 
 A is the cycle in which the row's edge 31 arrives. ``check_valid`` comes no
 later than cycle A + 16.
@@ -159,24 +159,24 @@ Core and register interface
 These signals pass between the decoder core (``ezhou_core``) and the core
 registers inside ``ezhou_ring_interface``, all on ``clk``.
 
-=========================  ========  ====================================================
-signal                     from      meaning
-=========================  ========  ====================================================
-``decoder_enable``         regs      the effective enable of ``CONTROL``
-``iteration_limit[5:0]``   regs      the effective limit, taken at a codeword's first beat
-``ring_write_waiting``     regs      the ring FIFO holds a write; no codeword starts
-``table_write``            regs      one-cycle pulse: write an accepted table entry
-``table_write_index[6:0]`` regs      with ``table_write``
-``table_write_data[9:0]``  regs      with ``table_write``
-``table_read_index[6:0]``  regs      entry for read-back, always driven
-``table_read_data[9:0]``   core      the entry at ``table_read_index``, zero from 96 on
-``busy``                   core      from a codeword's first beat until its status beat
-                                     has been taken
-``codeword_done``          core      one-cycle pulse as the status beat is taken
-``done_iterations[7:0]``   core      with ``codeword_done``
-``done_converged``         core      with ``codeword_done``
-``done_frame_error``       core      with ``codeword_done``
-=========================  ========  ====================================================
+==========================  ========  ====================================================
+signal                      from      meaning
+==========================  ========  ====================================================
+``decoder_enable``          regs      the effective enable of ``CONTROL``
+``iteration_limit[5:0]``    regs      the effective limit, taken at a codeword's first beat
+``ring_write_waiting``      regs      the ring FIFO holds a write; no codeword starts
+``table_write``             regs      one-cycle pulse: write an accepted table entry
+``table_write_index[6:0]``  regs      with ``table_write``
+``table_write_data[9:0]``   regs      with ``table_write``
+``table_read_index[6:0]``   regs      entry for read-back, always driven
+``table_read_data[9:0]``    core      the entry at ``table_read_index``, zero from 96 on
+``busy``                    core      from a codeword's first beat until its status beat
+                                      has been taken
+``codeword_done``           core      one-cycle pulse as the status beat is taken
+``done_iterations[7:0]``    core      with ``codeword_done``
+``done_converged``          core      with ``codeword_done``
+``done_frame_error``        core      with ``codeword_done``
+==========================  ========  ====================================================
 
 The core registers assert ``table_write`` only while ``decoder_enable`` and
 ``busy`` are both low, and the core starts a codeword only while

@@ -102,10 +102,10 @@ Channel
 Each symbol is sent as its four bits, bit 0 first, in BPSK (bit 0 as +1) over
 AWGN with noise deviation sigma = (2 R Eb/N0)^-1/2 and R = 0.90625 for every
 table. The receiver forms the bit log-likelihood ratios L = 2 y / sigma^2 and
-gives every value a the cost
+gives every value a the cost, where the sum runs over the bits k in which a
+differs from the bitwise hard decision::
 
-    C(a) = sum of |L_k| over the bits k in which a differs from the bitwise hard
-    decision.
+    C(a) = sum over k of |L_k|
 
 The cost is rounded to an integer and limited to 63. The best value therefore
 has cost 0. The list holds the five cheapest values, ordered by cost and then
@@ -118,34 +118,34 @@ Every case folder holds ``table.hex``, ``input.hex``, ``output.hex``,
 ``case.hex`` and ``ORIGIN.txt``, in the formats below. Each case is meant to
 run right after a core reset, so the sequence numbers start at 0.
 
-==============  ==========================================================  =================
-case            contents                                                    iterations
-==============  ==========================================================  =================
-``workload``    4 codewords at 5.5 dB, limit 16                             2, 3, 2, 3
-``partial``     6 codewords at 6.0 dB, each converging after exactly 2      2 each
-``early``       1 noiseless codeword                                        1
-``limit``       2 codewords at 3.0 dB, limit 3, random bits 63:50           3, 3, not converged
-``fifth63``     2 codewords at 6.0 dB, every symbol of value 3 given as     2, 2
-                (3, 0) and four other values at 63 (255 symbols)
-``sharedmin``   1 codeword at 8.0 dB with two cheap deviations on two       2
-                symbols of every layer-0 row
-``adversarial`` adversarial table, 1 codeword at 7.0 dB                     2
-``malformed``   short frame (300 beats), codeword, long frame (1,030        0, 2, 0, 2
-                beats), codeword
-``queued``      a table that breaks the no-stall condition at every         4, not converged
-                column for two and three units, 1 codeword at 3.5 dB,
-                limit 4
-``deepqueue``   a table whose only two-unit conflicts fill the queues with   4, not converged
-                writes of column blocks 8 to 11, 1 codeword at 3.5 dB,
-                limit 4
-``stallgaps``   a table of random residues in runs of four columns, whose    4, not converged
-                conflicts stall the reads in short bursts, 1 codeword at
-                3.5 dB, limit 4
-``confident``   a word that is not a codeword, every symbol at cost 0 with   3, not converged
-                four other values at 63, limit 3
-``deviations``  4 codewords at 8 dB, one wrong symbol at cost 0 in every    6 each, not
-                row with cheap deviations behind it, limit 6                converged
-==============  ==========================================================  =================
+===============  ==========================================================  =================
+case             contents                                                    iterations
+===============  ==========================================================  =================
+``workload``     4 codewords at 5.5 dB, limit 16                             2, 3, 2, 3
+``partial``      6 codewords at 6.0 dB, each converging after exactly 2      2 each
+``early``        1 noiseless codeword                                        1
+``limit``        2 codewords at 3.0 dB, limit 3, random bits 63:50           3, 3, not converged
+``fifth63``      2 codewords at 6.0 dB, every symbol of value 3 given as     2, 2
+                 (3, 0) and four other values at 63 (255 symbols)
+``sharedmin``    1 codeword at 8.0 dB with two cheap deviations on two       2
+                 symbols of every layer-0 row
+``adversarial``  adversarial table, 1 codeword at 7.0 dB                     2
+``malformed``    short frame (300 beats), codeword, long frame (1,030        0, 2, 0, 2
+                 beats), codeword
+``queued``       a table that breaks the no-stall condition at every         4, not converged
+                 column for two and three units, 1 codeword at 3.5 dB,
+                 limit 4
+``deepqueue``    a table whose only two-unit conflicts fill the queues with  4, not converged
+                 writes of column blocks 8 to 11, 1 codeword at 3.5 dB,
+                 limit 4
+``stallgaps``    a table of random residues in runs of four columns, whose   4, not converged
+                 conflicts stall the reads in short bursts, 1 codeword at
+                 3.5 dB, limit 4
+``confident``    a word that is not a codeword, every symbol at cost 0 with  3, not converged
+                 four other values at 63, limit 3
+``deviations``   4 codewords at 8 dB, one wrong symbol at cost 0 in every    6 each, not
+                 row with cheap deviations behind it, limit 6                converged
+===============  ==========================================================  =================
 
 The ``workload`` codewords are drawn in order from one seed, and each position
 takes the next codeword that decodes correctly in its number of iterations.

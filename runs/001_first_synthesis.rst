@@ -30,12 +30,12 @@ count is set to the value that comes nearest 49,000 cells. Two units remove
 about 27,000 cells and keep the iteration time within its target (about 3,231
 cycles against 3,465), so the design is built with ``NUM_CHECK_UNITS`` = 2.
 
-==========  =======  ==================  ==========================
-N           cells    iteration cycles    N x cycles (target 6,930)
-==========  =======  ==================  ==========================
-3 (run 1)   104,690  about 2,271         about 6,810
-2           see run 2  about 3,231       about 6,460
-==========  =======  ==================  ==========================
+==========  =========  ==================  ==========================
+N           cells      iteration cycles    N x cycles (target 6,930)
+==========  =========  ==================  ==========================
+3 (run 1)   104,690    about 2,271         about 6,810
+2           see run 2  about 3,231         about 6,460
+==========  =========  ==================  ==========================
 
 Not checked in this run: scan, clock tree, routing, the equivalence check
 (stopped after 960 s with no answer) and the testbench on the whole design.

@@ -38,15 +38,15 @@ Diagnosis and fixes
 * The drop sits at the bank row along the north edge, where the SRAM current
   (2.0 mW a bank) meets the sparse upper straps.
 
-================  ===========  ==================
-figure            this run     limit
-================  ===========  ==================
-setup slack       +29.6 ps     0
-hold slack        -16.2 ps     0
-power             81.3 mW      (workload)
+================  ============  ==================
+figure            this run      limit
+================  ============  ==================
+setup slack       +29.6 ps      0
+hold slack        -16.2 ps      0
+power             81.3 mW       (workload)
 IR drop VDD, VSS  4.05%, 5.05%  3%
-iteration cycles  3,238 x 2    6,930
-================  ===========  ==================
+iteration cycles  3,238 x 2     6,930
+================  ============  ==================
 
 Passed in this run: lock, placement, size, grid, design, crossings, lvs,
 equiv, macros, coverage, electrical, parasitics, corners, bench, rtl, power,

@@ -30,7 +30,7 @@ inserted 958 buffers against release 1.1's 5,649. The chains came out at
 1,479 or 1,480 flops and 231 in the ring domain. Kept.
 
 Run 17: scan_en timed against both clocks (both grades, to the tree), failed
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 The test mode's ``scan_en`` got its 5 ns input budget, and the layout's
 constraints dropped their false path and gave ``scan_en`` an input delay
@@ -53,18 +53,18 @@ period and leaves its pairing with ``ring_clk`` to sign-off, with the reason
 written beside the exception.
 
 Run 18: scan_en timed, ring pairing left to sign-off (both grades, to GDS)
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
-==============================  ====================  ====================
-figure                          1,125 MHz             1,250 MHz
-==============================  ====================  ====================
-after the tree: setup / hold    +16.9 / +8.8 ps       +17.1 / +10.1 ps
-insertion / skew                286.1 / 36.6 ps       278.5 / 28.2 ps
-hold buffers after the tree     1,012 (806/172/34)    787 (528/215/44)
-routed, ECO: setup / hold       +11.4 / +12.6 ps      +10.8 / +11.6 ps
-final hold buffers              2,363 (1,857/331/175) 2,067 (1,533/351/183)
-final cells                     87,192                87,383
-==============================  ====================  ====================
+==============================  =====================  ====================
+figure                          1,125 MHz              1,250 MHz
+==============================  =====================  ====================
+after the tree: setup / hold    +16.9 / +8.8 ps        +17.1 / +10.1 ps
+insertion / skew                286.1 / 36.6 ps        278.5 / 28.2 ps
+hold buffers after the tree     1,012 (806/172/34)     787 (528/215/44)
+routed, ECO: setup / hold       +11.4 / +12.6 ps       +10.8 / +11.6 ps
+final hold buffers              2,363 (1,857/331/175)  2,067 (1,533/351/183)
+final cells                     87,192                 87,383
+==============================  =====================  ====================
 
 Shift-path buffers fell by 98%. Setup, however, came out 17 ps (1,125 MHz)
 and 4 ps (1,250 MHz) below release 1.1's flow figures (+28.9 and +15.0 ps
@@ -83,15 +83,15 @@ targets on the flow's extraction (24 and 10 ps).
 Run 19: setup repaired to 25 ps (both grades, to GDS)
 -----------------------------------------------------
 
-==============================  ====================  ====================
-figure                          1,125 MHz             1,250 MHz
-==============================  ====================  ====================
-after the tree: setup / hold    +41.3 / +9.9 ps       +40.3 / +10.1 ps
-hold buffers inserted, tree     531                   609
-final: setup / hold             +39.3 / +12.7 ps      +34.3 / +12.7 ps
-final hold buffers              1,708 (1,262/282/164) 1,794 (1,298/321/175)
-final cells, SLVT               86,334, 5.54%         86,780, 8.21%
-==============================  ====================  ====================
+==============================  =====================  ====================
+figure                          1,125 MHz              1,250 MHz
+==============================  =====================  ====================
+after the tree: setup / hold    +41.3 / +9.9 ps        +40.3 / +10.1 ps
+hold buffers inserted, tree     531                    609
+final: setup / hold             +39.3 / +12.7 ps       +34.3 / +12.7 ps
+final hold buffers              1,708 (1,262/282/164)  1,794 (1,298/321/175)
+final cells, SLVT               86,334, 5.54%          86,780, 8.21%
+==============================  =====================  ====================
 
 The setup margin gave both grades their targets with room, and removed
 hold buffers as well, since a faster placement of the same logic leaves
@@ -105,16 +105,16 @@ per area at FF (the plan, Scan); the platform bars every ``xp`` cell, so
 this one cell was freed for the repair behind the tree and for the ECO's
 hold repair.
 
-==============================  ====================  ====================
-figure                          1,125 MHz             1,250 MHz
-==============================  ====================  ====================
-after the tree: setup / hold    +43.1 / +9.9 ps       +39.5 / +10.1 ps
-hold buffers after the tree     402 (216/156/30)      411 (235/148/28)
-final: setup / hold             +69.9 / +12.8 ps      +42.8 / +12.1 ps
-final hold buffers              1,510 (1,084/266/160) 1,555 (1,153/254/148)
-``HB4xp67`` cells used          137                   201
-final cells, SLVT               86,171, 7.55%         86,529, 5.43%
-==============================  ====================  ====================
+==============================  =====================  ====================
+figure                          1,125 MHz              1,250 MHz
+==============================  =====================  ====================
+after the tree: setup / hold    +43.1 / +9.9 ps        +39.5 / +10.1 ps
+hold buffers after the tree     402 (216/156/30)       411 (235/148/28)
+final: setup / hold             +69.9 / +12.8 ps       +42.8 / +12.1 ps
+final hold buffers              1,510 (1,084/266/160)  1,555 (1,153/254/148)
+``HB4xp67`` cells used          137                    201
+final cells, SLVT               86,171, 7.55%          86,529, 5.43%
+==============================  =====================  ====================
 
 Hold repair took ``HB4xp67`` for about a tenth of its cells, most in front
 of the SRAM inputs, and used 200 to 250 fewer cells. Kept.
