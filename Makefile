@@ -420,6 +420,11 @@ SIGNOFF_LEVELS := signoff-eco3 signoff-eco3-1250 signoff-eco2 signoff-eco2-1250 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -j 1 checks
+
+# The release bars of a level, in a folder of their own, with the grade's period in the environment
+.PHONY: signoff-release
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release
 ifeq ($(ECO)$(GRADE),)
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-1250
