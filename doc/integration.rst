@@ -76,6 +76,96 @@ lies within 0.71 ps of release 1.3's at 1,125 MHz and within 1.14 ps at
 If you timed the ports with release 1.3's models, time them again with
 release 1.4's.
 
+Release 1.5
+-----------
+
+Release 1.5 lowers the leakage of release 1.4's layouts once more, in the
+clock tree. Every leaf buffer of the ``clk`` and ``ring_clk`` trees, the
+buffer that drives registers, went from its SLVT cell to the LVT twin of the
+same footprint and pins, in place: 847 leaves at 1,125 MHz, and 731 of 732
+at 1,250 MHz, where the stage's check took one back for a setup endpoint.
+The trunk, the branches, the SRAM clock branches and the clock gates did
+not change, no cell moved, and no wire changed (``doc/plan.rst``, Clock tree
+leakage (release 1.5)). The function, the pins with their order and sides,
+the outline, the LEF (equal to release 1.0's), the register map, the beat
+order and timing, the port budgets and the scan chains are release 1.4's.
+
+An LVT leaf is slower than its SLVT twin, so the clock reaches the
+registers later. The mean arrival that the port budgets count from moves
+with it, and you balance the channel data buffer's flops to the new mean
+(Clocks):
+
+============  ======  ===============  ================  ===============  ================
+clock         corner  1,125 MHz mean   1,125 MHz latest  1,250 MHz mean   1,250 MHz latest
+                      1.4 -> 1.5 (ps)  1.4 -> 1.5 (ps)   1.4 -> 1.5 (ps)  1.4 -> 1.5 (ps)
+============  ======  ===============  ================  ===============  ================
+``clk``       SS      264.5 -> 270.8   290.3 -> 299.3    263.0 -> 268.7   283.4 -> 290.8
+``clk``       FF      171.5 -> 173.8   188.7 -> 192.2    171.2 -> 173.3   192.8 -> 192.8
+``ring_clk``  SS      113.1 -> 118.0   118.4 -> 123.5    111.8 -> 116.4   116.3 -> 121.3
+``ring_clk``  FF      68.1 -> 69.9     73.6 -> 74.5      67.5 -> 69.1     73.2 -> 74.1
+============  ======  ===============  ================  ===============  ================
+
+The figures are those of the clock insertion tables (Clocks), from the
+final netlists with the sign-off runs' own parasitics (runs 37 / 38 for
+release 1.4, runs 51 / 52 for release 1.5); ``clk`` counts its registers and
+SRAM pins. The mean that the budgets count from moves by +6.3 / +5.7 ps
+at SS and +2.3 / +2.1 ps at FF for ``clk``, and by +4.9 / +4.6 ps at SS for
+``ring_clk``. The delivered SDC files give the new arrivals as numbers.
+
+The insertion delay at SS stays within the 350 ps of the specification, and
+the skew within its 80 ps (project clock check, registers and SRAM pins):
+312.4 and 45.7 ps at 1,125 MHz, from 302.7 and 36.1 ps, and 304.7 and
+36.8 ps at 1,250 MHz, from 296.8 and 31.4 ps. The SRAM clock pins hang on branches of their own, which did
+not change, so their arrivals stay release 1.4's, and the registers' leaves
+now clock a few ps later than before against them.
+
+The power check on the final layouts, with the testbench's full-load, idle
+and partial-load activity, gives these figures:
+
+====================================  ===========  ===========  ===========  ===========
+figure                                1,125 MHz    1,125 MHz    1,250 MHz    1,250 MHz
+                                      release 1.4  release 1.5  release 1.4  release 1.5
+====================================  ===========  ===========  ===========  ===========
+standard-cell leakage at SS, mW       0.626        0.415        0.758        0.494
+of it clock tree and gates, mW        0.324        0.114        0.389        0.125
+standard-cell leakage at TT, mW       0.080        0.047        0.100        0.059
+standard-cell leakage at FF, mW       0.049        0.029        0.062        0.036
+standard-cell power at SS, mW         26.05        25.47        29.10        28.41
+standard-cell power at TT, mW         31.75        31.47        35.35        35.02
+idle at SS, % of full load            5.66         4.77         5.48         4.46
+partial load at SS, % of full load    28.99        28.34        28.87        28.12
+SLVT share of cells, %                3.63         2.64         4.59         3.75
+====================================  ===========  ===========  ===========  ===========
+
+The leakage and power rows are at full load. The target of release 1.4,
+standard-cell leakage at SS at most 0.528 mW (1,125 MHz) and 0.631 mW
+(1,250 MHz), is met at release 1.5's level.
+
+Release 1.5's views replace release 1.4's under the same file names, and
+each grade keeps its own views. The LEF is the same file. The netlist, SPEF
+and GDS carry the swapped leaves, and the timing models and SDC files are
+written again from the new layouts. Since every register's clock is later,
+the models' clock-to-output arcs grow and their setup arcs shrink by about
+the added leaf delay, and the SDC files carry the new reference arrivals
+(Hand-off views). Compared table by table with release 1.4's models
+(``make ECO=eco3 compare-models
+MODEL_BASE_DIR=build/ezhou_ldpc_eco2/views``, each table read at release
+1.4's index points):
+
+===========================  =====================  =====================  =====================  =====================
+arcs                         1,125 MHz SS (ps)      1,125 MHz FF (ps)      1,250 MHz SS (ps)      1,250 MHz FF (ps)
+===========================  =====================  =====================  =====================  =====================
+clock to output              +2.65 to +12.77        +0.67 to +4.40         +2.62 to +11.60        +0.64 to +4.40
+setup                        -10.37 to +4.04        -3.80 to +1.92         -8.79 to +1.60         -3.21 to +0.58
+hold                         +3.09 to +12.03        +0.92 to +3.90         +2.93 to +10.78        +0.71 to +3.46
+clock tree delay, latest     +3.33 to +9.16         +0.92 to +3.52         +3.27 to +7.49         +0.00 to +1.15
+output transition            -0.01 to +0.01         -0.01 to +0.01         -0.01 to +0.01         -0.01 to +0.01
+===========================  =====================  =====================  =====================  =====================
+
+The setup arcs grow only on the reset pins, whose arcs carry the model's
+largest clock tree delay (Timing models). If you timed the ports with
+release 1.4's models, time them again with release 1.5's.
+
 Pins and placement
 ------------------
 
@@ -359,22 +449,20 @@ when every check has passed, so a views folder without ``MANIFEST.txt`` must
 not be handed on. The target reads only the outputs of the final stage, and
 takes 16 to 18 minutes with 2 threads and about 10 minutes with 4.
 
-The figures in this section come from release 1.4's views, whose layouts are
-those of the release build's runs 37 (1,125 MHz) and 38 (1,250 MHz), with
-final DEFs of SHA-256 ``e693ef55`` and ``d7acf64d``. The figures were read
-from views that the development build wrote at commit c9f71f2 from a clean
-work tree, from final DEFs byte-identical to the release build's (the same
-SHA-256). The release build's own views and their manifests will be listed
-in ``doc/release.rst``. Where a figure is not among the outputs of ``make
+The figures in this section come from release 1.5's views, which the
+release build wrote at commit c73a071 from a clean work tree, on the layouts
+of its runs 51 (1,125 MHz) and 52 (1,250 MHz), with final DEFs of SHA-256
+``f8a2988a`` and ``6701cbc5``. Their manifests are listed in
+``doc/release.rst``. Where a figure is not among the outputs of ``make
 views``, the text keeps an earlier release's figure and says which. The
 figures rest on the SRAMs' typical-only views, so they are estimates.
 
 Delivered files
 ~~~~~~~~~~~~~~~
 
-``build/ezhou_ldpc_eco2/views/`` holds these files, written by ``make
-ECO=eco2 views``. The check sessions and their logs stay in
-``build/ezhou_ldpc_eco2/views-work/`` and are not handed on.
+``build/ezhou_ldpc_eco3/views/`` holds these files, written by ``make
+ECO=eco3 views``. The check sessions and their logs stay in
+``build/ezhou_ldpc_eco3/views-work/`` and are not handed on.
 
 ============================  ==========================================================
 file                          content
@@ -425,18 +513,18 @@ the written files call ``set_propagated_clock [all_clocks]`` themselves. The
 clocks, uncertainties, case analysis, drivers, loads, exceptions and derates
 are copied as they are. Each file names its reference registers in a comment.
 
-=====  ======  ============  ===================================================================  =======  =======
-mode   corner  clock         reference register                                                   early    late
-=====  ======  ============  ===================================================================  =======  =======
-func   SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_minima.cost1[23]$_DFFE_PP_``              240.198  284.583
-func   SS      ``ring_clk``  ``u_ring.u_fifo.entries[1][2]$_DFFE_PP_``                            103.035  122.087
-func   FF      ``clk``       ``u_core.g_unit[1].u_cnu.u_backward.stage_c_cost[46]$_DFF_P_``       156.888  181.293
-func   FF      ``ring_clk``  ``u_ring.u_node.pushed[0]$_SDFFE_PP0P_``                             62.459   73.069
-shift  SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_minima.cost1[23]$_DFFE_PP_``              240.198  284.583
-shift  SS      ``ring_clk``  ``u_ring.u_fifo.entries[1][2]$_DFFE_PP_``                            103.035  122.087
-shift  FF      ``clk``       ``u_core.g_unit[1].u_cnu.u_backward.stage_c_cost[46]$_DFF_P_``       156.888  181.293
-shift  FF      ``ring_clk``  ``u_ring.u_node.pushed[0]$_SDFFE_PP0P_``                             62.459   73.069
-=====  ======  ============  ===================================================================  =======  =======
+=====  ======  ============  ==================================================================  ========  =======
+mode   corner  clock         reference                                                           register  early
+=====  ======  ============  ==================================================================  ========  =======
+func   SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_buffer.g_entry[16].stored[71]$_DFF_P_``  245.532   292.178
+func   SS      ``ring_clk``  ``u_ring.u_fifo.entries[3][16]$_DFFE_PP_``                          107.502   127.650
+func   FF      ``clk``       ``u_core.u_scheduler.old_check_word[370]$_DFFE_PP_``                158.476   184.438
+func   FF      ``ring_clk``  ``u_ring.u_node.out_data[24]$_DFFE_PP_``                            64.097    75.089
+shift  SS      ``clk``       ``u_core.g_unit[0].u_cnu.u_buffer.g_entry[16].stored[71]$_DFF_P_``  245.532   292.178
+shift  SS      ``ring_clk``  ``u_ring.u_fifo.entries[3][16]$_DFFE_PP_``                          107.502   127.650
+shift  FF      ``clk``       ``u_core.u_scheduler.old_check_word[370]$_DFFE_PP_``                158.476   184.438
+shift  FF      ``ring_clk``  ``u_ring.u_node.out_data[24]$_DFFE_PP_``                            64.097    75.089
+=====  ======  ============  ==================================================================  ========  =======
 
 Arrivals are in ps and include the 5% derate. The register is chosen anew for
 each layout, mode and corner, so these names change when the layout does.
@@ -451,17 +539,17 @@ rounding of the written figures.
 =====  ======  =============  ============  ==================  =================  ==============
 mode   corner  ``clk`` setup  ``clk`` hold  ``ring_clk`` setup  ``ring_clk`` hold  maximum delays
 =====  ======  =============  ============  ==================  =================  ==============
-func   SS      40.112         34.893        4,299.749           46.880             503.085
-func   FF      253.531        12.737        4,637.322           14.962             656.369
-shift  SS      4,187.245      34.893        4,190.979           46.880             503.085
-shift  FF      4,574.378      12.737        4,559.739           14.962             656.369
+func   SS      38.207         34.038        4,299.367           44.639             495.680
+func   FF      253.811        12.718        4,636.916           14.074             653.274
+shift  SS      4,179.650      34.038        4,183.384           44.639             495.680
+shift  FF      4,571.233      12.718        4,556.594           14.074             653.274
 =====  ======  =============  ============  ==================  =================  ==============
 
 Slacks are in ps, from the delivered SPEF. The sign-off command extracts its
 own parasitics, so its figures differ. On release 1.0's layout of run 8,
 ``clk`` setup at SS was 43.1 ps in sign-off (``runs/008_closure_signoff.rst``).
 The outputs of ``make views`` hold no sign-off figure, so none is given here
-for release 1.4.
+for release 1.5.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -471,8 +559,8 @@ delivered functional SDC of that corner without its ``set_driving_cell``
 lines. With several corners loaded, the fast model would get the slow
 clock-to-output delays and hide hold at the top. The model writer also counts
 the clock port's driver into every arc, which is why the drivers are left out.
-The FF model's clock-to-output delays are at most 0.63 of the SS model's,
-which the check confirms table by table.
+The FF model's clock-to-output delays are at most 0.62 of the SS model's
+(0.63 at 1,250 MHz), which the check confirms table by table.
 
 The model writer derates the setup and hold arcs with the SDC's 5% on-chip
 variation, but leaves the clock-to-output arcs and the clock tree delays
@@ -502,9 +590,9 @@ term            value                                               largest SS  
 ==============  ==================================================  ===========  ===========
 port wires      ``1.05 (t_in + t_clock)``, at an output             12.92 ps     13.38 ps
                 ``1.05 t_clock``
-interpolation   bound ``e`` of the arc's own tables                 3.76 ps      2.52 ps
+interpolation   bound ``e`` of the arc's own tables                 4.48 ps      2.52 ps
 rounding        half the last digit of the writer's tables          0.005 ps     0.005 ps
-writer's timer  ``max(0, d)`` at the arc's port and side            0.17 ps      0.13 ps
+writer's timer  ``max(0, d)`` at the arc's port and side            0.16 ps      0.13 ps
 ==============  ==================================================  ===========  ===========
 
 Your timer sees each port net as one capacitance at the pin and ignores its
@@ -514,7 +602,7 @@ the 50% delay of an RC tree. The Elmore delay counts every capacitance of the
 tree, so ``t`` adds the load pin's input capacitance from the kit's Liberty at
 the model's corner (the largest of its rise, fall and range values) to the
 wire's own capacitance from the SPEF. This matters where a short net ends at
-a large input. In release 1.4's layout, as in run 8, ``clk`` reaches a
+a large input. In release 1.5's layout, as in run 8, ``clk`` reaches a
 ``BUFx16f_ASAP7_75t_SL`` through 0.13 fF of wire, which alone gives 0.01 ps,
 while the buffer's 2.34 fF input brings ``t`` to 0.26 ps. On the layout of
 run 8 the flat timing at SS had that clock 0.20 ps later than the top did with
@@ -523,7 +611,7 @@ no clock arrival through the model. Wires and drivers carry the SDC's 5%
 late derate in the flat timing, so the term is ``1.05 t``.
 
 The table gives ``t`` at SS. ``scripts/write_views_lib.py`` prints ``t`` for
-the two clock wires only, so the clock rows are release 1.4's and the other
+the two clock wires only, so the clock rows are release 1.5's and the other
 rows are release 1.0's, from the layout of run 8. At FF the clock wires'
 ``t`` is 0.32 ps and 2.71 ps, and on the layout of run 8 every port's ``t``
 was up to 0.4 ps larger at FF than at SS.
@@ -593,26 +681,26 @@ the checked side. A reset pin adds the largest clock tree delay less 0.95 of
 the smallest, since the synchronizer's derated latency lies between them. A
 group's tolerance is the largest of its ports'.
 
-On the arcs checked, ``max(0, -d)`` was at most 0.45 ps for setup at SS and
-10.22 ps for hold at FF. The large values are hold on the input stream
-(``s_axis_tlast`` 10.216 ps, ``s_axis_tdata`` up to 7.795 ps), whose early
+On the arcs checked, ``max(0, -d)`` was at most 0.47 ps for setup at SS and
+10.16 ps for hold at FF. The large values are hold on the input stream
+(``s_axis_tlast`` 10.161 ps, ``s_axis_tdata`` up to 7.770 ps), whose early
 paths cross gates that the router times with their inputs switching together.
 
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
 group                SS flat    SS model   pessimism  tolerance  FF flat  FF model  pessimism  tolerance
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
-input stream         88.778     75.857     12.921     20.22      22.946   16.338    6.608      21.73
-output stream        50.388     47.870     2.518      7.76       32.972   30.821    2.151      5.25
-ring in              4,299.749  4,294.496  5.253      15.19      14.961   9.599     5.362      13.64
-ring out and status  4,646.819  4,641.204  5.615      12.66      59.146   55.933    3.213      8.94
-scan in              217.105    206.223    10.882     31.54      25.829   23.714    2.115      30.27
-scan out             154.969    151.815    3.154      8.50       64.634   61.950    2.684      7.18
-resets               503.085    445.596    57.489     107.36     none     none
+input stream         81.183     68.262     12.921     20.22      20.760   14.116    6.644      21.70
+output stream        51.321     48.808     2.513      7.76       30.665   28.510    2.155      5.25
+ring in              4,299.366  4,294.118  5.248      15.20      14.074   8.709     5.365      13.60
+ring out and status  4,649.359  4,643.754  5.605      12.67      59.265   56.043    3.222      8.94
+scan in              215.100    204.218    10.882     31.54      24.741   22.632    2.109      30.27
+scan out             154.177    149.788    4.389      9.57       65.261   62.576    2.685      7.19
+resets               495.680    434.143    61.537     116.21     none     none
 ===================  =========  =========  =========  =========  =======  ========  =========  =========
 
 Slacks are setup at SS and hold at FF, in ps. Each of the 272 ports timed for
 setup and 270 timed for hold passed alone as well. No port read better
-through the model than flat, and the least pessimism was 1.65 ps at SS and
+through the model than flat, and the least pessimism was 1.66 ps at SS and
 1.00 ps at FF. Resets have no hold check, since the SDC takes hold off them.
 The earlier layout of run 6 passed the same check with its own guard bands.
 
@@ -624,8 +712,9 @@ figures are release 1.0's, because ``make views`` times only the models with
 their guard bands.
 
 The guard band costs hold margin at FF. Through the model, the ring inputs
-read 9.6 ps and the input stream 16.3 ps, where the flat layout has 15.0 ps
-and 22.9 ps. On the layout of run 6, ``scan_in`` read -7.3 ps and the input
+read 8.7 ps and the input stream 14.1 ps, where the flat layout has 14.1 ps
+and 20.8 ps (release 1.4: 9.6 and 16.3 ps through the model, 15.0 and
+22.9 ps flat). On the layout of run 6, ``scan_in`` read -7.3 ps and the input
 stream -6.0 ps through the model against 14.3 ps and 12.8 ps flat. Time such
 a port with the netlist and SPEF before you add a hold buffer for it.
 
@@ -634,7 +723,7 @@ Abstract
 
 The LEF comes from the router's abstract writer, which blocks every layer in
 use over the whole die. The check compares it with the final DEF. Release
-1.4's LEF is the same file as release 1.0's (SHA-256 ``b619eeb4``) at both
+1.5's LEF is the same file as release 1.0's (SHA-256 ``b619eeb4``) at both
 grades.
 
 * ``SIZE`` is the die, 235.494 by 168.210 um, with the origin at 0 0.
@@ -712,8 +801,8 @@ What was not checked
 
 * The GDS is copied from the final layout and not compared with the LEF or
   the DEF. Sign-off checks DRC and LVS on the release build's layouts of
-  runs 37 and 38, whose final DEFs are byte-identical to those of these
-  views, but this copy was not compared with that build's GDS.
+  runs 51 and 52, from which these views were written, but this copy was not
+  compared with the GDS that sign-off read.
 * The SPEF is the one that the checks time with, but it was not compared with
   sign-off's own extraction.
 * Only functional-mode models are delivered. The test mode (shift, capture
@@ -738,14 +827,14 @@ controller that runs ``clk`` at 1,250 MHz (800 ps). It is built from the same
 RTL, in the same outline, with the same pins, SRAM placement, power grid,
 bumps and scan chains (``doc/plan.rst``, Speed grade 1,250 MHz). A top level
 takes one grade or the other: both deliver the cell ``ezhou_ldpc`` with the
-same file names. For release 1.4 they are in ``build/ezhou_ldpc_eco2/views/``
-at 1,125 MHz and in ``build/ezhou_ldpc_1250_eco2/views/`` for the grade,
-written by ``make ECO=eco2 views`` and ``make GRADE=1250 ECO=eco2 views``.
+same file names. For release 1.5 they are in ``build/ezhou_ldpc_eco3/views/``
+at 1,125 MHz and in ``build/ezhou_ldpc_1250_eco3/views/`` for the grade,
+written by ``make ECO=eco3 views`` and ``make GRADE=1250 ECO=eco3 views``.
 
 What is the same
 ~~~~~~~~~~~~~~~~
 
-* The LEF: ``make GRADE=1250 ECO=eco2 views`` fails unless the grade's LEF
+* The LEF: ``make GRADE=1250 ECO=eco3 views`` fails unless the grade's LEF
   has release 1.0's macro name, size, origin and every pin alike in
   direction, use, layer and shape (``scripts/compare_lef.py``). The pin table
   above holds for both grades.
@@ -775,14 +864,15 @@ What differs
 The grade's pin, supply, grid and feed-point tables equal release 1.0's above.
 Its scan chains have the same clocks and lengths, but another flop order,
 since the chains follow the grade's own clock tree. All nine tables are in
-``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250
-integration-tables`` from the layout of run 38 (release 1.4).
+``doc/tables/ezhou_ldpc_1250/``, written by ``make GRADE=1250 ECO=eco3
+integration-tables`` from the layout of run 52 (release 1.5).
 
-``make GRADE=1250 ECO=eco2 views`` at commit c9f71f2, on the layout of
-run 38, passed every check that the 1,125 MHz views pass. Through the grade's
-models the port groups read 3.1 to 9.7 ps pessimistic at SS and 1.6 to
-10.3 ps at FF (50.9 ps on the resets at SS), never optimistic; the ring inputs
-keep 3.6 ps of hold at FF through the model against 14.0 ps flat. The
+``make GRADE=1250 ECO=eco3 views`` at commit c73a071, on the layout of
+run 52, passed every check that the 1,125 MHz views pass. Through the grade's
+models the port groups read 3.1 to 9.7 ps pessimistic at SS and 1.7 to
+10.3 ps at FF (52.3 ps on the resets at SS), never optimistic; the ring inputs
+keep 2.9 ps of hold at FF through the model against 13.2 ps flat (release
+1.4: 3.6 ps against 14.0 ps). The
 delivered SDC files give the period and the bounds as 800 ps.
 
 The grade's port table differs from release 1.0's only in the period of
