@@ -1,6 +1,162 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 lowers the leakage of release 1.4's routed layouts of both
+grades once more, in the clock tree: every leaf buffer of the tree, the
+buffer that drives registers, goes from its SLVT cell to the LVT twin of the
+same footprint and pins, in place. No cell moves, none is added or removed,
+and no wire, via or fill shape changes. The trunk, the branches, the SRAM
+branches and the clock gates stay as they are. Function, RTL, bench, cases
+and design description are release 1.3's. The stage is ``make ECO=eco3
+final`` (``doc/plan.rst``, Clock tree leakage (release 1.5)).
+``runs/018_eco3.rst`` records the runs that built and judged the stage (runs
+45 to 50), and ``runs/019_release_1_5.rst`` the release build with release
+1.4's and release 1.5's figures side by side.
+
+Sign-off
+~~~~~~~~
+
+Release 1.5 was built in a fresh clone with an empty build folder, on a
+machine without any earlier build:
+
+#. ``make signoff ECO3_SIGNOFF_ARGS=--record`` at 75b940d built all eight
+   levels of both grades. Release 1.2's, 1.3's and 1.4's final DEFs came
+   out byte for byte equal to their releases', and the ECO 3 layouts equal
+   to runs 49 and 50. Of its first three sign-off runs, the out-of-memory
+   killer ended the 1,125 MHz ECO 3 run and release 1.4's 1,125 MHz run,
+   while the stage's bad inputs ran beside them; the 1,250 MHz ECO 3 run
+   (run 52, record written) went on. Make was stopped after its second
+   group had started (release 1.4's 1,250 MHz run, run 54, and release
+   1.2's 1,125 MHz run, run 55), and a swap file was added to the machine.
+#. The remaining levels were signed off in the same clone, on the layouts
+   that make had built, with the targets that ``make signoff`` runs, at most
+   three sign-off runs at a time: the 1,125 MHz ECO 3 run again (run 51,
+   record written) and release 1.2's 1,250 MHz run (run 56) at c73a071,
+   release 1.3's runs (runs 57 and 58) and release 1.4's 1,125 MHz run
+   again (run 53) at 616ea39, each with the project checks.
+#. The ECO 3 rows of ``runs/signoff.csv`` were committed as c73a071
+   (1,250 MHz) and 616ea39 (1,125 MHz). Commits 75b940d to 616ea39 change
+   no design, constraint, flow, ECO, sign-off or design-description file;
+   they add CI steps, docs and the ``awk`` fix of the stage's bad inputs
+   in ``checks.mk``.
+#. ``signoff run --release`` of the 1,250 MHz ECO 3 configuration at c73a071
+   (run 60) and of the 1,125 MHz one at 616ea39 (run 59), each with its own
+   ``--out``. ``make views``, ``make GRADE=1250 ECO=eco3 views`` and ``make
+   ECO=eco3 views`` at c73a071; release 1.2's LEF, the base that the ECO
+   levels' LEFs are compared with, is release 1.0's (``b619eeb4``).
+#. ``make ECO=eco3 check-clock-faults check-faults compare-start
+   equivalence-final`` and the same with ``GRADE=1250``, at c73a071
+   (1,250 MHz) and 616ea39 (1,125 MHz); ``make ECO=eco3 integration-tables``
+   of both grades from runs 51 and 52. ``make ECO=eco2 views`` of both
+   grades, for the comparison of the timing models with release 1.4's.
+
+Runs 51 and 52 gave SIGNOFF PASS with 29 checks and ``record`` not
+applicable; runs 59 and 60 ended with the release bars met and nothing
+open, the records equal and the frozen comparison and its goals met
+(``runs/excerpts/051_060_release_verdicts.txt``)::
+
+  PASS  frozen       23 of 23 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_eco3: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+  figures: cells_added=0 cells_removed=0 cells_resized=847 cells_moved=0
+  nets_rerouted=0
+
+  PASS  frozen       23 of 23 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS ezhou_ldpc_1250_eco3: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+  figures: cells_added=0 cells_removed=0 cells_resized=731 cells_moved=0
+  nets_rerouted=0
+
+The frozen comparison has 23 items, one fewer than release 1.4's, since
+``clock_tree`` is left out (``doc/plan.rst``, Clock tree leakage (release
+1.5)). Release 1.2's configurations passed again in runs 55 and 56,
+release 1.3's in runs 57 and 58 and release 1.4's in runs 53 and 54, all
+with their records unchanged. Run 58 is the first whole run of release
+1.3's 1,250 MHz configuration since release 1.3's own, as release 1.4's
+record had it still running. Every sign-off run of the build had
+ended before this record was written. The project checks passed on every
+level after its sign-off run. ``make check-faults``, ``make
+check-leakage-faults`` and ``make check-clock-faults`` of both ECO 3
+levels then ran, and every check failed on its bad input. CI (``bash
+.ci/run`` on a clean clone at adcf70a) passed 20 steps of 20 in 18 minutes, beside
+three sign-off runs.
+
+Release 1.5 is tagged ``v1.5``, on the commit that carries these notes.
+Between 75b940d and that commit no RTL, bench, case, constraint, flow, ECO
+stage, sign-off configuration or design-description file changes; the
+commits add CI steps, documents, the ECO 3 rows of ``runs/signoff.csv``,
+the ``awk`` fix of the stage's bad inputs, and the ``compare-models`` and
+``signoff-release`` make targets.
+
+Views
+~~~~~
+
+The manifests of the release build:
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_eco3, core clock 889 ps
+  commit c73a071acefe5180c7da254619262edb447db93b
+  work tree clean
+
+     131494532  ece094ddb4149ca65c012d1f609762e8087f0f92249220ce92dc3766a04c23d0  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        762896  0f4b8916eccab2737b0f49f8e10144469d897efe5bbfe70e47f184be6da704f1  ezhou_ldpc_SS.lib
+        756215  ae224acc15630b26f5963e1d47610e2fa96f5ace51e20ef3310580e28561f0b0  ezhou_ldpc_FF.lib
+      12818404  16183c401a6ad7acb007a0937f402181141c48970d25797daad0f4173e96df9a  ezhou_ldpc.v
+     116559378  3b0b372d7dabc2be68956d0252b2c068ad7178970991eb746d9e056b276d5eae  ezhou_ldpc.spef
+          5282  58d4685ae554c5c3cf4d807944108711e5e532c6137a43559198fe5c2a345918  ezhou_ldpc_func_SS.sdc
+          5258  ab11053f680e296ce46f609f07c6bba676af2f6df10f8690bb1f9ab0c3e47cbf  ezhou_ldpc_func_FF.sdc
+          5759  f30b9f15946f190f68f7d31839ec93fd1f439e2475ea02dcc8a9e42deb5b1c8d  ezhou_ldpc_shift_SS.sdc
+          5735  80961740abd0d8d17cd207bb8e038dc34214894fcc725452fbe76a84b8970135  ezhou_ldpc_shift_FF.sdc
+
+::
+
+  # Ezhou-LDPC hand-off views
+  level ezhou_ldpc_1250_eco3, core clock 800 ps
+  commit c73a071acefe5180c7da254619262edb447db93b
+  work tree clean
+
+     133018744  60d5ccbab76e09d98d02c3d9c96276a03f48ac63096145d9f631c83005a1b81d  ezhou_ldpc.gds
+         51991  b619eeb4f2f4fcf0182c46b9a5a49ebf5187b71d9f75ab472bdc0bdd83276bff  ezhou_ldpc.lef
+        752697  d92aef36846ed0e29d1a5974d49cc37d946eb733202a0643635b6fc4c4da818d  ezhou_ldpc_SS.lib
+        755275  dcc17c03e3294ad601871e27add8e324a2acc09df42ae8cbc44b6a99acd7c162  ezhou_ldpc_FF.lib
+      12856406  2eb575cda12593e4cd9957b4dc02617c9228772a8a2f8ca716017c2ec8fd56f7  ezhou_ldpc.v
+     115890682  1a9fcf8acff9ab98e4f58d3f19ac4412af93fd45bf75ded25f0364bba1180fda  ezhou_ldpc.spef
+          5277  c83b33a70397c377742c01f1bda7c1857431d41e00f4e375d3d624e36fc57dba  ezhou_ldpc_func_SS.sdc
+          5272  63d4a28eaeb88ecfc257bac606c58c93150e84ba4290acf838213db1a20c03e5  ezhou_ldpc_func_FF.sdc
+          5754  234712e1e1a3d93bd6b41b89f25e25beabc902a268a9ce8ba4151a1625dada09  ezhou_ldpc_shift_SS.sdc
+          5749  bd4674062dbbe22c183cd89571de111fd12cccd270ebb54e9e16b43159f1e4b5  ezhou_ldpc_shift_FF.sdc
+
+Both LEFs equal release 1.0's (``b619eeb4``). Against release 1.4's views,
+the netlist, SPEF and GDS carry the swapped leaves' new cell names. ``make
+ECO=eco3 compare-start`` found every placement of the GDS equal by function
+and every top-level shape equal on all 43 layers, with 847 / 731 placements
+of another threshold, and the flow's SPEF equal but for the swapped pins'
+cell names, at both grades. The views of release 1.4's layouts, written
+again in this build by ``make ECO=eco2 views``, equal release 1.4's
+manifests file by file but for the GDS, whose library and cell headers carry the
+time it was written.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off command checks is open, and release 1.4's
+leakage target is met at release 1.5's level. Release 1.4's two leakage
+rows stay in ``tb/pending`` for release 1.4's level, whose layouts do not
+change. The test mode's capture cycle between ``ring_clk`` and ``clk``
+registers stays untimed for hold (design review, row 38), and the ring
+inputs keep less hold through the hand-off models than flat (row 37); the
+README lists these with the rest of what is weak.
+
 Release 1.4
 -----------
 

@@ -592,6 +592,126 @@ and cell area is that of the final netlist's standard cells.
      - 77,344 / 77,640
      - 14,886 / 14,990
      - ``018_eco3.rst``
+   * - 51
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - ECO 3 in release 1.5's clean build (layout at 75b940d, run at c73a071), whole sign-off PASS, record written (the first attempt was ended by the out-of-memory killer)
+     - +50.9
+     - 0
+     - +12.4 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,344
+     - 14,886
+     - ``019_release_1_5.rst``
+   * - 52
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - ECO 3 in release 1.5's clean build at 75b940d, whole sign-off PASS, record written
+     - +43.3
+     - 0
+     - +12.3 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,640
+     - 14,990
+     - ``019_release_1_5.rst``
+   * - 53
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - release 1.4's configuration in release 1.5's clean build (layout at 75b940d, run at 616ea39), whole sign-off PASS, record unchanged
+     - +52.4
+     - 0
+     - +12.4 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,344
+     - 14,886
+     - ``019_release_1_5.rst``
+   * - 54
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - release 1.4's configuration in release 1.5's clean build at 75b940d, whole sign-off PASS, record unchanged
+     - +43.4
+     - 0
+     - +12.3 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,640
+     - 14,990
+     - ``019_release_1_5.rst``
+   * - 55
+     - 1,125 MHz
+     - N = 2, at 73ac444
+     - release 1.2's configuration in release 1.5's clean build at 75b940d, whole sign-off PASS, record unchanged
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - 23 edges
+     - 0
+     - 77,331
+     - 14,875
+     - ``019_release_1_5.rst``
+   * - 56
+     - 1,250 MHz
+     - N = 2, at 73ac444
+     - release 1.2's configuration in release 1.5's clean build (layout at 75b940d, run at c73a071), whole sign-off PASS, record unchanged
+     - +43.8
+     - 0
+     - +12.3 (FF)
+     - 1 edge
+     - 0
+     - 78,197
+     - 14,978
+     - ``019_release_1_5.rst``
+   * - 57
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - release 1.3's configuration in release 1.5's clean build (layout at 75b940d, run at 616ea39), whole sign-off PASS, record unchanged
+     - +52.4
+     - 0
+     - +12.2 (FF)
+     - incremental
+     - 0
+     - 77,344
+     - 14,886
+     - ``019_release_1_5.rst``
+   * - 58
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - release 1.3's configuration in release 1.5's clean build (layout at 75b940d, run at 616ea39), whole sign-off PASS, record unchanged
+     - +44.4
+     - 0
+     - +12.3 (FF)
+     - incremental
+     - 0
+     - 77,640
+     - 14,990
+     - ``019_release_1_5.rst``
+   * - 59
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - ECO 3 release run at 616ea39 on run 51's build, SIGNOFF PASS, nothing open, record equal
+     - +50.9
+     - 0
+     - +12.4 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,344
+     - 14,886
+     - ``019_release_1_5.rst``
+   * - 60
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - ECO 3 release run at c73a071 on run 52's build, SIGNOFF PASS, nothing open, record equal
+     - +43.3
+     - 0
+     - +12.3 (FF)
+     - none (no wire changed)
+     - 0
+     - 77,640
+     - 14,990
+     - ``019_release_1_5.rst``
 
 RTL freeze
 ----------

@@ -28,66 +28,89 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.4, both grades signed off, leakage target open, tagged `v1.4`.**
-Release 1.4 recovers leakage on release 1.3's routed layouts of both grades
-by swapping cells with setup slack to spare to a higher-threshold twin of
-the same footprint and pins, in place: no cell moves, none is added or
-removed, and no wire, via or fill shape changes (`doc/plan.rst`, Leakage
-recovery). Function, RTL, bench, cases and design description are release
-1.3's, and make still builds releases 1.2's and 1.3's layouts, byte for
-byte. The stage (`make ECO=eco2 final`, `eco/leakage.mk`) runs on ECO 1's
-final database:
+**Status: release 1.5, both grades signed off, release 1.4's leakage target met at release 1.5's level, tagged `v1.5`.**
+Release 1.5 lowers the leakage of release 1.4's routed layouts of both
+grades in the clock tree: every leaf buffer of the `clk` and `ring_clk`
+trees, the buffer that drives registers, goes from its SLVT cell to the LVT
+twin of the same footprint and pins, in place. No cell moves, none is added
+or removed, and no wire, via or fill shape changes; the trunk, the
+branches, the SRAM clock branches and the clock gates stay as they were
+(`doc/plan.rst`, Clock tree leakage (release 1.5)). Function, RTL, bench,
+cases and design description are release 1.3's, and make still builds
+releases 1.2's, 1.3's and 1.4's layouts, byte for byte. The stage (`make
+ECO=eco3 final`, `eco/clock.mk`) runs on the ECO 2 final database:
 
-* `eco/leakage.tcl` lists every SLVT and LVT cell with its leakage and
-  keeps the clock tree and gates, the `scan_en` tree, the cones of the ports
-  and of the SRAMs and the hold buffers as they are. It times the functional
-  mode at SS on the flow's extraction and swaps SLVT to LVT, then LVT to
-  RVT, largest leakage first, in batches of 1,000; on each endpoint that
-  falls below its bound (the floor of 54.2 / 46.2 ps, or its start slack
-  where that is lower) the batch's swap that saves least is undone, round
-  after round.
-* `eco/leakage_check.tcl` then times setup at SS and hold at FF in both
-  modes, each in a session of its own, and undoes swaps on, beside or
-  behind any endpoint below its bound until all four checks pass.
-  `eco/unchanged.py` compares the final DEF with the start's, and
-  `make ECO=eco2 compare-start` the GDS and SPEF.
+* It asks the sign-off command for the parasitics of the ECO 2 layout
+  (`--only parasitics`), so that the stage times with the extraction that
+  sign-off judges by, and surveys the tree (`eco/clock_survey.tcl`): each
+  buffer's level, found by walking the tree from the clock ports, with its
+  leakage, insertion, skew and sink slew.
+* `eco/clock.tcl` swaps every leaf to LVT. `eco/clock_check.tcl` then times
+  setup at SS and hold at FF in both modes, and the sinks' slew at TT, each
+  in a session of its own, against the grade's setup target plus 1 ps
+  (48.4 / 40.4 ps), 11 ps of hold and 59 ps of slew, or the start's figure
+  where that is worse. For an endpoint past its bound it takes back the
+  swapped leaf whose delay hurts it (for setup the launching leaf first, for
+  hold the capturing one), and where neither end's leaf is swapped, the
+  swapped siblings on their branch nets, for at most five rounds.
+* The final surveys check insertion and skew at SS against 345 and 75 ps,
+  `eco/clock_swaps.py` that every swap is a leaf of the start tree going
+  from SLVT to LVT, and `eco/unchanged.py` that the final DEF equals the
+  start's but for the swapped masters.
 * Each grade has its own sign-off configuration
-  (`signoff/ezhou_ldpc_eco2.toml`, `signoff/ezhou_ldpc_1250_eco2.toml`) with
-  a `[frozen]` table against release 1.3's final layout that keeps ports,
-  pins, pin order, outline, placement, clock tree and logic and every layer
-  from M1 to M9, no exception, and goals of 0 cells added, removed and
-  moved and 0 nets rerouted.
+  (`signoff/ezhou_ldpc_eco3.toml`, `signoff/ezhou_ldpc_1250_eco3.toml`) with
+  a `[frozen]` table against release 1.4's final layout that keeps ports,
+  pins, pin order, outline, placement and logic and every layer from M1 to
+  M9, and goals of 0 cells added, removed and moved and 0 nets rerouted.
+  It leaves `clock_tree` out: the sign-off command counts a swapped master
+  in the tree as a change of the tree's cells (a probe failed that item on
+  843 swapped buffers with their places, nets and sinks equal), so the
+  stage's DEF comparison stands in for it.
 
-5,755 cells (1,125 MHz) and 7,222 cells (1,250 MHz) were swapped. The
-standard-cell leakage at SS fell from 0.755 to 0.626 mW and from 0.902 to
-0.758 mW, 17.1% and 16.0%: **the target of 30% (0.528 / 0.631 mW) is
-missed at both grades** and stays open in `tb/pending`. The clock tree and
-gates, which the plan keeps so that insertion and skew do not move, leak
-0.324 / 0.389 mW at SS, 43% of release 1.3's leakage; three ways of
-swapping gave 0.617 to 0.640 mW before the checks' rounds, and even
-spending every ps of setup slack on the flow's extraction leaves 0.552 mW
-(`runs/016_eco2.rst`).
+847 leaves (1,125 MHz) and 731 of 732 (1,250 MHz, one taken back for a
+setup endpoint) were swapped. The standard-cell leakage at SS fell from
+0.626 to 0.415 mW and from 0.758 to 0.494 mW, against the targets of 0.528
+and 0.631 mW: **release 1.4's leakage target is met at release 1.5's
+level**, 45% below release 1.3's at both grades. The clock tree and gates
+now leak 0.114 / 0.125 mW at SS, against 0.324 / 0.389 mW before. The
+tree's insertion at SS rose by 9.7 / 7.9 ps to 312.4 / 304.7 ps and its skew
+to 45.7 / 36.8 ps (limits 350 and 80 ps), sign-off's clock slew at TT to
+52.5 / 56.5 ps (limit 60 ps), and sign-off's setup slack at SS is +50.9 /
++43.3 ps against the targets of +47.4 / +39.4 ps, with hold at FF +12.4 /
++12.3 ps.
 
-![Cells of release 1.4's 1,125 MHz layout by threshold](doc/images/ezhou_ldpc_eco2_threshold.png)
+![Clock tree cells of release 1.5's 1,125 MHz layout by threshold](doc/images/ezhou_ldpc_eco3_clock_threshold.png)
 
-The picture shows release 1.4's 1,125 MHz layout with the cells coloured by
-threshold: RVT grey, LVT blue, SLVT red, and the cells that the stage
-swapped yellow (`make ECO=eco2 threshold-picture`; the grade's is
-`doc/images/ezhou_ldpc_1250_eco2_threshold.png`). The red that remains is
-the clock tree's buffers, spread over the core, and clusters in the
-check-node units and in the crossbar band, whose paths have no slack to
-spare.
+The picture shows release 1.5's 1,125 MHz layout with only the clock tree's
+cells drawn in colour (`make ECO=eco3 clock-picture`; the grade's is
+`doc/images/ezhou_ldpc_1250_eco3_clock_threshold.png`): the swapped LVT
+leaves blue, the SLVT buffers that stay red (trunk, branches and SRAM
+branches), and the RVT clock gates green. The gates cluster along the west
+edge, where the ring node, registers and code table lie, and under the
+output unit, with their branch buffers beside them; the leaves spread over
+the core.
 
-In a fresh clone with an empty build folder, `make signoff` (commit 44bf149)
-rebuilt all six levels of both grades byte for byte and signed them off:
-both ECO 2 configurations passed and wrote their records (runs 37 and 38),
-release 1.2's and release 1.3's 1,125 MHz configurations passed with their
-records unchanged (runs 39 to 41), and release 1.3's 1,250 MHz run (run 42)
-had passed every check that had ended when this was written. `signoff run
---release` of both ECO 2 configurations gave SIGNOFF PASS with nothing open
-and the records equal (runs 43 and 44), `make views` of both ECO 2 layouts
-passed with the LEF equal to release 1.0's, and every project check failed
-on its bad input (`doc/release.rst`, Release 1.4). Release 1.3 is commit
+In a fresh clone with an empty build folder, `make signoff` (layouts built
+at commit 75b940d) rebuilt all eight levels of both grades, releases 1.2's,
+1.3's and 1.4's byte for byte, and signed them off: both ECO 3
+configurations passed and wrote their records (runs 51 and 52), and
+releases 1.2's, 1.3's and 1.4's configurations of both grades passed with
+their records unchanged (runs 53 to 58). Every sign-off run had
+ended before this record was written. `signoff run --release` of both ECO 3
+configurations gave SIGNOFF PASS with nothing open and the records equal
+(runs 59 and 60), `make views` of both ECO 3 layouts passed with the LEF
+equal to release 1.0's, the project checks passed on every level, and every
+project check failed on its bad input (`doc/release.rst`, Release 1.5).
+
+Release 1.4 (`v1.4`, commit 5ca2d69) recovered leakage on release 1.3's
+layouts by swapping 5,755 and 7,222 cells with setup slack to spare to a
+higher-threshold twin in place (`make ECO=eco2 final`, `doc/plan.rst`,
+Leakage recovery; picture in
+`doc/images/ezhou_ldpc_eco2_threshold.png`), from 0.755 to 0.626 mW and
+from 0.902 to 0.758 mW at SS. That missed its target of 30% below release
+1.3's at its own level, and the two rows stay in `tb/pending` for that
+level. The clock tree, which its plan kept, leaked half of what remained
+(`runs/016_eco2.rst`, `runs/017_release_1_4.rst`). Release 1.3 is commit
 2b96723 (`v1.3`).
 
 Release 1.3 is a functional ECO of release 1.2's routed layouts of both
@@ -121,77 +144,97 @@ table of runs, each row naming its grade, and a record of each.
 
 ## Targets and results
 
-Figures of release 1.4 come from the release build's sign-off runs 37 and 38
-(commit 44bf149) and the project checks on the same layouts; release 1.3's
-figures are beside them in `runs/017_release_1_4.rst`. Timing and power
-figures rest on the SRAMs' typical-only views, so they are estimates.
+Figures of release 1.5 come from the release build's sign-off runs 51 and 52,
+on layouts built at commit 75b940d, and the project checks on the same layouts; release 1.4's
+figures, from the same build's layouts of release 1.4, are beside them in
+`runs/019_release_1_5.rst`. Timing and power figures rest on the SRAMs'
+typical-only views, so they are estimates.
 
-| target | limit | 1,125 MHz (`ezhou_ldpc_eco2`) | 1,250 MHz (`ezhou_ldpc_1250_eco2`) | source |
+| target | limit | 1,125 MHz (`ezhou_ldpc_eco3`) | 1,250 MHz (`ezhou_ldpc_1250_eco3`) | source |
 |---|---|---|---|---|
-| standard-cell leakage at SS, full load (TT, FF beside) | at most 0.528 / 0.631 mW (release 1.3's less 30%) | **0.626 mW, missed** (TT 0.080, FF 0.049; release 1.3: 0.755) | **0.758 mW, missed** (TT 0.100, FF 0.062; release 1.3: 0.902) | `ECO=eco3` | with any target below, builds and checks release 1.5's level under `build/ezhou_ldpc_eco3/` (`build/ezhou_ldpc_1250_eco3/` with `GRADE=1250`) from ECO 2's final layout and ECO 1's sources, with `signoff/ezhou_ldpc_eco3.toml` and `design_eco1.json` |
-| `make ECO=eco3 final` | the clock leaf stage: the sign-off command's parasitics of the ECO 2 layout, a survey of the tree, every clock leaf SLVT to LVT, checks of both modes at SS, TT and FF with undo rounds, final surveys, the swap list's check, the stock flow's report and GDS, and the comparison with the start DEF |
-| `make ECO=eco3 compare-start`, `check-leakage-faults`, `check-clock-faults`, `clock-picture` | the GDS and SPEF compared with release 1.4's, the stage's comparisons and swap-list check on bad inputs, and the picture of the tree by threshold |
-| `make report-leakage` |
-| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +52.4 ps | setup slack +43.4 ps | sign-off |
-| setup against release 1.3, both modes | at most 5 ps worse (+47.4 / +39.4 ps) | +52.4 ps func, +502.6 ps shift | +43.4 ps func, +420.9 ps shift | sign-off |
+| standard-cell leakage at SS, full load (TT, FF beside) | at most 0.528 / 0.631 mW (release 1.4's targets) | **0.415 mW, met** (TT 0.047, FF 0.029; release 1.4: 0.626) | **0.494 mW, met** (TT 0.059, FF 0.036; release 1.4: 0.758) | `make report-leakage` |
+| clock tree and gates' leakage at SS (buffers SLVT / LVT) | (none) | 0.114 mW, 214 / 847 buffers (release 1.4: 0.324 mW, all 1,061 SLVT) | 0.125 mW, 197 / 731 (release 1.4: 0.389 mW, all 928 SLVT) | `make report-leakage`, the stage's survey |
+| clock `clk` at SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps for the grade | setup slack +50.9 ps | setup slack +43.3 ps | sign-off |
+| setup against release 1.3, both modes | at most 5 ps worse (+47.4 / +39.4 ps) | +50.9 ps func, +492.5 ps shift | +43.3 ps func, +415.0 ps shift | sign-off |
 | hold at FF, both modes | at least +10 ps | +12.4 ps | +12.3 ps | sign-off |
-| frozen against release 1.3's layout | ports, pins, pin order, outline, placement, clock tree, logic, M1 to M9 | pass | pass | sign-off |
-| cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (5,755 resized) | 0, 0, 0; 0 (7,222 resized) | sign-off goals |
-| GDS and SPEF against release 1.3's | only the swapped cells' threshold | placements and top-level shapes equal on 43 layers; SPEF equal but for cell names and the last digit of 2 values | same, 9 values | `make ECO=eco2 compare-start` |
+| frozen against release 1.4's layout | ports, pins, pin order, outline, placement, logic, M1 to M9 (clock tree: the stage's DEF comparison) | pass | pass | sign-off, `eco/unchanged.py` |
+| cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (847 resized) | 0, 0, 0; 0 (731 resized) | sign-off goals |
+| GDS and SPEF against release 1.4's | only the swapped cells' threshold | placements and top-level shapes equal on 43 layers, 847 of another threshold; SPEF equal but for cell names | placements and top-level shapes equal on 43 layers, 731 of another threshold; SPEF equal but for cell names | `make ECO=eco3 compare-start` |
 | LEF | equal to release 1.0's | equal (`b619eeb4`) | equal | `make views` |
-| SLVT share | at most release 1.3's (6.64 / 7.79%), and 32% | 3.63% | 4.59% | project check |
-| cells by threshold (SLVT / LVT / RVT) | (none) | 3,120 / 8,006 / 74,942 (release 1.3: 5,715 / 9,778 / 70,575) | 3,977 / 9,873 / 72,810 (release 1.3: 6,748 / 12,779 / 67,133) | project check |
-| `scan_en` in the test mode, every enable pin | timed from the port, 5 ns input budget, met | 22,610 pins; setup +4,204.8 ps SS, hold +83.3 ps FF | 22,610 pins; setup +4,134.5 ps SS, hold +46.6 ps FF | sign-off, `make report-scan-enable` |
+| SLVT share | at most release 1.4's (3.63 / 4.59%), and 32% | 2.64% | 3.75% | project check |
+| cells by threshold (SLVT / LVT / RVT) | (none) | 2,273 / 8,853 / 74,942 (release 1.4: 3,120 / 8,006 / 74,942) | 3,246 / 10,604 / 72,810 (release 1.4: 3,977 / 9,873 / 72,810) | project check |
+| `scan_en` in the test mode, every enable pin | timed from the port, 5 ns input budget, met | 22,610 pins; setup +4,194.8 ps SS, hold +83.7 ps FF | 22,610 pins; setup +4,132.3 ps SS, hold +46.4 ps FF | sign-off, `make report-scan-enable` |
 | port budgets | met | met | met | sign-off |
 | scan | 16 chains at 100 MHz, every flop; core chains within 2 flops | 16 chains shift, 22,430 flops; 1,479 to 1,481 | 16 chains shift, 22,430 flops; 1,479 to 1,481 | project check |
 | hold buffers on scan shift paths | at most 1,500 | 162 | 178 | `make report-hold` |
-| clock insertion at SS, registers and SRAM pins | at most 350 ps | 302.7 ps | 296.8 ps | project check |
-| clock skew at SS, registers and SRAM pins | at most 80 ps | 36.1 ps | 31.4 ps | project check |
-| clock slew at TT | at most 60 ps | 48.1 ps | 51.0 ps | sign-off |
+| clock insertion at SS, registers and SRAM pins | at most 350 ps | 312.4 ps (release 1.4: 302.7) | 304.7 ps (release 1.4: 296.8) | project check |
+| clock skew at SS, registers and SRAM pins | at most 80 ps | 45.7 ps (release 1.4: 36.1) | 36.8 ps (release 1.4: 31.4) | project check |
+| clock slew at TT (worst sink slew at SS beside) | at most 60 ps | 52.5 ps (SS 74.6 ps; release 1.4: 48.1, SS 65.7) | 56.5 ps (SS 82.8 ps; release 1.4: 51.0, SS 72.2) | sign-off (SS: project check) |
 | iteration time x units | at most 6,930 cycles | 3,238 x 2 = 6,476 | 3,238 x 2 = 6,476 | bench, sign-off goal |
 | synthesized cells | about 49,000 planned, at most 98,000 | 77,344 | 77,640 | sign-off |
 | placed cells, standard-cell area | (none) | 86,068, 14,886.1 um2 | 86,660, 14,989.6 um2 | sign-off |
 | die area | 39,500 to 39,700 um2 | 39,612 um2 (235.494 x 168.210 um) | 39,612 um2, same outline | sign-off goal |
 | flops behind clock gates | at least 85% | 99.73% | 99.73% | project check |
 | static IR drop, VDD and VSS | at most 3% per rail | 1.19% and 1.40% | 1.38% and 1.49% | sign-off |
-| full-load power, sign-off workload at TT | (none) | 81.4 mW (release 1.3: 81.5) | 87.4 mW (release 1.3: 87.6) | sign-off |
-| full-load standard-cell power, SS and TT | (none) | 26.05 mW at SS, 31.75 mW at TT | 29.10 mW at SS, 35.35 mW at TT | project check |
-| idle standard-cell power at SS (TT beside) | at most 15% of full load | 5.66% (TT 3.15%), release 1.3: 6.11% | 5.48% (TT 2.83%), release 1.3: 5.93% | project check |
-| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 28.99% (TT 26.95%) | 28.87% (TT 26.71%) | project check |
+| full-load power, sign-off workload at TT | (none) | 81.2 mW (release 1.4: 81.4) | 87.1 mW (release 1.4: 87.4) | sign-off |
+| full-load standard-cell power, SS and TT | (none) | 25.47 mW at SS, 31.47 mW at TT | 28.41 mW at SS, 35.02 mW at TT | project check |
+| idle standard-cell power at SS (TT beside) | at most 15% of full load | 4.77% (TT 3.04%), release 1.4: 5.66% | 4.46% (TT 2.67%), release 1.4: 5.48% | project check |
+| partial-load standard-cell power at SS (TT beside) | at most 40% of full load | 28.34% (TT 26.87%) | 28.12% (TT 26.59%) | project check |
 | DRC, LVS, routing, antennas | no marker | pass | pass | sign-off |
 | M8 and M9 | power only | no signal above M7 | no signal above M7 | sign-off |
 | testbench, gate-level runs, coverage, mutants | pass | pass: 12 runs, lines 100%, branches 99.53%, 29 of 30 mutants (mutant 19 proved equivalent) | pass at 0.8 ns, the same draw | sign-off, `make formal-mutant19` |
-| equivalence: recovered netlist against release 1.3's synthesis, and against the patched RTL | proved, unknowns free | proved | proved | sign-off `equiv`, `make ECO=eco2 equivalence-final` |
+| equivalence: final netlist against release 1.3's synthesis, and against the patched RTL | proved, unknowns free | proved | proved | sign-off `equiv`, `make ECO=eco3 equivalence-final` |
 
 ## Open items
 
-`tb/pending`, the one list of open items, holds the leakage target of
-release 1.4 at both grades (0.626 against 0.528 mW and 0.758 against
-0.631 mW at SS), under a key of the project's own, since no check of the
-sign-off command measures it. Nothing that the sign-off command checks is
-open. What is weak or unchecked:
+`tb/pending`, the one list of open items, holds release 1.4's two leakage
+rows (0.626 against 0.528 mW and 0.758 against 0.631 mW at SS), keyed to
+release 1.4's level (`ezhou_ldpc_eco2`, `ezhou_ldpc_1250_eco2`), whose
+layouts stay as they are; release 1.5's level meets that target. Nothing
+that the sign-off command checks is open at any level. What is weak or
+unchecked:
 
-* Release 1.4's leakage stays 17.1% and 16.0% below release 1.3's, short
-  of the 30% asked. The clock tree and gates, kept by the plan so that
-  insertion and skew stay, are 43% of the leakage; three ways of swapping
-  were tried, and even spending every ps of setup slack on the flow's
-  extraction leaves 0.552 mW at 1,125 MHz (`runs/016_eco2.rst`). Swapping
-  the clock tree's leaf buffers, a floor calibrated per endpoint against
-  sign-off's parasitics, or upsizing in place were not tried.
-* The stage's floor (54.2 / 46.2 ps on the flow's extraction) adds the
-  largest gap seen between the flow's extraction and sign-off's at any
-  register or SRAM endpoint, so it is conservative: sign-off's setup stayed
-  at +52.4 ps (1,125 MHz) where +47.4 ps was allowed. Endpoints that the
-  flow reads below the floor may not get worse at all.
+* The test mode's capture cycle is not timed for hold between `ring_clk`
+  and `clk` registers, which share the one test clock there: the
+  constraints keep the functional mode's false path between the two clocks
+  in the test mode too. At FF, data from `u_ring.u_fifo.entries[0][6]`
+  reaches `u_ring.u_regs.entry[6]` 61 ps before that register's clock edge
+  in such a cycle, and the leaf swap moves such paths by up to 3 ps
+  (design review, row 38). A tester's capture between the two domains can
+  therefore capture the wrong value; shift is timed and met. The fix, a
+  hold-timed path or a lockup stage between the domains in the test mode,
+  changes constraints or logic and is not part of this release.
+* Through the hand-off models the ring inputs keep 8.7 / 2.9 ps of hold at
+  FF (flat timing 14.1 / 13.2 ps), less than release 1.4's 9.6 / 3.6 ps,
+  because the input delays count from the mean clock arrival, which moved
+  with the leaves, and the models' guard band takes the rest (design
+  review, row 37). Time those ports with the netlist and SPEF before adding
+  a hold buffer at the top.
+* Sign-off's frozen check does not keep `clock_tree` at release 1.5's
+  level, since it counts a swapped master as a change of the tree; the
+  stage's DEF comparison shows that every tree cell keeps its place, nets
+  and sinks, and `eco/clock_swaps.py` that only leaves changed, SLVT to LVT.
+* The tree's 214 / 197 branch, trunk and SRAM-branch buffers stay SLVT and
+  leak most of the tree's remaining 0.114 / 0.125 mW. Swapping the
+  branches moves every sink below them and the SRAM pins against their
+  wrapper registers; it was not tried.
+* The stage times with the sign-off command's parasitics of the ECO 2
+  layout, read once (`--only parasitics`); the final layout's own
+  parasitics differ only at the swapped pins, and sign-off's own runs 51
+  and 52 judge the result.
+* `make signoff` of release 1.5 lost two sign-off runs to the machine's
+  out-of-memory killer when the stage's bad inputs, whose GDS comparison
+  loads two layouts, ran beside its three sign-off runs; make went on with
+  the other levels, and the lost runs were run again
+  (`runs/019_release_1_5.rst`). Run at most three sign-off runs at once,
+  with nothing else heavy beside them.
+* Release 1.4's leakage stage (`runs/016_eco2.rst`): its floor (54.2 /
+  46.2 ps on the flow's extraction) is conservative, and endpoints that the
+  flow read below the floor could not get worse at all.
 * DRC and LVS do not see the threshold of a cell (the kit's deck has one
   rule on threshold layers, and LVS compares cells by name); the swaps are
-  covered by the stage's DEF comparison, the GDS comparison, sign-off's
+  covered by the stages' DEF comparisons, the GDS comparisons, sign-off's
   frozen check and the threshold counts.
-* `make signoff` of release 1.4 in the release clone lost two sign-off runs
-  to the machine's out-of-memory killer when a fourth run started beside
-  three others, and was finished by its own level targets
-  (`runs/017_release_1_4.rst`). Run at most three sign-off runs at once,
-  with nothing else heavy beside them.
 
 * The ECO's new flops have the design's slowest clock edges: they hang at
   the ends of leaf wires of the scheduler's gate, and sign-off's clock slew
@@ -268,6 +311,7 @@ open. What is weak or unchecked:
 | `make report-endpoints` | the worst 200 setup endpoints of a stage at SS, grouped by where they start and end (`ENDPOINT_STAGE=4_cts` by default) |
 | `make GRADE=1250 grade-design` | writes `design_1250.json` from `design.json` with the grade's clock (`check-grade-design` compares) |
 | `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1, release 1.4's ECO 2 and release 1.5's ECO 3), then the whole sign-off run and the project checks on each, three at a time (`SIGNOFF_PARALLEL`), a failing level not stopping the others; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS`, `ECO2_SIGNOFF_ARGS` and `ECO3_SIGNOFF_ARGS` go to the ECO levels alone; with `GRADE` or `ECO` set, only that level |
+| `make signoff-release` | the release run of the level's sign-off configuration (`--release`, nothing may be open) in `$(BUILD)/signoff-release`, with the grade's period in the environment as for every target |
 | `ECO=eco1` | with any target below, builds and checks release 1.3's ECO level under `build/ezhou_ldpc_eco1/` (with `GRADE=1250`, `build/ezhou_ldpc_1250_eco1/`) from the patched sources in `build/eco1/`, with `signoff/ezhou_ldpc_eco1.toml` and `design_eco1.json` |
 | `make ECO=eco1 final` | the ECO stage: patched sources, synthesis, netlist patch, patch, placement, scan, clock and routing on release 1.2's final database, repair, fill and GDS |
 | `make ECO=eco1 frozen-except`, `check-frozen-except`, `eco-design`, `check-eco-design`, `check-eco-faults`, `eco-picture` | the ECO's frozen exceptions and design description written or compared, its own checks on bad inputs, and its picture |
@@ -279,6 +323,7 @@ open. What is weak or unchecked:
 | `make ECO=eco3 compare-start`, `check-leakage-faults`, `check-clock-faults`, `clock-picture` | the GDS and SPEF compared with release 1.4's, the stage's comparisons and swap-list check on bad inputs, and the picture of the tree by threshold |
 | `make report-leakage` | standard-cell leakage at SS, TT and FF by threshold and the clock tree's share, from the power check's full-load activity (part of `make checks`) |
 | `make views` | the hand-off views under `build/ezhou_ldpc/views/` (`build/ezhou_ldpc_1250/views/` for the grade, whose LEF must equal release 1.0's), checked against the layout, with their manifest |
+| `make compare-models MODEL_BASE_DIR=DIR` | the level's timing models against those in another views folder, table by table (release 1.5's against release 1.4's in `doc/integration.rst`) |
 | `make integration-tables` | the tables of `doc/integration.rst`, written from the layout |
 | `make readme-picture` | the picture above |
 | `make equivalence`, `equivalence-placed`, `equivalence-final` | the netlists proved equal to the RTL |
