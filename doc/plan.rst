@@ -917,3 +917,237 @@ SLVT share                  release 1.4's at most                           3.63
 idle, partial load          the specification's                             15%, 40%
 LEF                         release 1.0's                                   equal
 ==========================  ==============================================  ============
+
+Spare cells and test-mode capture (release 1.6)
+-----------------------------------------------
+
+Release 1.6 turns release 1.5's routed layouts of both grades into base
+layers that a chip can be taped out with. It adds groups of spare cells,
+so that a later logic fix can be made in metal alone, and it times and
+meets hold between ``ring_clk`` and ``clk`` registers in the test mode's
+capture cycle (design review row 38). Function, RTL, bench, cases and
+design description stay release 1.3's. The stage is ECO 4 (``make
+ECO=eco4 final``, ``GRADE=1250`` too) on the grade's ECO 3 final database;
+its settings (``eco/eco4/settings.mk``) name ECO 3 as the start level and
+ECO 1 as the source of the patched RTL and of the synthesized netlist that
+is the equivalence reference. Where a figure has two values, the first is
+the 1,125 MHz grade's. The measurements below were taken with the stage's
+own survey (``eco/spare_survey.tcl``) on the sign-off command's parasitics
+of release 1.5's layouts and with its planner (``eco/spare_plan.py``) on
+release 1.5's final DEFs.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same 16 RVT cells (``eco/eco4/spares.txt``):
+
+=======  ==========================  =====  ====================================
+kind     cell                        count  use
+=======  ==========================  =====  ====================================
+inv      ``INVx1_ASAP7_75t_R``       3      inversion, select of a multiplexer
+buf      ``BUFx2_ASAP7_75t_R``       1      buffering, a delay
+nand2    ``NAND2xp5_ASAP7_75t_R``    2      any two-input function
+nor2     ``NOR2xp33_ASAP7_75t_R``    2      any two-input function
+aoi22    ``AOI22xp5_ASAP7_75t_R``    2      and-or terms
+oai22    ``OAI22xp5_ASAP7_75t_R``    2      or-and terms
+xor2     ``XOR2xp5_ASAP7_75t_R``     1      parity, compare
+mux      ``AO22x1_ASAP7_75t_R``      1      2:1 multiplexer with one ``inv``
+dff      ``DFFHQNx1_ASAP7_75t_R``    2      a new register
+=======  ==========================  =====  ====================================
+
+The flop is the kit's non-scan flop with ``QN`` only, the same family as
+the design's scan flops. A spare flop that a fix uses joins no scan chain,
+which is the normal price of a metal-only fix; the fix's plan must then
+list it for the scan check.
+
+Group points lie on a lattice of rows 18 um apart with groups 36 um apart
+in a row, every other row shifted by half a pitch, so that each point
+serves a diamond of about 18 um Manhattan radius. The planner places each
+group's cells around its point, nearest first, only in free row stretches:
+runs of fill and decap cells of the start layout, 2 um clear of every
+SRAM (the halo is 1 um), away from tap cells (which are not fill and stay
+where they are), and where no signal wire or via landing of M2 runs within
+two sites. A point that falls on an SRAM moves to the nearest free
+stretch. After the lattice, the planner measures every function cell's
+distance to the farthest member of its best group and adds a group beside
+any cell left beyond 28 um, until none is; the specification's reach is
+30 um, so 2 um are left for a later check's rounding and for cells that
+a fix adds.
+
+=====================================  ================  ================
+figure, release 1.5's layout           1,125 MHz         1,250 MHz
+=====================================  ================  ================
+fill and decap rows outside halos      13,771 um2        13,664 um2
+of those, with no M2 within two sites  7,323 um2         (stage log)
+groups (lattice and added)             78                (stage log)
+spare cells, ties not counted          1,248 (1.42%)     (stage log)
+tie cells                              785               (stage log)
+farthest cell from a complete group    27.5 um           (stage log)
+=====================================  ================  ================
+
+The share counts spares against every placed standard cell but fill,
+decap and tap cells, spares and ties included (88,101 at 1,125 MHz), so the
+specification's 1% needs about 880 spares. The lattice gives about 1.4%.
+
+Tie-off
+~~~~~~~
+
+Every spare input is tied low through a ``TIELOx1_ASAP7_75t_R``, the
+flop's ``CLK`` and ``D`` included, so that no spare toggles or floats.
+Outputs are left open: a spare output is on no net. A tie feeds at most
+10 inputs, and only inputs of cells in its own free stretch, so each tie
+net is a short M2 wire over the stretch (M1 is not a routing layer here)
+and never crosses a wire of the start layout. That costs ties: a group
+spread over several stretches needs one tie in each, about 10 a group.
+The ties are not spares and are not counted in the share. A fix that
+uses a spare cuts its input off the tie net on M2 and connects it with
+M2 and above.
+
+What a later fix can use
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next release must serve a fix of up to about 30 gates and 8 flops
+in one region of the core. With groups about 25 um apart, a circle of
+45 um around any point of the standard-cell area holds at least four
+complete groups (56 gates and 8 flops); the spare check prints the least
+number over a 5 um grid. A two-gate fix at the point farthest from any
+group (27.5 um) adds at most about 55 um of M2/M3 wire to a path,
+about 15 ps at SS through a spare ``NAND2xp5`` driving that wire; a path
+that has less slack than that must take a nearer group or a stronger
+cell. A spare flop that joins a ``clk`` leaf net adds about 0.5 fF of pin
+and up to 30 um of wire (about 6 fF) to the leaf; the leaves drive 8 to
+13 fF today, and the design review works out slew and skew for the
+worst reachable leaf.
+
+Test-mode capture: the cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the test mode the tester's one clock reaches both clock pins. The two
+trees differ in size: ``clk`` clocks 22,209 flops and the 10 SRAMs,
+``ring_clk`` 231 flops. Insertion at the registers, test-mode constraints,
+release 1.5's layouts:
+
+==============  ===================  ===================
+tree            FF, ps               SS, ps
+==============  ===================  ===================
+``clk``         150 to 202 / 150     229 to 314 / 228
+                to 203               to 305
+``ring_clk``    63 to 78 / 63 to 78  107 to 130 / 106
+                                     to 127
+==============  ===================  ===================
+
+With the hold false paths between the clocks taken out and 25 ps of
+pin-to-pin skew allowed (below), hold between the domains in the test
+mode is:
+
+==========================  =========  ==================  ==================
+direction                   endpoints  worst FF, ps        worst SS, ps
+==========================  =========  ==================  ==================
+``ring_clk`` to ``clk``     21         -110.9 / -109.1     -112.2 / (stage)
+``clk`` to ``ring_clk``     54         +96.9 / +98.2       +172.6 / (stage)
+==========================  =========  ==================  ==================
+
+The 21 endpoints are the 17 bits of ``u_ring.u_regs.entry`` (the core-side
+register that takes the FIFO's read word), the three write-pointer
+synchronizers' first stages and the acknowledge synchronizer's first
+stage. Each is a ``clk`` flop whose data comes from a ``ring_clk`` flop
+about 110 ps earlier than the ``clk`` tree's latency.
+
+Test-mode capture: the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix puts chains of ``HB4xp67_ASAP7_75t_R`` hold cells (about 40 ps
+each at FF, 130 ps at SS) on the ring-to-core crossing paths, and only on
+them. A ``D`` pin of ``u_ring.u_regs.entry`` is the wrong place: the read
+multiplexer in front of it also takes the select from ``clk`` logic, and a
+trial with the chains at the ``D`` pins broke setup on those ``clk`` paths
+by 218 ps at SS. The stage (``eco/spare_pins.tcl``) therefore takes, on
+every crossing path short of the target, the input pin nearest the
+endpoint that only ``ring_clk`` registers reach and that reaches only
+``clk`` registers, so that a delay there lengthens crossing paths alone.
+On release 1.5's layouts these are 72 pins: the two FIFO words' inputs of
+each bit's first multiplexer gate and the other two words' inputs of the
+second gate (17 bits, 68 pins), and the ``D`` pins of the four
+synchronizers' first stages, whose inverter in front also feeds ``ring_clk``
+logic. Each pin gets as many cells, placed in free stretches near it, as
+bring the worst path through it to 16 ps on the flow's estimate at FF (the
+target of 10 ps, with 6 ps for the difference to extracted wires); the
+chains total about 180 cells. Both trees, every port and every path inside
+a domain stay as they are.
+
+Pin-to-pin skew that the top level holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level must hold the test clock's arrivals at the ``clk`` and
+``ring_clk`` pins within 25 ps of each other, in both directions, at every
+corner, while one test clock drives both. The level's test-mode
+constraints (``constraints/ezhou_ldpc_shift_eco4.sdc``) drop the hold
+false paths between the clocks and model the skew as hold uncertainty
+between them of 35 ps (the clocks' own 10 ps plus 25 ps). Setup between the
+clocks stays bounded by the one-core-period maximum delay of the
+functional mode, which is far tighter than the 10 ns test clock. The
+earlier levels keep their own test-mode constraints. The integration
+notes state the requirement.
+
+The fix in the functional mode and in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The crossings keep their ``set_max_delay -ignore_clock_latency`` of one
+  core period (889 / 800 ps). Release 1.5 meets it at SS with 632 / 524 ps
+  to spare on the ring-to-core side; the chains add about 130 ps a cell at
+  SS, so about 400 ps, and the bound is still met. The stage times it.
+- The three write-pointer bits each get a chain of the same length, so
+  their arrivals at the synchronizers move together; the spread between
+  the bits is measured before and after and must stay well below one core
+  period, which is what the Gray code needs.
+- The synchronizers keep two flops in a row on one leaf; the cells sit
+  between the inverter that was already there and the first stage, so the
+  synchronizers' structure is unchanged and nothing but delay is added in
+  front of them.
+- Scan shift: the chains never cross domains (chain 15 alone is on
+  ``ring_clk``), so no shift path passes a hold cell; the scan inputs of
+  the endpoints are untouched. ``scan_en`` is untouched, so its timing at
+  every enable pin is release 1.5's.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage takes every fill and decap cell out, places spares, ties and
+hold cells exactly on free sites (no legalization, no start cell moves),
+routes the new nets and the 21 nets that the hold chains split by an
+incremental global route and the router, repairs antennas if any, and puts
+fill and decap back in every gap with the flow's list of fill cells. It
+compares the final DEF with the start's (``eco/spare_compare.py``) and
+fails on any difference outside these lists: new cells named
+``spare_g*`` or ``ring_hold_*``, new nets of those cells, the split nets'
+connections and wires, and fill and decap. Power nets, pins, outline and
+the wires of every other net must be equal.
+
+The sign-off configurations keep ports, pins, pin order, outline,
+placement, clock tree and logic against the grade's ECO 3 final layout,
+with an except list of ``spare_g*`` and ``ring_hold_*``, and the layers
+that the new wires do not reach. Goals: cells moved 0, cells removed 0,
+cells added at most 2,400 (estimate about 2,100: 1,250 spares, 790 ties,
+64 hold cells), nets rerouted at most 1,000 (estimate about 870: the
+new nets and the split nets).
+
+==========================  ==============================================  ============
+target                      derivation                                      value
+==========================  ==============================================  ============
+spares, ties not counted    the specification's                             at least 1%
+reach of a complete group   the specification's                             30 um
+tie-off, open outputs       the specification's, spare check                all
+hold at FF, both modes      the specification's, crossings timed in test    +10 ps
+setup at SS, both modes     release 1.5's targets                           +47.4 /
+                                                                            +39.4 ps
+insertion, skew at SS       the specification's                             350, 80 ps
+clock slew at TT            the sign-off command's                          60 ps
+leakage, std cells, SS      release 1.4's targets                           0.528 /
+                                                                            0.631 mW
+SLVT share                  release 1.5's at most                           2.64 /
+                                                                            3.75%
+idle, partial load          the specification's                             15%, 40%
+clock-gated flops           the specification's, with and without spares    85%
+static IR drop              the specification's                             3% a rail
+LEF                         release 1.0's                                   equal
+==========================  ==============================================  ============
