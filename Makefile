@@ -42,13 +42,14 @@ TB_DIR := $(SOURCE_DIR)/tb
 # The bench reads its cases from the level's sources
 BENCH_CASES := $(if $(ECO),+cases=$(abspath $(SOURCE_DIR))/tests/cases)
 FUNC_SDC := constraints/ezhou_ldpc_func.sdc
-SHIFT_SDC := constraints/ezhou_ldpc_shift.sdc
+# From release 1.6 a level's test mode times hold between the clocks with constraints of its own
+SHIFT_SDC := $(if $(filter spare,$(ECO_KIND)),constraints/ezhou_ldpc_shift_$(ECO).sdc,constraints/ezhou_ldpc_shift.sdc)
 LAYOUT_SDC := constraints/ezhou_ldpc_layout.sdc
 
 # A threshold ECO (leakage or clock) keeps the synthesized netlist of its source level, the
 # equivalence reference
 START_DIR := $(if $(ECO_START),build/$(BASE_LEVEL)_$(ECO_START),$(BASE_BUILD))
-SWAP_KINDS := leakage clock
+SWAP_KINDS := leakage clock spare
 SYNTH_DIR := $(if $(filter $(SWAP_KINDS),$(ECO_KIND)),build/$(BASE_LEVEL)_$(ECO_SOURCE)/synth,$(BUILD)/synth)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
@@ -126,7 +127,7 @@ endif
 # Stage reports: timing in both modes at both corners, and the clock tree at SS
 define report_stage
 	for mode in func shift; do for corner in slow fast; do \
-		ODB=$(RESULTS)/$(2).odb SDC=constraints/ezhou_ldpc_$$mode.sdc \
+		ODB=$(RESULTS)/$(2).odb SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
 			LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
 			REPORT_DIR=$(1)/$$mode-$$corner PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 			$(PNR) -exit flow/report_stage.tcl > $(1)/$$mode-$$corner.log 2>&1 \
@@ -237,6 +238,9 @@ include eco/leakage.mk
 
 else ifeq ($(ECO_KIND),clock)
 include eco/clock.mk
+
+else ifeq ($(ECO_KIND),spare)
+include eco/spare.mk
 
 else
 # Functional ECO on the base level's final layout, which must be built first. The patch is
@@ -413,10 +417,14 @@ SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 ECO2_SIGNOFF_ARGS ?=
 ECO3_SIGNOFF_ARGS ?=
+ECO4_SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS := signoff-eco3 signoff-eco3-1250 signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 signoff-eco1 signoff-eco1-1250
-.PHONY: signoff-run signoff-levels signoff-build signoff-build-1250 $(SIGNOFF_LEVELS) validate
+SIGNOFF_LEVELS := signoff-eco4 signoff-eco4-1250 signoff-eco3 signoff-eco3-1250
+SIGNOFF_ALL_LEVELS := $(SIGNOFF_LEVELS) signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 signoff-eco1 signoff-eco1-1250
+RELEASE_HASHES := eco/release_hashes.txt
+.PHONY: signoff-run signoff-levels signoff-all-levels signoff-build signoff-build-1250 signoff-all release-hashes \
+	$(SIGNOFF_ALL_LEVELS) validate
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -j 1 checks
@@ -428,18 +436,30 @@ signoff-release:
 ifeq ($(ECO)$(GRADE),)
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-1250
+	$(MAKE) --no-print-directory release-hashes
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-levels
+signoff-all:
+	$(MAKE) --no-print-directory -j 2 signoff-build signoff-build-1250
+	$(MAKE) --no-print-directory release-hashes
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-all-levels
+
+# Releases 1.2 to 1.5's final DEF and GDS against their releases' own
+release-hashes:
+	$(PYTHON) eco/release_hashes.py --list $(RELEASE_HASHES)
 signoff-build:
 	$(MAKE) --no-print-directory -j 1 final bumps
 	$(MAKE) --no-print-directory -j 1 ECO=eco1 final
 	$(MAKE) --no-print-directory -j 1 ECO=eco2 final
 	$(MAKE) --no-print-directory -j 1 ECO=eco3 final
+	$(MAKE) --no-print-directory -j 1 ECO=eco4 final
 signoff-build-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco1 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco2 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco3 final
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco4 final
 signoff-levels: $(SIGNOFF_LEVELS)
+signoff-all-levels: $(SIGNOFF_ALL_LEVELS)
 signoff-base:
 	$(MAKE) --no-print-directory -j 1 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 signoff-base-1250:
@@ -456,6 +476,10 @@ signoff-eco3:
 	$(MAKE) --no-print-directory -j 1 ECO=eco3 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO3_SIGNOFF_ARGS)"
 signoff-eco3-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco3 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO3_SIGNOFF_ARGS)"
+signoff-eco4:
+	$(MAKE) --no-print-directory -j 1 ECO=eco4 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO4_SIGNOFF_ARGS)"
+signoff-eco4-1250:
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco4 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO4_SIGNOFF_ARGS)"
 else
 signoff: final
 	$(MAKE) --no-print-directory signoff-run
@@ -476,6 +500,8 @@ ci: model-test bench formal-mutant19 ci-flow
 	$(MAKE) GRADE=1250 ECO=eco2 validate
 	$(MAKE) ECO=eco3 validate
 	$(MAKE) GRADE=1250 ECO=eco3 validate
+	$(MAKE) ECO=eco4 validate
+	$(MAKE) GRADE=1250 ECO=eco4 validate
 
 clean:
 	rm -rf $(BUILD)
