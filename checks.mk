@@ -6,7 +6,7 @@ CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 CHECK_SYNTH ?= $(NETLIST)
 # Sessions of an ECO stage that read the constraints
-ECO_SESSION_LOGS := $(if $(filter leakage clock,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/$(ECO_KIND)/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
+ECO_SESSION_LOGS := $(if $(filter leakage clock spare,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/$(ECO_KIND)/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
 SRAM_MODELS := $(abspath tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
 GATE_MODEL := $(abspath tb/models/ICGx2_ASAP7_75t_R.sv)
 TYPICAL_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -20,7 +20,8 @@ include tools/checks.mk
 PHONY_LEAKAGE := report-leakage
 .PHONY: $(PHONY_LEAKAGE)
 .PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-scan-enable report-hold report-shift-power
-checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power report-leakage
+checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power report-leakage \
+	$(if $(filter spare,$(ECO_KIND)),check-spares)
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -319,3 +320,77 @@ check-clock-faults: check-leakage-faults
 	-$(PYTHON) eco/clock_swaps.py --tree $(CLOCK_DIR)/survey/tree_start_SS.tsv --swaps $(CHECKS)/leakage-faults/rvt.tsv \
 		> $(CHECKS)/leakage-faults/rvt.log 2>&1
 	$(call expect_failure,$(CHECKS)/leakage-faults/rvt.log,^FAIL clock swaps,leaf to RVT)
+
+# Spare cell groups of the final layout against the ECO's group list
+SPARES_SPEC ?= eco/$(ECO)/spares.txt
+SPARES_LEFS := $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+.PHONY: check-spares check-spares-faults
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+		--json $(CHECKS)/spares/spares.json 2>&1 | tee $(CHECKS)/spares/spares.log
+	grep -q "^PASS spares" $(CHECKS)/spares/spares.log
+
+# The spare check on bad inputs made from the final DEF: a member renamed to a kind outside the
+# list, a spare input taken off its tie net, a spare output put on a function net, a share above
+# the layout's and a reach of 1 um. The driven output is that of a gate, not a flop, because every
+# gate of the library drives pin Y.
+SPARES_FAULTS := $(CHECKS)/spares-faults
+check-spares-faults:
+	@mkdir -p $(SPARES_FAULTS)
+	@echo "fault: spare cell renamed to a kind outside the list"
+	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_g[0-9]+_[a-z0-9]+_[0-9]+$$/ && $$2 !~ /_tie_/ { print $$2; exit }' \
+		$(FINAL_DIR)/ezhou_ldpc.def); \
+	test -n "$$spare" || { echo "FAIL spares faults: no spare cell in $(FINAL_DIR)/ezhou_ldpc.def"; exit 1; }; \
+	sed "s/\b$$spare\b/$${spare%_*_*}_unlisted_1/g" $(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/renamed.def
+	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/renamed.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+		> $(SPARES_FAULTS)/renamed.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/renamed.log,^FAIL spares: .*incomplete groups g[0-9]+,unknown kind)
+	@echo "fault: spare input taken off its tie net"
+	pin=$$(grep -oE '\( spare_g[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ \)' $(FINAL_DIR)/ezhou_ldpc.def | grep -v -m1 _tie_); \
+	test -n "$$pin" || { echo "FAIL spares faults: no tied spare input in $(FINAL_DIR)/ezhou_ldpc.def"; exit 1; }; \
+	sed "s/ $$pin//" $(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/untied.def
+	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/untied.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+		> $(SPARES_FAULTS)/untied.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/untied.log,^FAIL spares: .*spare inputs not tied,untied input)
+	@echo "fault: spare output on the first function net"
+	awk '$$1 == "-" && $$2 ~ /^spare_g[0-9]+_[a-z0-9]+_[0-9]+$$/ && $$2 !~ /_tie_/ && $$3 !~ /^DFF/ && !spare { spare = $$2 } \
+		/^NETS / { nets = 1 } \
+		nets && $$1 == "-" && $$2 !~ /^spare_/ && !done { sub(/- [^ ]+/, "& ( " spare " Y )"); done = 1 } \
+		{ print }' $(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/driven.def
+	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/driven.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+		> $(SPARES_FAULTS)/driven.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/driven.log,^FAIL spares: .*spare outputs on nets,driven output)
+	@echo "fault: share of 50%"
+	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --share 50 \
+		> $(SPARES_FAULTS)/share.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/share.log,^FAIL spares: share [0-9.]+% below 50%,share)
+	@echo "fault: reach of 1 um"
+	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --reach 1 \
+		> $(SPARES_FAULTS)/reach.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/reach.log,^FAIL spares: .*function cells beyond 1 um,reach)
+
+# The spare stage's comparison and the release hashes on bad inputs: a start cell moved in the
+# final DEF, a start net's wires changed beyond the allowance, and a final DEF of a released level
+# changed by one byte
+.PHONY: check-spare-stage-faults
+check-spare-stage-faults: check-spares-faults
+	@test "$(ECO_KIND)" = spare || { echo "check-spare-stage-faults: give a spare ECO"; exit 1; }
+	@echo "fault: start cell moved"
+	awk '!done && $$1 == "-" && $$3 ~ /^SDFH/ && $$(NF-4) ~ /^[0-9]+$$/ { $$(NF-4) += 54; done = 1 } { print }' \
+		$(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/moved.def
+	-$(PYTHON) eco/spare_compare.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(SPARES_FAULTS)/moved.def \
+		--split $(SPARE_DIR)/touched.txt --moved-nets $(SPARE_MOVED_NETS) --out $(SPARES_FAULTS)/moved.json \
+		> $(SPARES_FAULTS)/moved.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/moved.log,^FAIL spare compare,start cell moved)
+	@echo "fault: no other net's wires may move"
+	-$(PYTHON) eco/spare_compare.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(FINAL_DIR)/ezhou_ldpc.def \
+		--split $(SPARE_DIR)/touched.txt --moved-nets -1 --out $(SPARES_FAULTS)/wires.json > $(SPARES_FAULTS)/wires.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/wires.log,^FAIL spare compare,wires moved)
+	@echo "fault: released DEF changed"
+	mkdir -p $(SPARES_FAULTS)/build/ezhou_ldpc_eco3/final
+	sed '0,/^DESIGN /s/^DESIGN .*/& /' build/ezhou_ldpc_eco3/final/ezhou_ldpc.def > $(SPARES_FAULTS)/build/ezhou_ldpc_eco3/final/ezhou_ldpc.def
+	cp build/ezhou_ldpc_eco3/final/ezhou_ldpc.gds $(SPARES_FAULTS)/build/ezhou_ldpc_eco3/final/
+	grep "^ezhou_ldpc_eco3 " $(RELEASE_HASHES) > $(SPARES_FAULTS)/hashes.txt
+	-$(PYTHON) eco/release_hashes.py --list $(SPARES_FAULTS)/hashes.txt --build $(SPARES_FAULTS)/build > $(SPARES_FAULTS)/hashes.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/hashes.log,^FAIL release hashes,released DEF changed)

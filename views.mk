@@ -6,7 +6,8 @@ BASE_VIEWS_DIR ?= build/ezhou_ldpc/views
 VIEWS_WORK := $(BUILD)/views-work
 VIEWS_TIMER := sta -no_splash -exit
 VIEWS_FILES := ezhou_ldpc.gds ezhou_ldpc.lef ezhou_ldpc_SS.lib ezhou_ldpc_FF.lib ezhou_ldpc.v ezhou_ldpc.spef \
-	ezhou_ldpc_func_SS.sdc ezhou_ldpc_func_FF.sdc ezhou_ldpc_shift_SS.sdc ezhou_ldpc_shift_FF.sdc
+	ezhou_ldpc_func_SS.sdc ezhou_ldpc_func_FF.sdc ezhou_ldpc_shift_SS.sdc ezhou_ldpc_shift_FF.sdc \
+	$(if $(filter spare,$(ECO_KIND)),ezhou_ldpc_spares.tsv)
 views_libs = $$(if [ $$corner = SS ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)
 
 views: $(FINAL_DIR)/ezhou_ldpc.gds
@@ -16,7 +17,7 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 	# Write a stand-alone SDC of each mode and corner from the project SDC, read on the final layout
 	for mode in func shift; do for corner in SS FF; do \
 		LIBS="$(views_libs)" NETLISTS=$(FINAL_DIR)/ezhou_ldpc.v TOP=ezhou_ldpc SPEF=$(RESULTS)/6_final.spef \
-			SDC=constraints/ezhou_ldpc_$$mode.sdc CORNER=$$corner STANDALONE_SDC=$(VIEWS_DIR)/ezhou_ldpc_$${mode}_$$corner.sdc \
+			SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) CORNER=$$corner STANDALONE_SDC=$(VIEWS_DIR)/ezhou_ldpc_$${mode}_$$corner.sdc \
 			FIGURES=$(VIEWS_WORK)/$${mode}_$${corner}_project.tsv \
 			$(VIEWS_TIMER) -threads $(THREADS) flow/check_views.tcl > $(VIEWS_WORK)/$${mode}_$${corner}_project.log 2>&1 \
 			|| { tail -20 $(VIEWS_WORK)/$${mode}_$${corner}_project.log; exit 1; }; \
@@ -46,6 +47,8 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 	# Copy the layout, netlist and parasitics as built
 	cp $(FINAL_DIR)/ezhou_ldpc.gds $(FINAL_DIR)/ezhou_ldpc.v $(VIEWS_DIR)/
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/ezhou_ldpc.spef
+	$(if $(filter spare,$(ECO_KIND)),$(PYTHON) scripts/write_spare_list.py --def $(FINAL_DIR)/ezhou_ldpc.def \
+		--out $(VIEWS_DIR)/ezhou_ldpc_spares.tsv)
 
 	# Check the views against the layout
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --netlist $(FINAL_DIR)/ezhou_ldpc.v \
@@ -76,3 +79,9 @@ compare-models:
 		$(PYTHON) scripts/compare_models.py --old $(MODEL_BASE_DIR)/ezhou_ldpc_$$corner.lib \
 			--new $(VIEWS_DIR)/ezhou_ldpc_$$corner.lib || exit 1; \
 	done
+
+# The spare groups of a level as a table of the integration notes
+.PHONY: spare-table
+spare-table: $(FINAL_DIR)/ezhou_ldpc.gds
+	$(PYTHON) scripts/write_spare_list.py --def $(FINAL_DIR)/ezhou_ldpc.def --out $(BUILD)/spares.tsv \
+		--table doc/tables/spares_$(LEVEL).rst --title "the final layout of $(LEVEL), commit $$(git rev-parse --short HEAD)"

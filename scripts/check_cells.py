@@ -89,14 +89,21 @@ def check(arguments):
     gated_pct = 100.0 * sources["gate"] / flops
     gates = sum(1 for cell, _ in instances.values() if cell.startswith("ICG"))
 
+    # Spare flops are tied off, so the share is also given over the function's flops alone
+    spares = sum(1 for name, (cell, _) in instances.items() if is_flop(cell) and name.startswith("spare_"))
+    function_pct = 100.0 * sources["gate"] / (flops - spares)
+
     figures = {"standard_cells": standard, "lvt_cells": flavours["LVT"], "rvt_cells": flavours["RVT"],
                "slvt_cells": flavours["SLVT"], "slvt_pct": round(slvt_pct, 2), "flops": flops,
                "clock_gates": gates, "gated_flops": sources["gate"], "gated_pct": round(gated_pct, 2),
-               "ungated_by_source": dict(sources)}
+               "ungated_by_source": dict(sources), "spare_flops": spares,
+               "gated_pct_without_spares": round(function_pct, 2)}
     common.progress(f"cells: {standard} standard cells, LVT {flavours['LVT']}, RVT {flavours['RVT']}, "
                     f"SLVT {flavours['SLVT']} ({slvt_pct:.2f}%)")
     common.progress(f"cells: {flops} flops, {sources['gate']} behind {gates} clock gates ({gated_pct:.2f}%), "
                     f"ungated: " + ", ".join(f"{kind} {count}" for kind, count in sources.items() if kind != "gate"))
+    if spares:
+        common.progress(f"cells: {spares} spare flops, {function_pct:.2f}% of the other {flops - spares} flops gated")
     if arguments.out:
         out = Path(arguments.out)
         out.mkdir(parents=True, exist_ok=True)
