@@ -328,7 +328,7 @@ SPARES_LEFS := $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 check-spares:
 	@mkdir -p $(CHECKS)/spares
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
-		--json $(CHECKS)/spares/spares.json 2>&1 | tee $(CHECKS)/spares/spares.log
+		--region-flops 8 --json $(CHECKS)/spares/spares.json 2>&1 | tee $(CHECKS)/spares/spares.log
 	grep -q "^PASS spares" $(CHECKS)/spares/spares.log
 
 # The spare check on bad inputs made from the final DEF: a member renamed to a kind outside the
@@ -365,6 +365,10 @@ check-spares-faults:
 	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --share 50 \
 		> $(SPARES_FAULTS)/share.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/share.log,^FAIL spares: share [0-9.]+% below 50%,share)
+	@echo "fault: 40 spare flops asked in every region"
+	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --region-flops 40 \
+		> $(SPARES_FAULTS)/region.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/region.log,^FAIL spares: .*spare flops within 45 um,region)
 	@echo "fault: reach of 1 um"
 	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --reach 1 \
 		> $(SPARES_FAULTS)/reach.log 2>&1
@@ -394,3 +398,10 @@ check-spare-stage-faults: check-spares-faults
 	grep "^ezhou_ldpc_eco3 " $(RELEASE_HASHES) > $(SPARES_FAULTS)/hashes.txt
 	-$(PYTHON) eco/release_hashes.py --list $(SPARES_FAULTS)/hashes.txt --build $(SPARES_FAULTS)/build > $(SPARES_FAULTS)/hashes.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/hashes.log,^FAIL release hashes,released DEF changed)
+	@echo "fault: spare flop driving a net"
+	awk '!done && /^ DFFHQN/ { flop = 1 } flop && !done && /\.D\(/ { sub(/\)\);$$/, "), .QN(" "spare_fault_net" "));"); done = 1 } { print }' \
+		$(CHECK_NETLIST) > $(SPARES_FAULTS)/spare_flop_used.v
+	grep -q "spare_fault_net" $(SPARES_FAULTS)/spare_flop_used.v || { echo "FAIL spares faults: no spare flop in $(CHECK_NETLIST)"; exit 1; }
+	-$(PYTHON) scripts/check_scan.py prepare --netlist $(SPARES_FAULTS)/spare_flop_used.v --chains $(CHECK_CHAINS) \
+		$(foreach model,$(SRAM_MODELS),--model $(model)) --out $(SPARES_FAULTS)/scan > $(SPARES_FAULTS)/spare_flop_used.log 2>&1
+	$(call expect_failure,$(SPARES_FAULTS)/spare_flop_used.log,non-scan flops drive a net outside every chain,spare flop used)

@@ -20,8 +20,16 @@ the survey of release 1.4's trees before the stage was built; the reviewer
 replayed the swap and the undo rule on release 1.4's layouts in timing
 sessions of their own, read the constraints and the hand-off views' logs,
 and timed one grade with the sign-off command's parasitics of the same
-wires. A change to the architecture is reviewed in
-the same way and gets its own row.
+wires. Rows 41 to 51 come from the review of the spare cell and test-mode
+capture plan (release 1.6) by a reviewer who had no part in it, made on the
+plan, the stage's scripts and a development trial of the stage at 1,125
+MHz while the stage was being built; the reviewer timed the trial's routed
+layout with an extraction of their own (within 2.2 ps of the sign-off
+command's parasitics on the crossings at FF), read the Liberty files, and
+ran the spare check on the trial. Tap spacing, edge rules and static drop,
+LVS, antenna and equivalence with the spare flops, leakage and the power
+ratios were left to sign-off and the project checks. A change to the
+architecture is reviewed in the same way and gets its own row.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +421,110 @@ the same way and gets its own row.
      - low
      - Figures corrected; leaves are found by the tree walk, never by name.
      - ``eco/clock_swaps.py`` in the stage
+   * - 41
+     - The plan's counts and goal ceilings were those of a first trial, and the
+       stage's own comparison failed: the router changed the wires of nets
+       that the plan never lists.
+     - In a development run with 182 hold cells on 72 pins, 2,267 cells were
+       added (ceiling 2,400), 75 start nets were rerouted, and the wires of
+       ``_027829_``, ``net4407`` and ``net8227`` changed beside the new
+       chains.
+     - high
+     - The plan gives the stage's figures of both grades and ceilings from
+       them. The stage lists every other net whose wires the router moves and
+       allows at most 10, with their pins unchanged. Every other net's wires
+       unchanged is not met and stays an open item (Frozen items and goals).
+     - the stage's comparison (``eco/spare_compare.py``) and its bad inputs;
+       sign-off's frozen and goals
+   * - 42
+     - The sign-off configurations kept V5 to M9 frozen, but the split nets
+       are routed on M2 to M7.
+     - In the development run 64 new or rerouted nets carry M6 wires and
+       vias and 7 carry M7 (``_001199_``, ``_001220_``).
+     - high
+     - Only V7, M8, V8 and M9 are kept, which carry the power grid alone; the
+       reason says so.
+     - sign-off's frozen item at both grades
+   * - 43
+     - At 1,250 MHz the planner never ended, and then missed the planned reach
+       of 28 um.
+     - 105 groups were added beside ``_108099_``, which stayed at 30.0 um;
+       with the loop stopped, ``_121365_`` stays 29.6 um from its nearest
+       complete group.
+     - high
+     - A group that finds no room beside its cell ends the loop with a line
+       in the log; repair groups take each member's place from the cell
+       rather than from the first member. The figures of both grades are in
+       the plan. The spare check judges the reach of 30 um.
+     - ``make GRADE=1250 ECO=eco4 check-spares``
+   * - 44
+     - A two-gate fix at the farthest point was said to add about 15 ps.
+     - From the SS Liberty and the kit's M2 resistance and capacitance, a
+       ``NAND2xp5`` driving 55 um of M2 adds about 97 ps; out and back from
+       27.5 um adds about 100 ps, plus 13 ps of the wire's own delay. The
+       1,250 MHz grade's worst setup at sign-off is +43.4 ps.
+     - high
+     - The plan gives about 100 ps and says that a fix near paths with less
+       slack takes a nearer group or a buffered wire.
+     - the calculation above; a later fix's plan times its own wires
+   * - 45
+     - The chains were sized to 16 ps on the flow's estimate, leaving 6 ps
+       for extraction.
+     - The development run's final check read +9.0 ps at
+       ``u_ring.u_regs.entry[4]`` at FF in the test mode; the estimate was
+       7 to 9 ps high on some pins at both grades.
+     - high
+     - The chains are sized to 32 ps on the estimate: a target of 24 ps still
+       read +9.8 ps at 1,250 MHz, 14 ps below the estimate. The stage's
+       final check fails below 10 ps on the sign-off command's parasitics.
+     - the stage's final FF check; sign-off hold in the test mode
+   * - 46
+     - The plan said every 45 um region holds at least four complete groups.
+     - Near the core's south-west corner only 2 groups (1,125 MHz) and 1
+       group (1,250 MHz) lie within 45 um: 28 or 14 gates and 4 or 2 flops.
+     - medium
+     - The planner adds groups until every point of the rows has four
+       complete groups (56 gates, 8 flops) within 45 um, and the spare check
+       fails below 8 flops.
+     - ``make ECO=eco4 check-spares``, its bad input
+   * - 47
+     - The leaves' load was given as 8 to 13 fF.
+     - On the sign-off parasitics at TT the 843 leaves carry 2.2 to 40.4 fF
+       (median 15.8) and up to 60 sinks. The worst leaf in reach of a spare
+       flop, ``clknet_leaf_8__023290_`` (57 sinks, 40.3 fF, 52.4 ps at TT),
+       would reach about 58 to 59 ps of sink slew with 30 um of new wire.
+     - low
+     - Figures corrected. A spare flop that joins a ``clk`` leaf must lie
+       within 10 um of the leaf's wires, or the fix rebuffers the leaf.
+     - none; a rule for the next release's fix
+   * - 48
+     - A spare flop that a fix uses cannot fail the scan check, which counts
+       only scan flops.
+     - ``scripts/check_scan.py`` compares the ``SDF`` flops with the chain
+       list and ignores ``DFFHQNx1``.
+     - low
+     - The scan check fails on any non-scan flop that drives a net, so a fix
+       that uses a spare flop must list it.
+     - ``make ECO=eco4 check-spare-stage-faults`` (a spare flop driving a net)
+   * - 49
+     - The chains' cost to the crossings' maximum delay was an estimate.
+     - In the functional mode at SS the ring-to-core slack falls from 629.3 to
+       199.1 ps in the development run, about 430 ps.
+     - low
+     - The plan gives the measured figures of both grades.
+     - the stage's SS sessions; sign-off's path delay check
+   * - 50
+     - The share of 1%, the reach of 30 um and the tie-off rule were called
+       the specification's.
+     - The requirements give none of them.
+     - low
+     - They are release 1.6's targets and are named so.
+     - the spare check
+   * - 51
+     - The plan said ``scan_en``'s timing is release 1.5's.
+     - ``scan_en`` counts from the ``clk`` arrival, so at the ``ring_clk``
+       enable pins its hold now carries the 35 ps between the clocks; it
+       reads +232.7 ps.
+     - low
+     - The plan says so.
+     - ``make ECO=eco4 report-scan-enable``

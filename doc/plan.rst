@@ -1006,18 +1006,30 @@ M2 and above.
 What a later fix can use
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The next release must serve a fix of up to about 30 gates and 8 flops
-in one region of the core. With groups about 25 um apart, a circle of
-45 um around any point of the standard-cell area holds at least four
-complete groups (56 gates and 8 flops); the spare check prints the least
-number over a 5 um grid. A two-gate fix at the point farthest from any
-group (27.5 um) adds at most about 55 um of M2/M3 wire to a path,
-about 15 ps at SS through a spare ``NAND2xp5`` driving that wire; a path
-that has less slack than that must take a nearer group or a stronger
-cell. A spare flop that joins a ``clk`` leaf net adds about 0.5 fF of pin
-and up to 30 um of wire (about 6 fF) to the leaf; the leaves drive 8 to
-13 fF today, and the design review works out slew and skew for the
-worst reachable leaf.
+The next release must serve a fix of up to about 30 gates and 8 flops in
+one region of the core. The planner therefore adds groups, after the
+lattice, until every point of the rows (on a 5 um grid, SRAMs left out)
+has at least four complete groups within 45 um, that is 56 gates and 8
+flops; the lattice alone left only one or two near the core's corners.
+The spare check fails a layout with fewer than 8 spare flops in any such
+region.
+
+A fix far from its group pays in wire. A spare ``NAND2xp5`` driving 55 um
+of M2 at SS adds about 97 ps against a short net, so a two-gate fix at the
+farthest cell (about 28 um from its group, out and back) adds about 100 ps
+to its path, where the 1,250 MHz grade's worst setup slack is about 43 ps.
+A fix on or near a critical path must therefore take the nearest group, a
+stronger cell or a buffered wire, and its plan must time its own wires.
+
+A spare flop that joins a ``clk`` leaf net adds about 0.5 fF of pin and
+its wire to the leaf. The leaves carry 2.2 to 40.4 fF at TT today (median
+15.8 fF) and up to 60 sinks, and the most loaded leaf within reach of a
+spare flop already reaches 52.4 ps of slew at TT, against the sign-off
+limit of 60 ps. A spare flop that joins a leaf must therefore lie within
+10 um of the leaf's wires (about 2 fF), which adds about 2 ps of slew and
+1 ps of insertion to the leaf's sinks; otherwise the fix rebuffers the
+leaf. Every region holds two or more spare flops, and the nearest is
+usually within a few um of a leaf's wire.
 
 Test-mode capture: the cause
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1106,8 +1118,13 @@ The fix in the functional mode and in shift
   front of them.
 - Scan shift: the chains never cross domains (chain 15 alone is on
   ``ring_clk``), so no shift path passes a hold cell; the scan inputs of
-  the endpoints are untouched. ``scan_en`` is untouched, so its timing at
-  every enable pin is release 1.5's.
+  the endpoints are untouched. ``scan_en`` and its tree are untouched.
+  Its budget counts from the ``clk`` arrival, so at the ``ring_clk``
+  flops and clock gate its hold check now carries the 35 ps of uncertainty
+  between the clocks; it still has more than 200 ps.
+- The spare flops are ``DFFHQNx1`` and join no chain. The scan check
+  counts the scan flops against the chain list and fails on any non-scan
+  flop that drives a net, so a fix that uses a spare flop must list it.
 
 Frozen items and goals
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1134,9 +1151,10 @@ new nets and the split nets).
 ==========================  ==============================================  ============
 target                      derivation                                      value
 ==========================  ==============================================  ============
-spares, ties not counted    the specification's                             at least 1%
-reach of a complete group   the specification's                             30 um
-tie-off, open outputs       the specification's, spare check                all
+spares, ties not counted    release 1.6's                                   at least 1%
+reach of a complete group   release 1.6's                                   30 um
+spare flops in 45 um        a later fix of 8 flops, spare check             8
+tie-off, open outputs       release 1.6's, spare check                      all
 hold at FF, both modes      the specification's, crossings timed in test    +10 ps
 setup at SS, both modes     release 1.5's targets                           +47.4 /
                                                                             +39.4 ps

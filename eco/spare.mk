@@ -34,6 +34,7 @@ $(SPARE_DIR)/inputs.sha: start-final FORCE
 	$(call signature,$(START_DIR)/final/ezhou_ldpc.def $(START_RESULTS)/6_final.odb $(FUNC_SDC) $(TEST_SDC) $(SPARE_SCRIPTS) \
 		$(SPARE_SPEC) $(SPARE_INPUTS) eco/$(ECO)/settings.mk signoff/$(START_LEVEL).toml,\
 		pitch $(SPARE_PITCH_X) $(SPARE_PITCH_Y) reach $(SPARE_REACH) $(SPARE_PLANNED_REACH) fanout $(SPARE_TIE_FANOUT) \
+		region $(SPARE_REGION) $(SPARE_REGION_GROUPS) \
 		hold $(HOLD_CELL) $(HOLD_TARGET_PS) $(HOLD_SPOTS) layers $(ROUTING_LAYERS) moved $(SPARE_MOVED_NETS))
 
 # The sign-off command's parasitics of the start layout
@@ -61,6 +62,7 @@ $(SPARE_DIR)/2_route.odb: $(SPARE_DIR)/inputs.sha $(START_PARASITICS)/FF.spef
 	$(PYTHON) eco/spare_plan.py --def $(START_DIR)/final/ezhou_ldpc.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 		--spec $(SPARE_SPEC) --inputs $(SPARE_INPUTS) --pitch-x $(SPARE_PITCH_X) --pitch-y $(SPARE_PITCH_Y) \
 		--reach $(SPARE_REACH) --planned-reach $(SPARE_PLANNED_REACH) --tie-fanout $(SPARE_TIE_FANOUT) --clear-layer M2 \
+		--region $(SPARE_REGION) --region-groups $(SPARE_REGION_GROUPS) \
 		--endpoints $(SPARE_DIR)/endpoints.tsv --hold-cell $(HOLD_CELL) --hold-spots $(HOLD_SPOTS) \
 		--out $(SPARE_DIR)/plan.tsv > $(SPARE_DIR)/plan.log || { cat $(SPARE_DIR)/plan.log; exit 1; }
 	cat $(SPARE_DIR)/plan.log

@@ -217,6 +217,8 @@ def main():
     parser.add_argument("--tie-fanout", type=int, default=10)
     parser.add_argument("--reach", type=float, default=30.0)
     parser.add_argument("--planned-reach", type=float, default=28.0)
+    parser.add_argument("--region", type=float, default=45.0, help="radius of a fix's region")
+    parser.add_argument("--region-groups", type=int, default=4, help="complete groups every region must hold")
     parser.add_argument("--endpoints", help="hold fix endpoints: index instance")
     parser.add_argument("--hold-cell", default="HB4xp67_ASAP7_75t_R")
     parser.add_argument("--hold-spots", type=int, default=8)
@@ -332,9 +334,41 @@ def main():
             print(f"spare plan: the group beside {worst[1]} found no room near it, the cell stays {worst[0] / dbu:.1f} um away")
             break
 
+    # Add groups where a point of the rows has fewer complete groups in its region than asked
+    blocks = []
+    for name, master, status, x, y, orient in design["components"]:
+        if classes.get(master, "").startswith("BLOCK"):
+            width, height = sizes[master]
+            blocks.append((x, y, x + round(width * dbu), y + round(height * dbu)))
+    grid = [(x, y) for x in range(left, right + 1, 5 * dbu) for y in range(bottom, top + 1, 5 * dbu)
+            if not any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in blocks)]
+
+    def fewest():
+        bounds = []
+        for group, placed, group_ties in groups:
+            centres = [(x + round(sizes[master][0] * dbu) / 2, y + 135) for name, master, x, y, orient in placed]
+            bounds.append([max(-sx * cx - sy * cy for cx, cy in centres) for sx, sy in signs])
+        region = args.region * dbu
+        return min((sum(1 for bound in bounds if max(sx * x + sy * y + far for (sx, sy), far in zip(signs, bound)) <= region), x, y)
+                   for x, y in grid)
+
+    least = fewest()
+    while least[0] < args.region_groups:
+        print(f"spare plan: {least[0]} complete groups within {args.region} um of ({least[1] / dbu:.1f}, {least[2] / dbu:.1f}) um, "
+              f"group added there")
+        make_group(least[1], least[2], anchored=False)
+        before = least
+        least = fewest()
+        if least[0] <= before[0] and least[1:] == before[1:]:
+            print(f"spare plan: the group found no room near ({least[1] / dbu:.1f}, {least[2] / dbu:.1f}) um")
+            break
+    worst, beyond = reach()
+
     share = 100.0 * len(cells) / (len(function) + len(cells) + len(ties))
     print(f"spare plan: {len(groups)} groups of {len(members)} cells, {len(cells)} spares and {len(ties)} ties, "
           f"{share:.2f}% of {len(function) + len(cells) + len(ties)} placed standard cells")
+    print(f"spare plan: fewest complete groups within {args.region} um of a point of the rows {least[0]}, "
+          f"at ({least[1] / dbu:.1f}, {least[2] / dbu:.1f}) um")
     print(f"spare plan: farthest function cell {worst[1]} is {worst[0] / dbu:.1f} um from every member of {worst[2]}, "
           f"{beyond} cells beyond {args.reach} um")
 

@@ -144,6 +144,13 @@ def prepare(arguments):
     common.progress(f"scan: {scan_flops} scan flops in the netlist, {listed} in the chain list")
     if scan_flops != listed:
         raise common.CheckError(f"the chain list holds {listed} flops and the netlist {scan_flops}")
+
+    # A non-scan flop may stand only as an unused spare: one that drives a net is outside every chain
+    plain = {name: pins for name, (cell, pins) in instances.items() if cell.startswith("DFF")}
+    driving = sorted(name for name, pins in plain.items() if any(pins.get(pin, "").strip() for pin in ("Q", "QN")))
+    common.progress(f"scan: {len(plain)} non-scan flops, {len(driving)} of them driving a net")
+    if driving:
+        raise common.CheckError(f"{len(driving)} non-scan flops drive a net outside every chain, such as {driving[0]}")
     cells = common.liberty_cells(common.corner_libraries("TT"))
     standard = {cell for cell in common.used_cells(instances) if not cell.startswith("fakeram")}
     common.write_cell_models(cells, standard, out / "cells.v")

@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0)
     parser.add_argument("--share", type=float, default=1.0)
     parser.add_argument("--tie-fanout", type=int, default=10)
+    parser.add_argument("--region-flops", type=int, default=0, help="spare flops that every 45 um region must hold")
     parser.add_argument("--json")
     arguments = parser.parse_args()
     start = time.time()
@@ -315,6 +316,9 @@ def main():
     if survey:
         common.progress(f"spares: fewest complete groups within {SURVEY_REACH_UM:g} um of a point {survey[0]}, at "
                         f"({survey[1]:.1f}, {survey[2]:.1f}) um, so {survey[0] * gates} gates and {survey[0] * flops} flops")
+    if arguments.region_flops and (survey is None or survey[0] * flops < arguments.region_flops):
+        misses.append(f"{survey[0] * flops if survey else 0} spare flops within {SURVEY_REACH_UM:g} um of "
+                      f"({survey[1]:.1f}, {survey[2]:.1f}) um, at least {arguments.region_flops} asked")
 
     # Write the figures
     figures = {"def": arguments.def_file, "standard_cells": standard, "spares": placed, "ties": len(ties),

@@ -17,7 +17,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2400
+max = 2800
 
 [[goal]]
 figure = "cells_removed"
@@ -25,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 1400
 
 [[mode]]
 name = "func"

@@ -14,11 +14,16 @@ SPARE_REACH := 30
 SPARE_PLANNED_REACH := 28
 SPARE_TIE_FANOUT := 10
 
+# A later fix of up to 30 gates and 8 flops must find them within 45 um: four complete groups
+# (56 gates, 8 flops) around every point of the rows, with groups added where fewer are
+SPARE_REGION := 45
+SPARE_REGION_GROUPS := 4
+
 # Hold cells on the ring-to-core crossings, at pins that only crossing paths pass, sized on
-# estimated wires to 14 ps above the specification's 10 ps at FF under the 25 ps pin-to-pin skew of
+# estimated wires to 22 ps above the specification's 10 ps at FF under the 25 ps pin-to-pin skew of
 # the test-mode constraints, with room for up to six cells a pin
 HOLD_CELL := HB4xp67_ASAP7_75t_R
-HOLD_TARGET_PS := 24
+HOLD_TARGET_PS := 32
 HOLD_SPOTS := 6
 
 # Bounds on the sign-off command's parasitics of the final layout: the grade's setup target and
