@@ -44,5 +44,5 @@ sdc = ["constraints/ezhou_ldpc_shift_eco4.sdc"]
 start = "build/ezhou_ldpc_eco3/final/ezhou_ldpc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_g*", "ring_hold_*"]
-reason = "spare groups, their tie cells and the hold cells of the ring-to-core crossings are placed in free rows of release 1.5's routed layout; the spares and ties drive no function net, the hold cells are buffers on the crossing nets, and the new and rerouted wires stay on M1 to M7, so every start cell keeps its place and V7 to M9, which carry only the power grid, stay as they were"
+except = ["spare_g*"]
+reason = "spare groups, their tie cells and the hold cells of the ring-to-core crossings are placed in free rows of release 1.5's routed layout; the spares and ties drive no function net and are the only exceptions, since the spare flops count as new registers and clock tree sinks; the hold cells are buffers on the crossing nets, which logic and clock_tree allow, and the new and rerouted wires stay on M1 to M7, so every start cell keeps its place and V7 to M9, which carry only the power grid, stay as they were"
