@@ -389,7 +389,7 @@ check-spare-stage-faults: check-spares-faults
 	$(call expect_failure,$(SPARES_FAULTS)/moved.log,^FAIL spare compare,start cell moved)
 	@echo "fault: no other net's wires may move"
 	-$(PYTHON) eco/spare_compare.py --start $(START_DIR)/final/ezhou_ldpc.def --final $(FINAL_DIR)/ezhou_ldpc.def \
-		--split $(SPARE_DIR)/touched.txt --moved-nets -1 --out $(SPARES_FAULTS)/wires.json > $(SPARES_FAULTS)/wires.log 2>&1
+		--split $(SPARE_DIR)/touched.txt --moved-nets 0 --out $(SPARES_FAULTS)/wires.json > $(SPARES_FAULTS)/wires.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/wires.log,^FAIL spare compare,wires moved)
 	@echo "fault: released DEF changed"
 	mkdir -p $(SPARES_FAULTS)/build/ezhou_ldpc_eco3/final

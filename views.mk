@@ -85,3 +85,10 @@ compare-models:
 spare-table: $(FINAL_DIR)/ezhou_ldpc.gds
 	$(PYTHON) scripts/write_spare_list.py --def $(FINAL_DIR)/ezhou_ldpc.def --out $(BUILD)/spares.tsv \
 		--table doc/tables/spares_$(LEVEL).rst --title "the final layout of $(LEVEL), commit $$(git rev-parse --short HEAD)"
+
+# The spare groups and hold cells on the layout
+.PHONY: spare-picture
+spare-picture: $(FINAL_DIR)/ezhou_ldpc.gds
+	mkdir -p doc/images
+	$(PYTHON) eco/picture_spare.py --def $(FINAL_DIR)/ezhou_ldpc.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		--width 900 --out doc/images/$(LEVEL)_spares.png

@@ -336,6 +336,75 @@ RVT. The stage's last sessions measure insertion and skew at SS on the
 sign-off command's parasitics and fail past 345 and 75 ps
 (``eco/clock_survey.tcl``).
 
+Spare cells
+-----------
+
+With ``ECO=eco4`` every check reads release 1.6's level under
+``build/ezhou_ldpc_eco4/`` (``build/ezhou_ldpc_1250_eco4/`` with
+``GRADE=1250``), with release 1.3's patched sources and ECO 1's chain list,
+and the test mode's checks read the level's own constraints
+(``constraints/ezhou_ldpc_shift_eco4.sdc``). ``make checks`` adds the spare
+check on this level:
+
+    make ECO=eco4 check-spares
+
+``scripts/check_spares.py`` reads the final DEF, the cell LEFs and the
+group list (``eco/eco4/spares.txt``) and fails on any of these:
+
+- spares, ties not counted, below 1% of the placed standard cells (fill,
+  decap and tap cells left out, spares and ties counted);
+- a group that lacks a kind, holds a wrong count or cell, or has a member
+  that is not placed;
+- a function cell (the hold cells included) farther than 30 um, Manhattan,
+  from every member of each complete group;
+- a spare input that is not on a tie net, a tie net with any pin but its
+  tie and spare inputs, or a tie with more than 10 loads;
+- a spare output on any net;
+- a spare or tie that is not RVT;
+- fewer than 8 spare flops within 45 um of some point of the rows (a 5 um
+  grid, SRAMs left out).
+
+The clock gating check gives the share of gated flops with the spare flops
+(which it counts as ungated) and without them, and judges the first. The
+scan check counts the scan flops against the chain list, as before, and
+fails on any non-scan flop that drives a net.
+
+The stage checks its own result. ``eco/spare_compare.py`` compares the
+final DEF with ECO 3's final DEF and fails on a start cell moved, changed or
+removed, on a new cell or net that is not a spare, tie or hold cell or one
+of their nets, on a changed connection of any net but the 72 that the hold
+chains split, on changed power nets, pins or outline, and on more than 10
+other nets whose wires the router moved. The stage's last sessions time
+every crossing in both modes at SS, TT and FF on the sign-off command's
+parasitics and fail below 10 ps of hold at FF or below the grade's setup
+target at SS.
+
+``make ECO=eco4 check-spare-stage-faults`` runs the spare check, the
+comparison, the release hashes and the scan check on bad inputs made from
+the final layout; at both grades every one failed as below.
+
+=================================  ============================================
+bad input                          failure
+=================================  ============================================
+a spare renamed to a kind outside  incomplete group
+the list
+a spare input taken off its tie    1 spare input not tied
+net
+a spare output put on a function   1 spare output on a net
+net
+a share of 50% asked               share 1.68% / 1.60% below 50%
+40 spare flops asked in every      8 spare flops within 45 um of (1.5, 1.1) um
+region
+a reach of 1 um                    86,268 / 86,865 function cells beyond 1 um
+a start cell moved by one site     spare compare fails on the moved cell
+no other net's wires allowed to    spare compare fails on the 4 / 5 nets that
+move                               the router moved
+release 1.5's DEF changed by one   release hashes fail on that DEF
+byte
+a spare flop's output on a net     non-scan flop drives a net outside every
+                                   chain
+=================================  ============================================
+
 Bad inputs
 ----------
 

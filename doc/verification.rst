@@ -551,6 +551,35 @@ with the SRAM pins. Hold in the shift mode's capture cycle between
 ``ring_clk`` and ``clk`` registers is not timed anywhere (design review,
 row 38), and no simulation covers it.
 
+Release 1.6: spare cells and test-mode capture
+----------------------------------------------
+
+Release 1.6 changes no function. Its layouts are release 1.5's with groups
+of spare cells and their tie cells in free rows, and with hold cells on the
+ring-to-core crossings, so RTL, bench, cases and design description stay
+release 1.3's. The new configurations (``signoff/ezhou_ldpc_eco4.toml``,
+``signoff/ezhou_ldpc_1250_eco4.toml``) run the same bench runs, coverage,
+mutants, gate-level runs and equivalence with release 1.3's synthesized
+netlist as release 1.5's, and their test mode reads the level's own
+constraints (``constraints/ezhou_ldpc_shift_eco4.sdc``), which time hold
+between the clocks.
+
+The spare cells drive nothing, so no simulation can see them. The
+equivalence of the final netlist with release 1.3's synthesized netlist
+(``make ECO=eco4 equivalence-final``, registers free) shows that they and
+the hold cells change no output. The project's spare check judges their
+count, groups, reach, tie-off and open outputs on the final DEF, and the
+scan check fails on any non-scan flop that drives a net (``doc/checks.rst``,
+Spare cells).
+
+The hold cells add only delay, which the zero-delay gate-level runs do not
+see. What stands for them is sign-off's timing of both modes at SS, TT and
+FF, the stage's own timing of every crossing in both directions on the
+sign-off command's parasitics, and its comparison of the final DEF with the
+start's. A tester's capture cycle across the clocks is covered by the
+test-mode constraints and the top level's pin-to-pin skew of 25 ps, not by a
+simulation.
+
 Not covered
 -----------
 

@@ -97,8 +97,7 @@ def main():
           f"fill and decap {spacers_removed} taken out and {spacers_added} put in")
 
     # Nets: only new nets and split nets may differ
-    rerouted, reconnected, new_nets = [], [], []
-    moved = []
+    rerouted, reconnected, new_nets, moved_nets = [], [], [], []
     for name, text in start["NETS"].items():
         if name not in final["NETS"]:
             faults.append(f"start net removed: {name}")
@@ -111,7 +110,7 @@ def main():
         if routing(text) != routing(after):
             rerouted.append(name)
             if name not in split:
-                moved.append(name)
+                moved_nets.append(name)
     for name in final["NETS"]:
         if name not in start["NETS"]:
             new_nets.append(name)
@@ -120,10 +119,10 @@ def main():
     print(f"spare compare: {len(new_nets)} nets added, {len(reconnected)} reconnected, {len(rerouted)} start nets rerouted")
 
     # The router may move a few other nets' wires beside the new ones; their pins stay as they were
-    for name in moved:
+    for name in moved_nets:
         print(f"spare compare: wires of {name} moved by the router")
-    if len(moved) > args.moved_nets:
-        faults.append(f"{len(moved)} other nets' wires moved, at most {args.moved_nets} allowed")
+    if len(moved_nets) > args.moved_nets:
+        faults.append(f"{len(moved_nets)} other nets' wires moved, at most {args.moved_nets} allowed")
 
     # Power, pins, outline and metal fill: unchanged
     for section in ("SPECIALNETS", "PINS", "HEAD", "FILLS"):
@@ -136,14 +135,14 @@ def main():
     with open(args.out, "w") as out:
         json.dump({"cells_added": len(added), "cells_removed": len(removed), "cells_moved": len(moved),
                    "spacers_removed": spacers_removed, "spacers_added": spacers_added, "nets_added": len(new_nets),
-                   "nets_reconnected": sorted(reconnected), "nets_rerouted": sorted(rerouted), "nets_moved": sorted(moved), "faults": faults}, out, indent=1)
+                   "nets_reconnected": sorted(reconnected), "nets_rerouted": sorted(rerouted), "nets_moved": sorted(moved_nets), "faults": faults}, out, indent=1)
     for fault in faults[:20]:
         print(f"spare compare: {fault}")
     if faults:
         print(f"FAIL spare compare: {len(faults)} differences outside the plan's lists")
         sys.exit(1)
     print(f"PASS spare compare: every difference is a spare, a tie, a hold cell, their nets, a split net, fill "
-          f"or one of {len(moved)} nets whose wires the router moved")
+          f"or one of {len(moved_nets)} nets whose wires the router moved")
 
 
 if __name__ == "__main__":
