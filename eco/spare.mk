@@ -35,7 +35,7 @@ $(SPARE_DIR)/inputs.sha: start-final FORCE
 		$(SPARE_SPEC) $(SPARE_INPUTS) eco/$(ECO)/settings.mk signoff/$(START_LEVEL).toml,\
 		pitch $(SPARE_PITCH_X) $(SPARE_PITCH_Y) reach $(SPARE_REACH) $(SPARE_PLANNED_REACH) fanout $(SPARE_TIE_FANOUT) \
 		region $(SPARE_REGION) $(SPARE_REGION_GROUPS) \
-		hold $(HOLD_CELL) $(HOLD_TARGET_PS) $(HOLD_SPOTS) layers $(ROUTING_LAYERS) moved $(SPARE_MOVED_NETS))
+		hold $(HOLD_CELL) $(HOLD_TARGET_PS) $(HOLD_SPOTS) $(HOLD_REACH) layers $(ROUTING_LAYERS) moved $(SPARE_MOVED_NETS))
 
 # The sign-off command's parasitics of the start layout
 $(SPARE_DIR)/start.sha: start-final FORCE
@@ -63,7 +63,7 @@ $(SPARE_DIR)/2_route.odb: $(SPARE_DIR)/inputs.sha $(START_PARASITICS)/FF.spef
 		--spec $(SPARE_SPEC) --inputs $(SPARE_INPUTS) --pitch-x $(SPARE_PITCH_X) --pitch-y $(SPARE_PITCH_Y) \
 		--reach $(SPARE_REACH) --planned-reach $(SPARE_PLANNED_REACH) --tie-fanout $(SPARE_TIE_FANOUT) --clear-layer M2 \
 		--region $(SPARE_REGION) --region-groups $(SPARE_REGION_GROUPS) \
-		--endpoints $(SPARE_DIR)/endpoints.tsv --hold-cell $(HOLD_CELL) --hold-spots $(HOLD_SPOTS) \
+		--endpoints $(SPARE_DIR)/endpoints.tsv --hold-cell $(HOLD_CELL) --hold-spots $(HOLD_SPOTS) --hold-reach $(HOLD_REACH) \
 		--out $(SPARE_DIR)/plan.tsv > $(SPARE_DIR)/plan.log || { cat $(SPARE_DIR)/plan.log; exit 1; }
 	cat $(SPARE_DIR)/plan.log
 	LIBS="$(FAST_LIBS)" ODB=$(START_RESULTS)/6_final.odb SDC=$(TEST_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TARGET_PS=$(HOLD_TARGET_PS) \
@@ -103,7 +103,7 @@ $(FINAL_DIR)/ezhou_ldpc.gds: $(FINAL_DIR)/inputs.sha
 		|| { rm -f $@; tail -20 $(SPARE_DIR)/4_parasitics.log; exit 1; }
 	for corner in SS TT FF; do \
 		test -s $(FINAL_PARASITICS)/$$corner.spef || { echo "spare: no final $$corner parasitics"; exit 1; }; \
-		setup=$$(test $$corner = SS && echo SETUP_BOUND_PS=$(SPARE_SETUP_PS)); hold=$$(test $$corner = FF && echo HOLD_BOUND_PS=$(SPARE_HOLD_PS)); \
+		setup=$$(test $$corner = SS && echo SETUP_BOUND_PS=$(SPARE_SETUP_PS) ELECTRICAL=1); hold=$$(test $$corner = FF && echo HOLD_BOUND_PS=$(SPARE_HOLD_PS)); \
 		$(call spare_survey,$(RESULTS)/6_final.odb,$(FINAL_PARASITICS),final-func,$(FUNC_SDC),$$corner,$$setup $$hold) || exit 1; \
 		$(call spare_survey,$(RESULTS)/6_final.odb,$(FINAL_PARASITICS),final-test,$(TEST_SDC),$$corner,TIMED_CROSSINGS=1 $$hold) || exit 1; \
 	done || { rm -f $@; exit 1; }

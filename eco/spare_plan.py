@@ -114,9 +114,10 @@ def layer_shapes(entry, layers):
 
 
 # Free row stretches: runs of fill and decap, clipped off blockages and macro halos
-def free_runs(design, sizes, classes, halo):
+def free_runs(design, sizes, classes, halo, clear=True, taken=()):
     dbu = design["dbu"]
-    keepouts = [(x1 - 108, y1 - 20, x2 + 108, y2 + 20) for x1, y1, x2, y2 in design.get("shapes", [])]
+    keepouts = [(x1 - 108, y1 - 20, x2 + 108, y2 + 20) for x1, y1, x2, y2 in design.get("shapes", [])] if clear else []
+    keepouts += list(taken)
     for name, master, status, x, y, orient in design["components"]:
         if classes.get(master, "").startswith("BLOCK"):
             width, height = sizes[master]
@@ -222,6 +223,7 @@ def main():
     parser.add_argument("--endpoints", help="hold fix endpoints: index instance")
     parser.add_argument("--hold-cell", default="HB4xp67_ASAP7_75t_R")
     parser.add_argument("--hold-spots", type=int, default=8)
+    parser.add_argument("--hold-reach", type=float, default=12.0, help="farthest a hold cell may lie from its pin's cell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -235,11 +237,51 @@ def main():
             words = line.split("#")[0].split()
             if words:
                 inputs[words[0]] = words[1:]
-    runs, rows = free_runs(design, sizes, classes, round(args.halo * dbu))
+    runs, rows = free_runs(design, sizes, classes, round(args.halo * dbu), clear=False)
     site = design["rows"][0]["step"]
     space = Space(runs, rows, site)
     free = sum(end - start for spans in runs.values() for start, end in spans) / dbu * 0.27
     print(f"spare plan: {len(design['components'])} components, {free:.0f} um2 of free rows outside halos and blockages")
+
+    # Hold cell places first, one round over every pin at a time, so that no pin is left the far ones
+    window = round(6 * dbu)
+    spots = []
+    if args.endpoints:
+        where = {component[0]: component for component in design["components"]}
+        hold_width = round(sizes[args.hold_cell][0] * dbu)
+        targets = []
+        with open(args.endpoints) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                index, instance = words[0], words[1]
+                if instance not in where:
+                    sys.exit(f"spare plan: endpoint {instance} not in the layout")
+                name, master, status, x, y, orient = where[instance]
+                targets.append((index, instance, x + round(sizes[master][0] * dbu / 2), y))
+        farthest = 0
+        for number in range(1, args.hold_spots + 1):
+            for index, instance, target_x, target_y in targets:
+                spot = None
+                for reach in (1, 2, 4):
+                    spot = spot or space.take(hold_width, target_x, target_y, window * reach)
+                if spot is None:
+                    sys.exit(f"spare plan: no room for hold cells near {instance}")
+                distance = abs(spot[0] - target_x) + abs(spot[1] - target_y)
+                if distance > args.hold_reach * dbu:
+                    sys.exit(f"spare plan: hold cell {number} of {instance} would lie {distance / dbu:.1f} um away, "
+                             f"more than {args.hold_reach} um")
+                farthest = max(farthest, distance)
+                spots.append((index, number) + spot[:3])
+        print(f"spare plan: {len(spots)} hold cell places near {len(targets)} pins, the farthest {farthest / dbu:.1f} um away")
+
+    # Spares go only where no M2 wire runs, and never on a hold cell's place
+    taken = [(x, y, x + hold_width, y + 270) for index, number, x, y, orient in spots] if spots else []
+    runs, rows = free_runs(design, sizes, classes, round(args.halo * dbu), clear=True, taken=taken)
+    space = Space(runs, rows, site)
+    free = sum(end - start for spans in runs.values() for start, end in spans) / dbu * 0.27
+    print(f"spare plan: {free:.0f} um2 of those rows with no M2 wire near")
 
     # Lattice of group points, every other row shifted by half a pitch
     left, bottom, right, top = min(row["x"] for row in design["rows"]), min(row["y"] for row in design["rows"]), \
@@ -371,28 +413,6 @@ def main():
           f"at ({least[1] / dbu:.1f}, {least[2] / dbu:.1f}) um")
     print(f"spare plan: farthest function cell {worst[1]} is {worst[0] / dbu:.1f} um from every member of {worst[2]}, "
           f"{beyond} cells beyond {args.reach} um")
-
-    # Hold cell spots near each endpoint
-    spots = []
-    if args.endpoints:
-        where = {component[0]: component for component in design["components"]}
-        hold_width = round(sizes[args.hold_cell][0] * dbu)
-        with open(args.endpoints) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                index, instance = words[0], words[1]
-                if instance not in where:
-                    sys.exit(f"spare plan: endpoint {instance} not in the layout")
-                name, master, status, x, y, orient = where[instance]
-                target_x, target_y = x + round(sizes[master][0] * dbu / 2), y
-                for number in range(1, args.hold_spots + 1):
-                    spot = space.take(hold_width, target_x, target_y, window)
-                    if spot is None:
-                        sys.exit(f"spare plan: no room for hold cells near {instance}")
-                    spots.append((index, number) + spot[:3])
-        print(f"spare plan: {len(spots)} hold cell places near {len(spots) // args.hold_spots} endpoints")
 
     with open(args.out, "w") as out:
         for name, master, x, y, orient in ties + cells:

@@ -87,3 +87,12 @@ foreach {kind bound} [list max [expr {[info exists ::env(SETUP_BOUND_PS)] ? $::e
         utl::error FLW 332 "worst [dict get {max setup min hold} $kind] slack $slack ps is below $bound ps"
     }
 }
+
+# Slew and load limits of the libraries on every pin
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+say "pins over their slew limit $slews, over their load limit $loads"
+if {[info exists ::env(ELECTRICAL)] && $slews + $loads > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    utl::error FLW 333 "$slews pins over their slew limit and $loads over their load limit"
+}

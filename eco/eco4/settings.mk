@@ -26,6 +26,10 @@ HOLD_CELL := HB4xp67_ASAP7_75t_R
 HOLD_TARGET_PS := 32
 HOLD_SPOTS := 6
 
+# Hold cells may go where M2 wires run, since their nets are routed anyway, but no farther than
+# 12 um from their pin's cell, so that the weak gates in front of them keep their slew
+HOLD_REACH := 12
+
 # Bounds on the sign-off command's parasitics of the final layout: the grade's setup target and
 # the specification's hold
 SPARE_SETUP_PS := $(if $(filter 1250,$(GRADE)),39.4,47.4)
