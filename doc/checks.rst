@@ -395,9 +395,9 @@ net
 a share of 50% asked               share 1.68% / 1.60% below 50%
 40 spare flops asked in every      8 spare flops within 45 um of (1.5, 1.1) um
 region
-a reach of 1 um                    86,268 / 86,865 function cells beyond 1 um
+a reach of 1 um                    86,356 / 86,943 function cells beyond 1 um
 a start cell moved by one site     spare compare fails on the moved cell
-no other net's wires allowed to    spare compare fails on the 4 / 5 nets that
+no other net's wires allowed to    spare compare fails on the 1 / 5 nets that
 move                               the router moved
 release 1.5's DEF changed by one   release hashes fail on that DEF
 byte

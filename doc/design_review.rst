@@ -28,7 +28,8 @@ layout with an extraction of their own (within 2.2 ps of the sign-off
 command's parasitics on the crossings at FF), read the Liberty files, and
 ran the spare check on the trial. Tap spacing, edge rules and static drop,
 LVS, antenna and equivalence with the spare flops, leakage and the power
-ratios were left to sign-off and the project checks. A change to the
+ratios were left to sign-off and the project checks. Row 52 comes from a
+sign-off run of the stage's development layout. A change to the
 architecture is reviewed in the same way and gets its own row.
 
 .. list-table::
@@ -432,8 +433,9 @@ architecture is reviewed in the same way and gets its own row.
      - high
      - The plan gives the stage's figures of both grades and ceilings from
        them. The stage lists every other net whose wires the router moves and
-       allows at most 10, with their pins unchanged. Every other net's wires
-       unchanged is not met and stays an open item (Frozen items and goals).
+       allows at most 10, with their pins unchanged (1 / 5 in the final
+       layouts). Every other net's wires unchanged is not met and stays an
+       open item (Frozen items and goals).
      - the stage's comparison (``eco/spare_compare.py``) and its bad inputs;
        sign-off's frozen and goals
    * - 42
@@ -477,6 +479,8 @@ architecture is reviewed in the same way and gets its own row.
      - The chains are sized to 32 ps on the estimate: a target of 24 ps still
        read +9.8 ps at 1,250 MHz, 14 ps below the estimate. The stage's
        final check fails below 10 ps on the sign-off command's parasitics.
+       With the hold cells placed within 12 um of their pins it reads
+       +44.7 / +29.8 ps.
      - the stage's final FF check; sign-off hold in the test mode
    * - 46
      - The plan said every 45 um region holds at least four complete groups.
@@ -528,3 +532,14 @@ architecture is reviewed in the same way and gets its own row.
      - low
      - The plan says so.
      - ``make ECO=eco4 report-scan-enable``
+   * - 52
+     - Hold cells kept to rows with no M2 wire lay up to 48 um from their
+       pins, and the stage did not judge slew.
+     - Sign-off's electrical check failed on the development layout at
+       1,125 MHz: ``ring_hold_72_1/A`` at 337.8 ps of slew at SS (limit
+       320 ps), driven by the synchronizer's ``INVxp33`` over 32 um.
+     - high
+     - Hold cells take their places first, within 12 um of the pin's cell
+       (6.1 / 5.9 um at most), and the stage's SS session fails on any pin
+       over its slew or load limit.
+     - the stage's SS session; sign-off's electrical check

@@ -166,6 +166,26 @@ The setup arcs grow only on the reset pins, whose arcs carry the model's
 largest clock tree delay (Timing models). If you timed the ports with
 release 1.4's models, time them again with release 1.5's.
 
+Release 1.6
+-----------
+
+Release 1.6 prepares release 1.5's layouts for tape-out as base layers. It
+adds groups of spare cells, so that a later logic fix can be made in metal
+alone, and it times and meets hold between ``ring_clk`` and ``clk``
+registers in the test mode's capture cycle, which release 1.5 left untimed
+(``doc/plan.rst``, Spare cells and test-mode capture (release 1.6)). The
+function, the pins with their order and sides, the outline, the LEF (equal
+to release 1.0's), the register map, the beat order and timing, the port
+budgets and the scan chains are release 1.5's. No start cell moved and no
+clock tree cell changed, so the clock arrivals at the registers stay
+release 1.5's within 0.2 ps.
+
+In the test mode the two clock pins must take the test clock within 25 ps
+of each other (Scan). The 288 / 283 hold cells on the ring-to-core
+crossings add 460 to 490 ps at SS to those paths, which keep their
+one-core-period bound with 141.7 / 64.7 ps to spare, and nothing to any
+other path or port.
+
 Pins and placement
 ------------------
 
@@ -364,6 +384,18 @@ build folder).
 
 .. include:: tables/scan_chains.rst
 
+From release 1.6 a capture cycle is timed across the clocks as well: data
+launched by ``ring_clk`` registers into ``clk`` registers, and back, meets
+hold at every corner provided that the test clock reaches the ``clk`` and
+``ring_clk`` pins within 25 ps of each other, either way round. You must hold
+that skew wherever one test clock drives both pins, and include both pins in
+the test clock's balancing. The release's test-mode SDC
+(``ezhou_ldpc_shift_SS.sdc``, ``ezhou_ldpc_shift_FF.sdc`` among the views)
+models it as 35 ps of hold uncertainty between the clocks, the clocks' own
+10 ps included. Releases up to 1.5 time no hold between the clocks in the
+test mode, so a capture cycle there can take a wrong value into the
+``u_ring.u_regs`` entries and the ring FIFO's synchronizers.
+
 ``scan_en`` reaches the scan-enable pin of every scan flop and of every clock
 gate through a buffer tree of its own. Drive it, in the test mode, against
 the test clock within the input budget of the port table (5 ns of the 10 ns
@@ -372,6 +404,59 @@ than that arrival), so that it settles at every enable pin before the next
 edge. The macro's side of that budget, at both corners:
 
 .. include:: tables/scan_enable.rst
+
+Spare cells
+-----------
+
+From release 1.6 the macro holds groups of spare cells for metal-only
+fixes. Every group has the same 16 RVT cells, and every point of the
+standard-cell rows has four complete groups within 45 um, so a fix of up
+to about 30 gates and 8 flops finds its cells in one region:
+
+=======  ==========================  =====
+kind     cell                        count
+=======  ==========================  =====
+inv      ``INVx1_ASAP7_75t_R``       3
+buf      ``BUFx2_ASAP7_75t_R``       1
+nand2    ``NAND2xp5_ASAP7_75t_R``    2
+nor2     ``NOR2xp33_ASAP7_75t_R``    2
+aoi22    ``AOI22xp5_ASAP7_75t_R``    2
+oai22    ``OAI22xp5_ASAP7_75t_R``    2
+xor2     ``XOR2xp5_ASAP7_75t_R``     1
+mux      ``AO22x1_ASAP7_75t_R``      1
+dff      ``DFFHQNx1_ASAP7_75t_R``    2
+=======  ==========================  =====
+
+==============================================  ==============  ==============
+figure (project spare check, final layout)      1,125 MHz       1,250 MHz
+==============================================  ==============  ==============
+groups                                          93              89
+spare cells, ties not counted                   1,488 (1.68%)   1,424 (1.60%)
+tie cells (``TIELOx1_ASAP7_75t_R``)             962             906
+farthest function cell from a complete group    27.0 um         29.6 um
+fewest complete groups within 45 um             4               4
+==============================================  ==============  ==============
+
+Every spare input is tied low by a tie cell in the same free row stretch,
+the flops' ``CLK`` and ``D`` included, and no spare output is on a net. Each
+tie feeds at most 10 inputs, on M2 alone for two thirds of the tie nets
+and with short M3 jogs for the rest. A spare is named
+``spare_g<group>_<kind>_<index>`` and a tie ``spare_g<group>_tie_<index>``,
+with its net ``spare_g<group>_tie_<index>_net``. The views hold the full
+list, one cell a line with its group, kind, cell, place, orientation and the
+nets on its pins (``ezhou_ldpc_spares.tsv``). The groups of the 1,125 MHz
+grade:
+
+.. include:: tables/spares_ezhou_ldpc_eco4.rst
+
+The 1,250 MHz grade's groups are in ``tables/spares_ezhou_ldpc_1250_eco4.rst``
+beside this document.
+
+A fix that uses a spare cuts its inputs off the tie net and connects them on
+M2 and above; it must time its own wires, since a gate 28 um from its loads
+adds about 100 ps at SS. A spare flop that joins a ``clk`` leaf must lie
+within 10 um of the leaf's wires, or the fix rebuffers the leaf, and it
+joins no scan chain, so the fix's scan check must list it.
 
 Power
 -----
