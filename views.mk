@@ -92,3 +92,12 @@ spare-picture: $(FINAL_DIR)/ezhou_ldpc.gds
 	mkdir -p doc/images
 	$(PYTHON) eco/picture_spare.py --def $(FINAL_DIR)/ezhou_ldpc.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 		--width 900 --out doc/images/$(LEVEL)_spares.png
+
+# The views' GDS and SPEF against the start level's: placements added and gone, the area that
+# differs on each layer, and the nets whose parasitics differ
+.PHONY: views-diff
+views-diff:
+	@test -n "$(ECO_START)" || { echo "views-diff: give an ECO level"; exit 1; }
+	$(or $(PYTHON_EXE),$(PYTHON)) eco/spare_views_diff.py --start-gds build/$(BASE_LEVEL)_$(ECO_START)/views/ezhou_ldpc.gds \
+		--final-gds $(VIEWS_DIR)/ezhou_ldpc.gds --start-spef build/$(BASE_LEVEL)_$(ECO_START)/views/ezhou_ldpc.spef \
+		--final-spef $(VIEWS_DIR)/ezhou_ldpc.spef

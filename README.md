@@ -28,7 +28,44 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.5, both grades signed off, release 1.4's leakage target met at release 1.5's level, tagged `v1.5`.**
+**Status: release 1.5 (`v1.5`) is the latest release. Release 1.6 (spare cells and a timed test-mode capture) is built and signed off in the development build at both grades; its release build from a clean clone, its `--release` runs and the tag `v1.6` are open.**
+
+Release 1.6 prepares release 1.5's routed layouts of both grades for
+tape-out as base layers (`doc/plan.rst`, Spare cells and test-mode capture
+(release 1.6)). The stage (`make ECO=eco4 final`, `eco/spare.mk`) runs on
+the ECO 3 final database with the sign-off command's parasitics:
+
+* Spare groups of 16 RVT cells (inverters, a buffer, NAND2, NOR2, AOI22,
+  OAI22, XOR2, an AO22 for a 2:1 multiplexer and two non-scan flops) go on a
+  lattice of free row stretches where no M2 wire runs, with groups added
+  until every function cell is within 30 um of a complete group and every
+  45 um region holds four (56 gates, 8 flops): 93 / 89 groups, 1,488 /
+  1,424 spares (1.68 / 1.60% of the placed cells), farthest cell 27.0 /
+  29.6 um. Every input is tied low by a tie cell in its own stretch (962 /
+  906 ties, at most 10 loads), and no output drives a net.
+* The test mode's capture between `ring_clk` and `clk` is timed under a
+  pin-to-pin skew of 25 ps that the top level must hold
+  (`constraints/ezhou_ldpc_shift_eco4.sdc`). The 21 ring-to-core endpoints
+  were up to 111 ps short at FF; 288 / 283 hold cells on the 72 pins that
+  only crossing paths pass (`eco/spare_pins.tcl`) bring them to +44.7 /
+  +29.8 ps, with the core-to-ring side at +96.9 / +98.2 ps. No clock tree
+  cell, port or path inside a domain changes.
+* Only the new nets and the 72 split nets are routed; the router moved
+  the wires of 1 / 5 other nets beside the hold chains, which the stage
+  lists and allows up to 10 (an open item). `eco/spare_compare.py`
+  compares the final DEF with the start's, and the final sessions time
+  both modes at SS, TT and FF and fail on any slew or load limit.
+
+![Spare groups and hold cells of release 1.6's 1,250 MHz layout](doc/images/ezhou_ldpc_1250_eco4_spares.png)
+
+The picture shows the 1,250 MHz layout of release 1.6 with the spares blue,
+the spare flops orange, the ties green and the crossing hold cells red
+(`make GRADE=1250 ECO=eco4 spare-picture`; the other grade's is
+`doc/images/ezhou_ldpc_eco4_spares.png`). The hold cells sit beside the ring
+FIFO and its synchronizers at the west edge; groups in the channels
+between the bank SRAMs serve the cells there, and the groups along the
+south edge and in the corners were added so that every region holds four.
+
 Release 1.5 lowers the leakage of release 1.4's routed layouts of both
 grades in the clock tree: every leaf buffer of the `clk` and `ring_clk`
 trees, the buffer that drives registers, goes from its SLVT cell to the LVT
@@ -194,16 +231,33 @@ layouts stay as they are; release 1.5's level meets that target. Nothing
 that the sign-off command checks is open at any level. What is weak or
 unchecked:
 
-* The test mode's capture cycle is not timed for hold between `ring_clk`
-  and `clk` registers, which share the one test clock there: the
-  constraints keep the functional mode's false path between the two clocks
-  in the test mode too. At FF, data from `u_ring.u_fifo.entries[0][6]`
-  reaches `u_ring.u_regs.entry[6]` 61 ps before that register's clock edge
-  in such a cycle, and the leaf swap moves such paths by up to 3 ps
-  (design review, row 38). A tester's capture between the two domains can
-  therefore capture the wrong value; shift is timed and met. The fix, a
-  hold-timed path or a lockup stage between the domains in the test mode,
-  changes constraints or logic and is not part of this release.
+* Release 1.6 is not released yet: its levels are built and signed off in
+  the development build only (runs 61 to 64). The release build from a
+  clean clone (`make signoff`, which rebuilds every level, compares
+  releases 1.2 to 1.5's final DEF and GDS with `eco/release_hashes.txt` and
+  signs off releases 1.6 and 1.5), `make views` and `--release` of both ECO
+  4 configurations, the project checks' bad inputs in that build, the
+  integration tables and hand-off figures from release 1.6's release
+  views, `doc/release.rst` and the tag `v1.6` are still to be done.
+* At release 1.6's level the router moved the wires of 1 / 5 nets that
+  are neither new nor split, beside the hold chains (one of them a
+  `ring_clk` leaf at 1,125 MHz), with their pins unchanged; the stage
+  allows up to 10 and lists them in `final/compare.json`. Only new and
+  split nets were meant to change. Keeping clear where an earlier round
+  moved wires did not converge, and routing against the other nets frozen
+  as special wires was not tried (`doc/plan.rst`, Frozen items and goals).
+* At 1,250 MHz one function cell (`_121365_`) stays 29.6 um from its
+  nearest complete group, inside the 30 um target but outside the
+  planner's 28 um, because no free stretch near it is clear of M2.
+* The hold chains are sized on the flow's estimate, which read up to 14 ps
+  above the sign-off parasitics, so they are sized to 32 ps for a 10 ps
+  target; the final check on the sign-off parasitics decides.
+* Up to release 1.5 the test mode's capture cycle is not timed for hold
+  between `ring_clk` and `clk` registers: those levels' test-mode
+  constraints keep the functional mode's false path, and at FF data from
+  the ring FIFO reaches `u_ring.u_regs` up to 71 ps before the clock edge
+  (design review, row 38). Release 1.6 times and meets it under the top's
+  pin-to-pin skew of 25 ps; the earlier levels keep their constraints.
 * Through the hand-off models the ring inputs keep 8.7 / 2.9 ps of hold at
   FF (flat timing 14.1 / 13.2 ps), less than release 1.4's 9.6 / 3.6 ps,
   because the input delays count from the mean clock arrival, which moved
