@@ -712,6 +712,54 @@ and cell area is that of the final netlist's standard cells.
      - 77,640
      - 14,990
      - ``019_release_1_5.rst``
+   * - 61
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - ECO 4 stage at 95e1cce on release 1.5's layout: 1,488 spares, 962 ties, 288 hold cells, test-mode crossings +44.7 ps at FF (project timer, sign-off parasitics)
+     - +49.5
+     - 0
+     - +12.4 (FF)
+     - new and split nets only, 1 other net moved
+     - 0
+     - 77,344
+     - 15,109
+     - ``020_eco4.rst``
+   * - 62
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - ECO 4 stage at 95e1cce: 1,424 spares, 906 ties, 283 hold cells, test-mode crossings +29.8 ps at FF
+     - +41.1
+     - 0
+     - +12.3 (FF)
+     - new and split nets only, 5 other nets moved
+     - 0
+     - 77,640
+     - 15,203
+     - ``020_eco4.rst``
+   * - 63
+     - 1,125 MHz
+     - 73ac444 with ECO 1
+     - ECO 4 whole sign-off of run 61's layout in the development build, 29 checks passed, record written (the run before it failed only on the missing record)
+     - +50.9
+     - 0
+     - +12.4 (FF)
+     - see run 61
+     - 0
+     - 77,344
+     - 15,109
+     - ``020_eco4.rst``
+   * - 64
+     - 1,250 MHz
+     - 73ac444 with ECO 1
+     - ECO 4 whole sign-off of run 62's layout in the development build, as run 63
+     - +43.3
+     - 0
+     - +12.3 (FF)
+     - see run 62
+     - 0
+     - 77,640
+     - 15,203
+     - ``020_eco4.rst``
 
 RTL freeze
 ----------
