@@ -87,3 +87,27 @@ write pointer bits' spread, SS / FF     2.8 / 0.1 ps         100.8 / 43.1 ps
 The start's figures for setup (+49.5 / +41.1 ps) and insertion (314.3 /
 305.4 ps) are the same. The comparison with the start's DEF passed at both
 grades.
+
+Runs 63 and 64: whole sign-off
+------------------------------
+
+``make signoff-eco4`` and ``make signoff-eco4-1250`` on the layouts of runs
+61 and 62. The first whole runs passed 29 checks each and failed only the
+``record`` check, since ``runs/signoff.csv`` had no row for the new levels;
+runs 63 and 64 are the same runs with ``--record``, which wrote the rows.
+Lines from the first runs' verdicts::
+
+  PASS  frozen       12 of 12 items passed
+          note: clock_tree: frozen.except allows 186 changes
+  PASS  goals        7 of 7 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF FAIL ezhou_ldpc_eco4 (not signed off): 29 passed; failed: record
+
+Sign-off read setup +50.9 / +43.3 ps at SS and hold +12.4 / +12.3 ps at FF,
+with 81.2 / 87.1 mW of power at TT on its workload. The project checks
+passed on both layouts (``make ECO=eco4 checks``), and every bad input of
+``make ECO=eco4 check-spare-stage-faults`` failed at both grades. ``make
+ECO=eco4 equivalence-final`` exited 0 at both grades, and ``make ECO=eco4
+views`` passed with the LEF equal to release 1.0's. The full ``make
+check-faults`` of the project checks was not run on these layouts.

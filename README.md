@@ -181,6 +181,36 @@ table of runs, each row naming its grade, and a record of each.
 
 ## Targets and results
 
+Figures of release 1.6 come from the development build's stage runs 61 and
+62 and sign-off runs 63 and 64, on layouts built with the scripts of commit
+95e1cce, and the project checks on the same layouts. They are not yet those
+of a release build. Timing and power figures rest on the SRAMs'
+typical-only views, so they are estimates.
+
+| target | limit | 1,125 MHz (`ezhou_ldpc_eco4`) | 1,250 MHz (`ezhou_ldpc_1250_eco4`) | source |
+|---|---|---|---|---|
+| spare cells, ties not counted | at least 1% of placed standard cells | 1,488 of 88,518 (1.68%), 93 groups, 962 ties | 1,424 of 88,990 (1.60%), 89 groups, 906 ties | `make check-spares` |
+| every function cell within 30 um (Manhattan) of a complete group | 30 um | 27.0 um worst | 29.6 um worst | `make check-spares` |
+| spare flops within 45 um of every point | at least 8 | 8 (four groups) | 8 (four groups) | `make check-spares` |
+| spare inputs tied, outputs open | every one | 3,534 inputs tied, tie fanout at most 10, no output on a net | 3,382 tied, at most 10, none | `make check-spares` |
+| hold at FF in the test mode, every path between `ring_clk` and `clk` timed, 25 ps pin-to-pin skew | at least +10 ps | ring to core +44.7 ps, core to ring +96.9 ps (release 1.5: -110.9 ps, untimed) | +29.8 ps, +98.2 ps (release 1.5: -109.1 ps) | the stage's final FF session, sign-off |
+| hold at FF, functional mode | at least +10 ps | +12.4 ps | +12.3 ps | sign-off |
+| setup at SS, both modes | at least +47.4 / +39.4 ps | +50.9 ps | +43.3 ps | sign-off |
+| maximum delay between the domains | one core period | met, ring to core +141.7 ps at SS (release 1.5: +631.7) | met, +64.7 ps (release 1.5: +524.2) | the stage's SS session, sign-off |
+| clock insertion and skew at SS, registers and SRAM pins | at most 350 and 80 ps | 312.4 and 45.7 ps (test mode: the same trees, 150 to 202 ps at FF) | 304.7 and 36.8 ps | project check |
+| standard-cell leakage at SS (TT, FF beside) | at most 0.528 / 0.631 mW | 0.417 mW (TT 0.048, FF 0.030), spares and ties 0.0015 mW | 0.495 mW (TT 0.059, FF 0.037), spares and ties 0.0014 mW | `make report-leakage` |
+| SLVT share | at most release 1.5's (2.64 / 3.75%) | 2.56% | 3.64% | project check |
+| idle and partial load at SS (TT beside) | at most 15% and 40% of full load | 4.78% (TT 3.05%), 28.34% (TT 26.87%) | 4.46% (TT 2.67%), 28.12% (TT 26.59%) | project check |
+| flops behind clock gates, with spare flops (without) | at least 85% | 98.91% (99.73%) | 98.94% (99.73%) | project check |
+| scan | 16 chains hold every functional flop; shift passes | 16 chains, 22,430 flops; 186 spare flops in none | 16 chains, 22,430 flops; 178 spare flops in none | project check |
+| `scan_en` at every enable pin | met | 22,610 pins; setup +4,194.8 ps SS, hold +83.7 ps FF | 22,610 pins; setup +4,132.3 ps SS, hold +46.4 ps FF | `make report-scan-enable` |
+| static IR drop per rail, DRC, LVS, routing | at most 3%; no marker | pass | pass | sign-off |
+| equivalence with release 1.3's patched synthesis, unknowns free | proved | proved (sign-off `equiv`, `make ECO=eco4 equivalence-final` exit 0) | proved | sign-off, eqcheck |
+| frozen against release 1.5's layout | ports, pins, pin order, outline, placement, clock tree, logic, V7 to M9 | pass | pass | sign-off |
+| cells moved, removed, added; nets rerouted | 0, 0, at most 2,800; at most 1,400 | 0, 0, 2,738 (1,488 spares, 962 ties, 288 hold cells); 1,250 new nets, 72 split, 1 other moved | 0, 0, 2,613; 1,189 new, 72 split, 5 other moved | sign-off goals, `eco/spare_compare.py` |
+| LEF | equal to release 1.0's | equal (`b619eeb4`) | equal | `make views` |
+| GDS and SPEF against release 1.5's | stated | new placements of the spares, ties and hold cells and fill around them; M2 to M6 differ over 0.07 to 17 um2; 1,250 new nets, 6,717 others with other parasitics (coupling) | M2 to M5 differ; 1,189 new nets, 6,156 others changed | `make ECO=eco4 views-diff` |
+
 Figures of release 1.5 come from the release build's sign-off runs 51 and 52,
 on layouts built at commit 75b940d, and the project checks on the same layouts; release 1.4's
 figures, from the same build's layouts of release 1.4, are beside them in
