@@ -198,7 +198,11 @@ typical-only views, so they are estimates.
 | setup at SS, both modes | at least +47.4 / +39.4 ps | +50.9 ps | +43.3 ps | sign-off |
 | maximum delay between the domains | one core period | met, ring to core +141.7 ps at SS (release 1.5: +631.7) | met, +64.7 ps (release 1.5: +524.2) | the stage's SS session, sign-off |
 | clock insertion and skew at SS, registers and SRAM pins | at most 350 and 80 ps | 312.4 and 45.7 ps (test mode: the same trees, 150 to 202 ps at FF) | 304.7 and 36.8 ps | project check |
-| standard-cell leakage at SS (TT, FF beside) | at most 0.528 / 0.631 mW | 0.417 mW (TT 0.048, FF 0.030), spares and ties 0.0015 mW | 0.495 mW (TT 0.059, FF 0.037), spares and ties 0.0014 mW | `make report-leakage` |
+| standard-cell leakage at SS (TT, FF beside) | at most 0.528 / 0.631 mW | 0.417 mW (TT 0.048, FF 0.030), spares and ties 0.0015 mW | 0.495 mW (TT 0.059, FF 0.037), spares and ties 0.0014 mW | `ECO=eco4` | with any target below, builds and checks release 1.6's level under `build/ezhou_ldpc_eco4/` (`build/ezhou_ldpc_1250_eco4/` with `GRADE=1250`) from release 1.5's final layout, with the level's test-mode constraints |
+| `make ECO=eco4 final` | the spare stage: the sign-off command's parasitics of the ECO 3 layout, surveys of both modes, the crossing-only pins, hold cell and spare places, chain lengths, placement and routing of the new and split nets, the stock flow's report and GDS, the DEF comparison with the start, and both modes timed at SS, TT and FF on the final layout's own parasitics |
+| `make ECO=eco4 check-spares`, `check-spare-stage-faults`, `views-diff`, `spare-picture`, `spare-table` | the spare check (part of `make checks` on this level), the spare check, comparison, release hashes and scan check on bad inputs, the views' GDS and SPEF against release 1.5's, the picture and the group table |
+| `make release-hashes` | releases 1.2 to 1.5's final DEF and GDS against `eco/release_hashes.txt` (the GDS without its header dates) |
+| `make report-leakage` |
 | SLVT share | at most release 1.5's (2.64 / 3.75%) | 2.56% | 3.64% | project check |
 | idle and partial load at SS (TT beside) | at most 15% and 40% of full load | 4.78% (TT 3.05%), 28.34% (TT 26.87%) | 4.46% (TT 2.67%), 28.12% (TT 26.59%) | project check |
 | flops behind clock gates, with spare flops (without) | at least 85% | 98.91% (99.73%) | 98.94% (99.73%) | project check |
@@ -394,7 +398,7 @@ unchecked:
 | `make check-faults` | each project check on a bad input, which it must fail (`GRADE=1250 check-grade-faults` for the grade's own two checks) |
 | `make report-endpoints` | the worst 200 setup endpoints of a stage at SS, grouped by where they start and end (`ENDPOINT_STAGE=4_cts` by default) |
 | `make GRADE=1250 grade-design` | writes `design_1250.json` from `design.json` with the grade's clock (`check-grade-design` compares) |
-| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1, release 1.4's ECO 2 and release 1.5's ECO 3), then the whole sign-off run and the project checks on each, three at a time (`SIGNOFF_PARALLEL`), a failing level not stopping the others; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS`, `ECO2_SIGNOFF_ARGS` and `ECO3_SIGNOFF_ARGS` go to the ECO levels alone; with `GRADE` or `ECO` set, only that level |
+| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1, release 1.4's ECO 2, release 1.5's ECO 3 and release 1.6's ECO 4), a comparison of releases 1.2 to 1.5's final DEF and GDS with `eco/release_hashes.txt` (`make release-hashes`), then the whole sign-off run and the project checks on release 1.6's and release 1.5's levels, three at a time (`SIGNOFF_PARALLEL`), a failing level not stopping the others; `make signoff-all` signs off every level; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS` to `ECO4_SIGNOFF_ARGS` go to one ECO level alone; with `GRADE` or `ECO` set, only that level |
 | `make signoff-release` | the release run of the level's sign-off configuration (`--release`, nothing may be open) in `$(BUILD)/signoff-release`, with the grade's period in the environment as for every target |
 | `ECO=eco1` | with any target below, builds and checks release 1.3's ECO level under `build/ezhou_ldpc_eco1/` (with `GRADE=1250`, `build/ezhou_ldpc_1250_eco1/`) from the patched sources in `build/eco1/`, with `signoff/ezhou_ldpc_eco1.toml` and `design_eco1.json` |
 | `make ECO=eco1 final` | the ECO stage: patched sources, synthesis, netlist patch, patch, placement, scan, clock and routing on release 1.2's final database, repair, fill and GDS |
