@@ -94,7 +94,10 @@ Runs 63 and 64: whole sign-off
 ``make signoff-eco4`` and ``make signoff-eco4-1250`` on the layouts of runs
 61 and 62. The first whole runs passed 29 checks each and failed only the
 ``record`` check, since ``runs/signoff.csv`` had no row for the new levels;
-runs 63 and 64 are the same runs with ``--record``, which wrote the rows.
+runs 63 and 64 are the same runs with ``--record``, which gave SIGNOFF PASS
+at both grades (29 checks passed; antenna, rebuilt, levels and faults not
+applicable) and wrote the rows. Sign-off's clock slew at TT is 52.5 / 56.5
+ps and its static drop 1.19 / 1.38% on VDD and 1.40 / 1.49% on VSS.
 Lines from the first runs' verdicts::
 
   PASS  frozen       12 of 12 items passed

@@ -739,7 +739,7 @@ and cell area is that of the final netlist's standard cells.
    * - 63
      - 1,125 MHz
      - 73ac444 with ECO 1
-     - ECO 4 whole sign-off of run 61's layout in the development build, 29 checks passed, record written (the run before it failed only on the missing record)
+     - ECO 4 whole sign-off of run 61's layout in the development build with ``--record``, SIGNOFF PASS, record written (the run before it failed only on the missing record)
      - +50.9
      - 0
      - +12.4 (FF)
@@ -751,7 +751,7 @@ and cell area is that of the final netlist's standard cells.
    * - 64
      - 1,250 MHz
      - 73ac444 with ECO 1
-     - ECO 4 whole sign-off of run 62's layout in the development build, as run 63
+     - ECO 4 whole sign-off of run 62's layout in the development build with ``--record``, SIGNOFF PASS, record written
      - +43.3
      - 0
      - +12.3 (FF)

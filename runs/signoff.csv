@@ -109,6 +109,28 @@ ezhou_ldpc_1250_eco3,synth_cells,77640
 ezhou_ldpc_1250_eco3,timed_endpoints,114550
 ezhou_ldpc_1250_eco3,unit_iteration_cycles,6476
 ezhou_ldpc_1250_eco3,wire_length_um,690662
+ezhou_ldpc_1250_eco4,bench_check_units,2
+ezhou_ldpc_1250_eco4,bench_idle_end_ns,11589
+ezhou_ldpc_1250_eco4,bench_idle_start_ns,2549
+ezhou_ldpc_1250_eco4,bench_iteration_cycles,3238
+ezhou_ldpc_1250_eco4,bench_partial_end_ns,151447
+ezhou_ldpc_1250_eco4,bench_partial_start_ns,2349
+ezhou_ldpc_1250_eco4,bench_workload_end_ns,32387
+ezhou_ldpc_1250_eco4,bench_workload_start_ns,2350
+ezhou_ldpc_1250_eco4,cell_area_um2,15203.4
+ezhou_ldpc_1250_eco4,core_area_um2,38601.6
+ezhou_ldpc_1250_eco4,die_area_um2,39612.4
+ezhou_ldpc_1250_eco4,excepted_endpoints,241
+ezhou_ldpc_1250_eco4,exceptions,11
+ezhou_ldpc_1250_eco4,hold_slack_ns,0.012281
+ezhou_ldpc_1250_eco4,max_delays_ns,0.8
+ezhou_ldpc_1250_eco4,period_ns,0.8
+ezhou_ldpc_1250_eco4,power_mw,87.1318
+ezhou_ldpc_1250_eco4,setup_slack_ns,0.043336
+ezhou_ldpc_1250_eco4,synth_cells,77640
+ezhou_ldpc_1250_eco4,timed_endpoints,114550
+ezhou_ldpc_1250_eco4,unit_iteration_cycles,6476
+ezhou_ldpc_1250_eco4,wire_length_um,691770
 ezhou_ldpc_eco1,bench_check_units,2
 ezhou_ldpc_eco1,bench_idle_end_ns,11589
 ezhou_ldpc_eco1,bench_idle_start_ns,2549
@@ -175,3 +197,25 @@ ezhou_ldpc_eco3,synth_cells,77344
 ezhou_ldpc_eco3,timed_endpoints,114550
 ezhou_ldpc_eco3,unit_iteration_cycles,6476
 ezhou_ldpc_eco3,wire_length_um,695936
+ezhou_ldpc_eco4,bench_check_units,2
+ezhou_ldpc_eco4,bench_idle_end_ns,11589
+ezhou_ldpc_eco4,bench_idle_start_ns,2549
+ezhou_ldpc_eco4,bench_iteration_cycles,3238
+ezhou_ldpc_eco4,bench_partial_end_ns,168034
+ezhou_ldpc_eco4,bench_partial_start_ns,2349
+ezhou_ldpc_eco4,bench_workload_end_ns,35729
+ezhou_ldpc_eco4,bench_workload_start_ns,2351
+ezhou_ldpc_eco4,cell_area_um2,15109.5
+ezhou_ldpc_eco4,core_area_um2,38601.6
+ezhou_ldpc_eco4,die_area_um2,39612.4
+ezhou_ldpc_eco4,excepted_endpoints,241
+ezhou_ldpc_eco4,exceptions,11
+ezhou_ldpc_eco4,hold_slack_ns,0.012418
+ezhou_ldpc_eco4,max_delays_ns,0.889
+ezhou_ldpc_eco4,period_ns,0.889
+ezhou_ldpc_eco4,power_mw,81.1665
+ezhou_ldpc_eco4,setup_slack_ns,0.050878
+ezhou_ldpc_eco4,synth_cells,77344
+ezhou_ldpc_eco4,timed_endpoints,114550
+ezhou_ldpc_eco4,unit_iteration_cycles,6476
+ezhou_ldpc_eco4,wire_length_um,697156

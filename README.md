@@ -208,7 +208,10 @@ typical-only views, so they are estimates.
 | flops behind clock gates, with spare flops (without) | at least 85% | 98.91% (99.73%) | 98.94% (99.73%) | project check |
 | scan | 16 chains hold every functional flop; shift passes | 16 chains, 22,430 flops; 186 spare flops in none | 16 chains, 22,430 flops; 178 spare flops in none | project check |
 | `scan_en` at every enable pin | met | 22,610 pins; setup +4,194.8 ps SS, hold +83.7 ps FF | 22,610 pins; setup +4,132.3 ps SS, hold +46.4 ps FF | `make report-scan-enable` |
-| static IR drop per rail, DRC, LVS, routing | at most 3%; no marker | pass | pass | sign-off |
+| clock slew at TT (sign-off) | at most 60 ps | 52.5 ps | 56.5 ps | sign-off |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.19% and 1.40% | 1.38% and 1.49% | sign-off |
+| DRC, LVS, routing, antennas | no marker | pass | pass | sign-off |
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks, record written (run 63) | PASS, 29 checks, record written (run 64) | sign-off |
 | equivalence with release 1.3's patched synthesis, unknowns free | proved | proved (sign-off `equiv`, `make ECO=eco4 equivalence-final` exit 0) | proved | sign-off, eqcheck |
 | frozen against release 1.5's layout | ports, pins, pin order, outline, placement, clock tree, logic, V7 to M9 | pass | pass | sign-off |
 | cells moved, removed, added; nets rerouted | 0, 0, at most 2,800; at most 1,400 | 0, 0, 2,738 (1,488 spares, 962 ties, 288 hold cells); 1,250 new nets, 72 split, 1 other moved | 0, 0, 2,613; 1,189 new, 72 split, 5 other moved | sign-off goals, `eco/spare_compare.py` |
