@@ -307,12 +307,12 @@ changes it.
      - not affected
      - not affected
    * - ``m_axis_tlast``
-     - low
+     - low from one ``clk`` edge after the reset takes effect
      - low until a status beat
      - not affected
      - not affected
    * - ``m_axis_tdata``
-     - held
+     - not reset, valid only with ``m_axis_tvalid``
      - held, valid only with ``m_axis_tvalid``
      - not affected
      - not affected
@@ -324,15 +324,15 @@ changes it.
    * - ``ring_out_data``
      - not affected
      - not affected
-     - held
+     - not reset, valid only with ``ring_out_valid``
      - held, valid only with ``ring_out_valid``
    * - ``status_busy``
-     - low
+     - low from one ``ring_clk`` edge after the reset takes effect
      - low until a codeword enters the decoder
      - low
      - low until the status mirror is refreshed, then follows the core
    * - ``status_error``
-     - low
+     - low from one ``ring_clk`` edge after the reset takes effect
      - low, with every error flag cleared
      - low
      - low until the status mirror is refreshed, then set if the core's

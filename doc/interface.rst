@@ -48,14 +48,18 @@ formats, and ``s_axis_tlast`` is high on beat 1,023 only.
 the core is out of reset and no ring write is waiting in the ring FIFO, and
 during the rest of a frame once its first beat has been taken. It is low
 from the last beat of a frame until that codeword's status beat has been
-taken. For a frame that is too long, the last beat is the discarded beat
+taken, and rises again within four ``clk`` cycles after that beat when the
+other conditions hold. For a frame that is too long, the last beat is the discarded beat
 with ``s_axis_tlast``.
 
 A frame whose ``s_axis_tlast`` comes before beat 1,023 ends at that beat. A
 frame without ``s_axis_tlast`` on beat 1,023 ends at beat 1,023, and the
 loader then takes and discards beats up to and including the next beat with
 ``s_axis_tlast``, before the frame's status beat is sent. Either frame is malformed: it is not decoded, and its
-output is the status beat alone, with the frame error bit set.
+output is the status beat alone, with the frame error bit set. A malformed
+frame holds the decoder as a codeword does, from its first beat until its
+status beat has been taken, and sets the frame error flag when that beat is
+taken.
 
 Output stream
 -------------
@@ -120,7 +124,8 @@ The ring node answers every read from its mirror of the core's registers. It
 sets not ready when the answer could be stale: while a write that the node
 took has not yet been applied by the core and reflected in a mirror refresh,
 and while the core is in reset. A host that reads a register right after
-writing it repeats the read until not ready is clear.
+writing it repeats the read until not ready is clear, which it is at most 10
+``ring_clk`` cycles after the write's payload unless a reset intervenes.
 
 Writes pass to the core through a four-entry FIFO. The core takes one entry
 a cycle in every state. A write that finds the FIFO full is dropped and sets
@@ -135,7 +140,7 @@ address    name             acc   fields
 0x0000     ``CONTROL``      rw    0 enable, 13:8 iteration limit, 31 clear
                                   errors (write only, reads 0)
 0x0001     ``STATUS``       ro    see below
-0x0002     ``TABLE_INDEX``  rw    6:0 table entry index
+0x0002     ``TABLE_INDEX``  rw    6:0 table entry index, resets to 0
 0x0003     ``TABLE_DATA``   rw    5:0 shift, 9:6 coefficient
 =========  ===============  ====  =========================================
 
@@ -157,6 +162,9 @@ bits      ``STATUS``
 31:24     codewords completed, modulo 256
 ========  =====================================================
 
+A malformed frame counts as a codeword of 0 iterations that did not
+converge.
+
 ``CONTROL`` resets to enable 0 and an iteration limit of 16. A limit of 0
 acts as 1 and reads back as 0. A write to ``CONTROL`` while the decoder holds a codeword is kept
 and takes effect when that codeword's status beat has been taken. A later
@@ -165,9 +173,8 @@ ends takes effect at once. Reads return the last value written. Clear errors
 acts at once, and for every sticky flag an error in the same cycle wins over
 the clear.
 
-``STATUS`` and the status pins follow the core through the mirror, about 3
-``ring_clk`` and 4 ``clk`` cycles late, or twice that when a refresh is
-already under way.
+``STATUS`` and the status pins follow the core through the mirror, at most
+4 ``ring_clk`` cycles late, or 8 when a refresh is already under way.
 
 The code table is written through ``TABLE_INDEX`` and ``TABLE_DATA``. A write
 to ``TABLE_DATA`` is accepted only while the decoder is disabled and holds no
@@ -188,15 +195,17 @@ Both resets are asynchronous at the pins and synchronous inside. Each passes
 a two-flop synchronizer and one register that drives the domain's reset, so a
 reset takes effect on the third rising edge of its clock after the pin falls
 and ends on the third after it rises. A ring packet whose header arrives in
-the first three ``ring_clk`` cycles after ``ring_rst_n`` or ``rst_n`` falls or
-rises may be lost, and a ring write taken while the core is in reset is
-discarded without the dropped flag. Each must be held low for at least 8 ``clk``
+the last two ``ring_clk`` cycles before ``ring_rst_n`` or ``rst_n`` falls, or
+in the first three after either pin falls or rises, may be lost. A ring write
+whose header arrives while the core is in reset is discarded without the
+dropped flag. A host that needs a write to take effect reads the register
+until not ready is clear before it asserts a reset. Each must be held low for at least 8 ``clk``
 cycles and 4 ``ring_clk`` cycles. Every clock gate is enabled during its
 domain's reset, except the code table's, whose write enable is held low.
 
 A core reset alone ends any codeword at once, without output, and returns
-``CONTROL``, the sticky flags, the counters and the streams to their reset
-state. The table is kept. ``s_axis_tready`` and ``m_axis_tvalid`` are low
+``CONTROL``, ``TABLE_INDEX`` (to 0), the sticky flags, the counters,
+``STATUS`` bits 15:8 and 16, and the streams to their reset state. The table is kept. ``s_axis_tready`` and ``m_axis_tvalid`` are low
 during the reset. The ring FIFO is emptied and the ring node sets not ready
 until the mirror has been refreshed after the reset.
 

@@ -314,14 +314,14 @@ below.
 * A flit that is on ``ring_in_`` in the cycle before rising edge t is expected
   on ``ring_out_`` in the cycle before rising edge t + 2.
 * A reset acts within three rising edges of its pin falling (two synchronizer
-  stages and the register behind them), and a packet whose header arrives in
-  the first three cycles after ``ring_rst_n`` rises may be lost. The first
-  packet after that must be served.
+  stages and the register behind them). The packets that a reset may lose are
+  those of the Interface chapter (Resets), and the first packet after them
+  must be served.
 * The frame counter in ``STATUS`` counts every status beat, malformed frames
   included.
-* A ring write that finds the core in reset, and a write sent just before
-  either reset, may or may not take effect. The bench reads such a register
-  back before it relies on it.
+* A ring write that the Interface chapter (Resets) lets a reset lose may or
+  may not take effect, and the bench reads such a register back before it
+  relies on it.
 * Whether clear errors and a core reset clear the ring write dropped flag is
   not checked, because the flag is held in the ring node. A ring reset must
   clear it.
