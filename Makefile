@@ -17,6 +17,8 @@ include eco/$(ECO)/settings.mk
 endif
 ECO_KIND ?= patch
 ECO_SOURCE ?= $(ECO)
+# Patch sets of the level's sources, applied in this order (ECO 5's function builds on ECO 1's)
+ECO_PATCH_SETS := $(ECO_PATCH_BASE) $(ECO_SOURCE)
 BASE_LEVEL := ezhou_ldpc$(if $(GRADE),_$(GRADE))
 LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
 BASE_BUILD := build/$(BASE_LEVEL)
@@ -42,8 +44,9 @@ TB_DIR := $(SOURCE_DIR)/tb
 # The bench reads its cases from the level's sources
 BENCH_CASES := $(if $(ECO),+cases=$(abspath $(SOURCE_DIR))/tests/cases)
 FUNC_SDC := constraints/ezhou_ldpc_func.sdc
-# From release 1.6 a level's test mode times hold between the clocks with constraints of its own
-SHIFT_SDC := $(if $(filter spare,$(ECO_KIND)),constraints/ezhou_ldpc_shift_$(ECO).sdc,constraints/ezhou_ldpc_shift.sdc)
+# From release 1.6 a level's test mode times hold between the clocks with constraints of its own, and a
+# later level may keep ECO 4's (ECO_SHIFT_SDC)
+SHIFT_SDC := $(or $(ECO_SHIFT_SDC),$(if $(filter spare,$(ECO_KIND)),constraints/ezhou_ldpc_shift_$(ECO).sdc,constraints/ezhou_ldpc_shift.sdc))
 LAYOUT_SDC := constraints/ezhou_ldpc_layout.sdc
 
 # A threshold ECO (leakage or clock) keeps the synthesized netlist of its source level, the
@@ -86,7 +89,7 @@ endef
 # with the ECO's patches applied in name order. A patch that does not apply exactly fails.
 ifneq ($(ECO),)
 ECO_PATCH_DIR := eco/$(ECO_SOURCE)
-ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_PATCHES := $(foreach set,$(ECO_PATCH_SETS),$(sort $(wildcard eco/$(set)/*.patch)))
 ECO_SOURCES := $(sort $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f))
 $(SOURCE_DIR)/inputs.sha: FORCE
 	$(call signature,$(ECO_SOURCES) $(ECO_PATCHES))
@@ -242,6 +245,9 @@ include eco/clock.mk
 else ifeq ($(ECO_KIND),spare)
 include eco/spare.mk
 
+else ifeq ($(ECO_KIND),metal)
+include eco/metal.mk
+
 else
 # Functional ECO on the base level's final layout, which must be built first. The patch is
 # derived from the two synthesized netlists, applied, placed and routed on the routed database,
@@ -385,12 +391,13 @@ check-grade-design:
 # Design description of an ECO level, written from its base level's with the patched sources
 BASE_DESIGN := $(if $(GRADE),design_$(GRADE).json,design.json)
 .PHONY: eco-design check-eco-design
+ECO_TEST_LISTS = $(foreach set,$(ECO_PATCH_SETS),--tests eco/$(set)/bench_tests.txt)
 eco-design:
 	@test -n "$(ECO)" || { echo "eco-design: give ECO"; exit 1; }
-	$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) --out design_$(LEVEL:ezhou_ldpc_%=%).json
+	$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) $(ECO_TEST_LISTS) --out design_$(LEVEL:ezhou_ldpc_%=%).json
 check-eco-design:
 	@test -n "$(ECO)" || { echo "check-eco-design: give ECO"; exit 1; }
-	$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) --out design_$(LEVEL:ezhou_ldpc_%=%).json --check
+	$(PYTHON) scripts/write_eco_design.py --base $(BASE_DESIGN) --eco $(ECO) $(ECO_TEST_LISTS) --out design_$(LEVEL:ezhou_ldpc_%=%).json --check
 
 # Model self-test, testbench and mutants on the RTL
 model-test:
@@ -404,24 +411,24 @@ bench-runs: $(SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench-runs
 
 # Whole sign-off from a clean checkout: every level of both grades built (release 1.2's layout to
-# GDS with its timing ECO, release 1.3's functional ECO on it, release 1.4's leakage recovery on
-# that and release 1.5's clock leaf swap on that), then the sign-off command and the project's own
-# checks on each level, at most SIGNOFF_PARALLEL at a time, since four at once ran the machine out
-# of memory. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS, ECO2_SIGNOFF_ARGS and ECO3_SIGNOFF_ARGS go to the
-# levels without an ECO, of ECO 1, ECO 2 and ECO 3 (--record renews a level's rows in
+# GDS with its timing ECO, then ECO 1 to ECO 5 on it in turn), then the sign-off command and the
+# project's own checks on the two newest levels of each grade, at most SIGNOFF_PARALLEL at a time,
+# since four at once ran the machine out of memory. SIGNOFF_ARGS goes to every level, and
+# ECO_SIGNOFF_ARGS to ECO5_SIGNOFF_ARGS to one ECO level alone (--record renews a level's rows in
 # runs/signoff.csv). A level that fails does not stop the others (-k). Each level builds and runs
-# its checks one
-# step at a time, since the stock flow's steps are not ordered for a parallel make. With GRADE or
-# ECO set, only that level is built and signed off.
+# its checks one step at a time, since the stock flow's steps are not ordered for a parallel make.
+# With GRADE or ECO set, only that level is built and signed off.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 ECO2_SIGNOFF_ARGS ?=
 ECO3_SIGNOFF_ARGS ?=
 ECO4_SIGNOFF_ARGS ?=
+ECO5_SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS := signoff-eco4 signoff-eco4-1250 signoff-eco3 signoff-eco3-1250
-SIGNOFF_ALL_LEVELS := $(SIGNOFF_LEVELS) signoff-eco2 signoff-eco2-1250 signoff-base signoff-base-1250 signoff-eco1 signoff-eco1-1250
+SIGNOFF_LEVELS := signoff-eco5 signoff-eco5-1250 signoff-eco4 signoff-eco4-1250
+SIGNOFF_ALL_LEVELS := $(SIGNOFF_LEVELS) signoff-eco3 signoff-eco3-1250 signoff-eco2 signoff-eco2-1250 signoff-base \
+	signoff-base-1250 signoff-eco1 signoff-eco1-1250
 RELEASE_HASHES := eco/release_hashes.txt
 .PHONY: signoff-run signoff-levels signoff-all-levels signoff-build signoff-build-1250 signoff-all release-hashes \
 	$(SIGNOFF_ALL_LEVELS) validate
@@ -452,12 +459,14 @@ signoff-build:
 	$(MAKE) --no-print-directory -j 1 ECO=eco2 final
 	$(MAKE) --no-print-directory -j 1 ECO=eco3 final
 	$(MAKE) --no-print-directory -j 1 ECO=eco4 final
+	$(MAKE) --no-print-directory -j 1 ECO=eco5 final
 signoff-build-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco1 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco2 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco3 final
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco4 final
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco5 final
 signoff-levels: $(SIGNOFF_LEVELS)
 signoff-all-levels: $(SIGNOFF_ALL_LEVELS)
 signoff-base:
@@ -480,6 +489,10 @@ signoff-eco4:
 	$(MAKE) --no-print-directory -j 1 ECO=eco4 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO4_SIGNOFF_ARGS)"
 signoff-eco4-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco4 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO4_SIGNOFF_ARGS)"
+signoff-eco5:
+	$(MAKE) --no-print-directory -j 1 ECO=eco5 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO5_SIGNOFF_ARGS)"
+signoff-eco5-1250:
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=eco5 signoff-run SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(ECO5_SIGNOFF_ARGS)"
 else
 signoff: final
 	$(MAKE) --no-print-directory signoff-run

@@ -6,7 +6,7 @@ CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(CTS_DIR)/chains.txt
 CHECK_SYNTH ?= $(NETLIST)
 # Sessions of an ECO stage that read the constraints
-ECO_SESSION_LOGS := $(if $(filter leakage clock spare,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/$(ECO_KIND)/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
+ECO_SESSION_LOGS := $(if $(filter leakage clock spare metal,$(ECO_KIND)),$(sort $(wildcard $(BUILD)/$(ECO_KIND)/*.log)),$(APPLY_DIR)/apply.log $(APPLY_DIR)/repair.log)
 SRAM_MODELS := $(abspath tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
 GATE_MODEL := $(abspath tb/models/ICGx2_ASAP7_75t_R.sv)
 TYPICAL_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -21,7 +21,7 @@ PHONY_LEAKAGE := report-leakage
 .PHONY: $(PHONY_LEAKAGE)
 .PHONY: checks check-inputs check-scan check-reset check-clock-tree check-cells check-power check-power-report check-faults check-grade-faults report-sram report-scan-enable report-hold report-shift-power
 checks: $(SOURCE_STAMP) check-inputs check-cells check-reset check-scan check-clock-tree check-power check-exceptions report-sram report-scan-enable report-hold report-shift-power report-leakage \
-	$(if $(filter spare,$(ECO_KIND)),check-spares)
+	$(if $(filter spare metal,$(ECO_KIND)),check-spares)
 	sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECK_CHAINS) $(CHECK_SYNTH) | cmp -s - $(CHECKS)/inputs.sha \
 		|| { echo "FAIL checks: the layout changed during the run"; exit 1; }
 
@@ -322,13 +322,15 @@ check-clock-faults: check-leakage-faults
 	$(call expect_failure,$(CHECKS)/leakage-faults/rvt.log,^FAIL clock swaps,leaf to RVT)
 
 # Spare cell groups of the final layout against the ECO's group list
-SPARES_SPEC ?= eco/$(ECO)/spares.txt
+# A metal fix judges the spares that it left, against its start level's list
+SPARES_SPEC ?= eco/$(if $(filter metal,$(ECO_KIND)),$(ECO_START),$(ECO))/spares.txt
+SPARES_USED := $(if $(filter metal,$(ECO_KIND)),--used $(BUILD)/metal/edits.json)
 SPARES_LEFS := $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 .PHONY: check-spares check-spares-faults
 check-spares:
 	@mkdir -p $(CHECKS)/spares
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
-		--region-flops 8 --json $(CHECKS)/spares/spares.json 2>&1 | tee $(CHECKS)/spares/spares.log
+		--region-flops 8 $(SPARES_USED) --json $(CHECKS)/spares/spares.json 2>&1 | tee $(CHECKS)/spares/spares.log
 	grep -q "^PASS spares" $(CHECKS)/spares/spares.log
 
 # The spare check on bad inputs made from the final DEF: a member renamed to a kind outside the

@@ -162,11 +162,13 @@ def main():
     parser.add_argument("--share", type=float, default=1.0)
     parser.add_argument("--tie-fanout", type=int, default=10)
     parser.add_argument("--region-flops", type=int, default=0, help="spare flops that every 45 um region must hold")
+    parser.add_argument("--used", help="a metal fix's edit summary, whose spares are in use")
     parser.add_argument("--json")
     arguments = parser.parse_args()
     start = time.time()
 
     try:
+        used = set(json.loads(Path(arguments.used).read_text())["spares"]) if arguments.used else set()
         macros = read_lefs(arguments.lef)
         kinds = read_spec(arguments.spec, macros)
         common.progress(f"spares: {len(macros)} LEF macros, {len(kinds)} kinds in {arguments.spec}")
@@ -174,7 +176,7 @@ def main():
         unknown = sorted({master for master, _ in layout["components"].values() if master not in macros})
         if unknown:
             raise common.CheckError(f"{len(unknown)} masters in no LEF, such as {unknown[0]}")
-    except (common.CheckError, OSError, ValueError, IndexError) as error:
+    except (common.CheckError, OSError, ValueError, IndexError, KeyError) as error:
         common.fail(f"spares: {error}")
     units = layout["units"]
     common.progress(f"spares: read {len(layout['components'])} components and {layout['net_count']} nets "
@@ -198,7 +200,13 @@ def main():
             x, y, width, height = footprint(macro, place, units)
             function_cells.append((name, x + width / 2, y + height / 2))
     ties = {name for name, spare in spares.items() if spare[1] == "tie"}
-    placed = sum(1 for name, spare in spares.items() if spare[3] and name not in ties)
+    missing = sorted(used - set(spares))
+    if missing:
+        common.fail(f"spares: {len(missing)} spares in use are not in the layout, such as {missing[0]}")
+    in_use = sorted({spares[name][0] for name in used})
+    if used:
+        common.progress(f"spares: {len(used)} spares in use by a fix, in groups {', '.join(f'g{group}' for group in in_use)}")
+    placed = sum(1 for name, spare in spares.items() if spare[3] and name not in ties and name not in used)
     misses = []
 
     # Judge the share
@@ -216,6 +224,8 @@ def main():
     allowed["tie"] = TIE_MASTERS
     problems, complete = {}, {}
     for group, cells in sorted(groups.items()):
+        if group in in_use:
+            continue
         found = Counter(kind for _, kind, _, _ in cells if kind != "tie")
         faults = [f"unknown kind {kind}" for kind in sorted(found) if kind not in kinds]
         faults += [f"{found[kind]} {kind} of {count}" for kind, (_, count) in kinds.items() if found[kind] != count]
@@ -228,7 +238,8 @@ def main():
         centres = [(x + width / 2, y + height / 2) for x, y, width, height in
                    (footprint(macros[master], place, units) for _, kind, master, place in cells if kind != "tie")]
         complete[group] = rotated_box(centres)
-    common.progress(f"spares: groups {len(groups)}, {len(complete)} complete, {len(problems)} incomplete")
+    common.progress(f"spares: groups {len(groups)}, {len(complete)} complete, {len(problems)} incomplete, "
+                    f"{len(in_use)} in use")
     for group, faults in problems.items():
         common.progress(f"spares:   {group} {', '.join(faults)}")
     if not groups:
@@ -263,14 +274,15 @@ def main():
         for pin in pins:
             pin_nets[pin].append(net)
         drivers = [name for name, pin in pins if name in ties and pin in outputs[name]]
-        loads = [name for name, pin in pins if name in inputs and name not in ties and pin in inputs[name]]
+        loads = [name for name, pin in pins if name in inputs and name not in ties and name not in used
+                 and pin in inputs[name]]
         if len(drivers) == 1:
             fanouts[drivers[0]] = len(loads)
         if len(drivers) == 1 and len(loads) == len(pins) - 1 and net == f"{drivers[0]}_net":
             good.add(net)
         elif drivers or loads:
             bad.append(net)
-    spare_inputs = [(name, pin) for name in spares if name not in ties for pin in inputs[name]]
+    spare_inputs = [(name, pin) for name in spares if name not in ties and name not in used for pin in inputs[name]]
     untied = [pin for pin in spare_inputs if len(pin_nets[pin]) != 1 or pin_nets[pin][0] not in good]
     wide = sorted(tie for tie, fanout in fanouts.items() if fanout > arguments.tie_fanout)
     most = max(fanouts.values(), default=0)
@@ -284,7 +296,8 @@ def main():
         misses.append(f"{len(wide)} ties above fanout {arguments.tie_fanout}, such as {wide[0]}")
 
     # Look for driven spare outputs
-    driven = sorted({net for name in spares if name not in ties for pin in outputs[name] for net in pin_nets[(name, pin)]})
+    driven = sorted({net for name in spares if name not in ties and name not in used
+                     for pin in outputs[name] for net in pin_nets[(name, pin)]})
     common.progress(f"spares: outputs {len(driven)} nets driven by spare outputs (none allowed)")
     if driven:
         misses.append(f"{len(driven)} spare outputs on nets, such as {driven[0]}")
@@ -323,7 +336,8 @@ def main():
     # Write the figures
     figures = {"def": arguments.def_file, "standard_cells": standard, "spares": placed, "ties": len(ties),
                "share_pct": round(share, 3), "groups": len(groups), "complete_groups": len(complete),
-               "incomplete_groups": problems, "function_cells": len(function_cells), "beyond_reach": beyond,
+               "incomplete_groups": problems, "in_use": [f"g{group}" for group in in_use],
+               "used_spares": sorted(used), "function_cells": len(function_cells), "beyond_reach": beyond,
                "worst_reach_um": round(worst, 3) if boxes else None, "worst_cell": worst_cell,
                "worst_group": f"g{worst_group}" if boxes else None,
                "inputs": len(spare_inputs), "untied_inputs": len(untied), "max_tie_fanout": most,

@@ -19,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="design description of the base level")
     parser.add_argument("--eco", required=True, help="name of the ECO, as in eco/NAME")
+    parser.add_argument("--tests", action="append", help="bench runs to add, one list per patch set in order")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     args = parser.parse_args()
@@ -29,13 +30,15 @@ def main():
     bench = design["bench"]
     bench["files"] = [move(path, source) for path in bench["files"]]
     bench["data"] = [move(path, source) for path in bench["data"]]
-    tests = Path(f"eco/{args.eco}/bench_tests.txt")
-    if not tests.exists():
-        sys.exit(f"FAIL eco design: {tests} is missing")
-    extra = [line.strip() for line in tests.read_text().splitlines()
-             if line.strip() and not line.lstrip().startswith("#")]
-    if not extra:
-        sys.exit(f"FAIL eco design: {tests} names no test")
+    extra = []
+    for tests in map(Path, args.tests or [f"eco/{args.eco}/bench_tests.txt"]):
+        if not tests.exists():
+            sys.exit(f"FAIL eco design: {tests} is missing")
+        listed = [line.strip() for line in tests.read_text().splitlines()
+                  if line.strip() and not line.lstrip().startswith("#")]
+        if not listed:
+            sys.exit(f"FAIL eco design: {tests} names no test")
+        extra += listed
     bench["plusargs"] = bench["plusargs"] + extra
     design["model"] = move(design["model"], source)
     text = json.dumps(design, indent=2) + "\n"
