@@ -1202,3 +1202,118 @@ clock-gated flops           the specification's, with and without spares    85%
 static IR drop              the specification's                             3% a rail
 LEF                         release 1.0's                                   equal
 ==========================  ==============================================  ============
+
+Ring framing through a ring reset (release 1.7)
+-----------------------------------------------
+
+Release 1.7 mends the ring node's packet framing on release 1.6's layouts
+of both grades, as a metal-only change that uses release 1.6's spare
+cells. The function is release 1.3's with the node mended, and the bench
+gains a test of the fault. The stage is ECO 5 (``make ECO=eco5 final``,
+``GRADE=1250`` too) on the grade's ECO 4 final database. Its settings
+(``eco/eco5/settings.mk``) name ECO 4 as the start level and ECO 1's
+patches as the base of its sources, and the level keeps ECO 4's test-mode
+constraints.
+
+The fault
+~~~~~~~~~
+
+The node told headers from payloads by position: a valid flit after a
+valid header is its payload, and any other valid flit is a header. The
+ring reset cleared that state. The node upstream keeps sending while this
+node's ring is in reset, so when the reset ended inside a packet, the
+node took the payload for a header and the next header for that write's
+data, and every later flit of back-to-back traffic stayed one place off.
+Payloads were then forwarded as headers, and payloads that read as hop-0
+requests were executed here (a ``CONTROL`` write among them).
+
+The mend
+~~~~~~~~
+
+The framing flop ``stage_header`` has no reset and runs through the ring
+reset, so the flit after a header is always taken as its payload. The
+flop ``stage_valid`` keeps its reset and also stays low for a payload
+whose header arrived in reset (``stage_header`` high while ``stage_valid``
+is low), so that such a payload is neither taken nor forwarded. The node's
+activity term, which keeps its clock gate open, also holds while
+``stage_header`` is high, so that an idle cycle after a lone header
+clears the framing even when the reset has just ended.
+
+=================  ==================================================
+flop               next state
+=================  ==================================================
+``stage_header``   ``ring_in_valid & ~stage_header``
+``stage_valid``    ``~reset & ring_in_valid & ~(stage_header & ~stage_valid)``
+=================  ==================================================
+
+A packet whose header is sampled while the node is in reset is lost whole,
+and every later packet is served two cycles after it arrived. The mend
+adds no register, so no flop joins a clock leaf, the scan chains stay as
+they are, and the equivalence check matches every register by name. At
+power-up ``stage_header`` is unknown until the first clock edge with
+``ring_in_valid`` low. The ring clock gate is open during the ring reset,
+so an idle ring in reset defines it.
+
+The metal change
+~~~~~~~~~~~~~~~~
+
+The new logic takes four spare cells of one complete group and rewires
+pins of the start layout. The stage's script (``eco/eco5/edits.py``) finds
+every net from the register names in the start netlist, checks the cell
+that drives it, and fails where the structure differs from the one below.
+It takes the nearest group (by Manhattan distance from the framing flops
+and the ring clock gate) whose use leaves the spare check passing, so
+that every cell stays within 30 um of a complete group and every 45 um
+region keeps 8 spare flops for the next fix. At 1,125 MHz that is the
+nearest group, ``g83`` at 6.7 um. At 1,250 MHz the nearest, ``g39`` at
+17.6 um, would have left 475 cells beyond 30 um of a complete group, so
+the stage takes ``g76`` at 19.9 um.
+
+=======================  ==============================================
+cell                     new connections
+=======================  ==============================================
+spare AO22               ``A1``, ``B1`` from ``stage_valid``'s old D net
+                         (``ring_in_valid & ~reset``), ``A2`` from an
+                         inverter of ``stage_valid``'s QN, ``B2`` from
+                         ``stage_header``'s QN; drives ``stage_valid``'s D
+spare NAND2, inverter    ``ring_in_valid`` as that AND2 takes it, and
+                         ``stage_header``'s QN; drive ``stage_header``'s D
+spare NAND2              the clock gate's old AND4 term and
+                         ``stage_header``'s QN; drives the ring clock
+                         gate's ``ENA``
+=======================  ==============================================
+
+The AND2 that drove ``stage_header``'s D and the inverter that drove the
+gate's ``ENA`` keep their inputs, and their outputs are left open, as a
+spare's are. Only the nets whose pins changed are routed again (on M2 to
+M7), with the fill and every cell in place. A router antenna violation
+fails the stage, since a diode would be a new cell.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's DEF comparison (``eco/metal_compare.py``) requires every
+cell, fill and decap cell included, with its master and place, the power
+nets, pins, outline and rows to equal the start's, only the edited nets
+to change their pins, and no new net but those of the edit list. The
+router may move the wires of up to 10 other nets beside the edited ones,
+which the comparison lists.
+
+The sign-off configurations keep ports, pins, pin order, outline,
+placement, base layers, clock tree and V7 to M9 against the grade's ECO 4
+final layout. ``logic`` is not kept, because the function changes, and
+the equivalence check against the new synthesis covers it. Goals: cells
+added, removed, moved and resized 0, nets rerouted at most 30 (15 edited
+nets, of which 2 are removed with the dead gates' outputs).
+
+==========================  ==============================================  ============
+target                      derivation                                      value
+==========================  ==============================================  ============
+cells changed               metal-only                                      0
+hold at FF, both modes      the specification's, crossings timed in test    +10 ps
+setup at SS, both modes     release 1.5's targets                           +47.4 /
+                                                                            +39.4 ps
+insertion, skew at SS       the specification's                             350, 80 ps
+spare reach, region flops   release 1.6's, after the fix's spares           30 um, 8
+LEF                         release 1.0's                                   equal
+==========================  ==============================================  ============

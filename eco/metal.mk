@@ -11,7 +11,11 @@ FINAL_PARASITICS := $(METAL_DIR)/signoff-final/parasitics
 TEST_SDC := $(SHIFT_SDC)
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 METAL_EDITS := eco/$(ECO)/edits.py
-METAL_SCRIPTS := eco/metal.mk eco/metal.tcl eco/metal_compare.py eco/spare_compare.py eco/spare_survey.tcl $(METAL_EDITS)
+METAL_SCRIPTS := eco/metal.mk eco/metal.tcl eco/metal_compare.py eco/spare_compare.py eco/spare_survey.tcl $(METAL_EDITS) \
+	scripts/check_spares.py scripts/check_common.py
+# The spare check that the chosen spares must leave passing, as make checks runs it
+METAL_SPARE_CHECK := $(PYTHON) scripts/check_spares.py $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	--spec eco/$(ECO_START)/spares.txt --region-flops 8
 
 .PHONY: start-final metal-edit
 start-final:
@@ -34,7 +38,7 @@ $(METAL_DIR)/inputs.sha: start-final FORCE
 $(METAL_DIR)/2_route.odb: $(METAL_DIR)/inputs.sha
 	rm -rf $(METAL_DIR)/*.odb $(METAL_DIR)/*.log $(METAL_DIR)/*.tsv $(METAL_DIR)/*.txt $(METAL_DIR)/*.rpt $(METAL_DIR)/*.json
 	$(PYTHON) $(METAL_EDITS) --netlist $(START_DIR)/final/ezhou_ldpc.v --def $(START_DIR)/final/ezhou_ldpc.def \
-		--out $(METAL_DIR)/edits.tsv --summary $(METAL_DIR)/edits.json
+		--out $(METAL_DIR)/edits.tsv --summary $(METAL_DIR)/edits.json --spare-check "$(METAL_SPARE_CHECK)"
 	START_ODB=$(START_RESULTS)/6_final.odb EDITS=$(METAL_DIR)/edits.tsv WORK=$(METAL_DIR) ROUTING_LAYERS=$(ROUTING_LAYERS) \
 		$(PNR) -exit eco/metal.tcl > $(METAL_DIR)/apply.log 2>&1 || { tail -20 $(METAL_DIR)/apply.log; exit 1; }
 	grep "^metal" $(METAL_DIR)/apply.log

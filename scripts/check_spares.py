@@ -222,9 +222,15 @@ def main():
         groups[spare[0]].append((name,) + spare[1:])
     allowed = {kind: (master,) for kind, (master, _) in kinds.items()}
     allowed["tie"] = TIE_MASTERS
-    problems, complete = {}, {}
+    problems, complete, partial = {}, {}, {}
     for group, cells in sorted(groups.items()):
         if group in in_use:
+            left_flops = [(name, master, place) for name, kind, master, place in cells
+                          if kind == "dff" and name not in used and place]
+            if left_flops:
+                centres = [(x + width / 2, y + height / 2) for x, y, width, height in
+                           (footprint(macros[master], place, units) for _, master, place in left_flops)]
+                partial[group] = (rotated_box(centres), len(left_flops))
             continue
         found = Counter(kind for _, kind, _, _ in cells if kind != "tie")
         faults = [f"unknown kind {kind}" for kind in sorted(found) if kind not in kinds]
@@ -273,6 +279,7 @@ def main():
     for net, pins in sorted(layout["nets"].items()):
         for pin in pins:
             pin_nets[pin].append(net)
+        pins = [pin for pin in pins if pin[0] not in used]
         drivers = [name for name, pin in pins if name in ties and pin in outputs[name]]
         loads = [name for name, pin in pins if name in inputs and name not in ties and name not in used
                  and pin in inputs[name]]
@@ -324,13 +331,15 @@ def main():
             if any(0 <= x - block[0] <= block[2] and 0 <= y - block[1] <= block[3] for block in blocks):
                 continue
             near = sum(1 for _, box in boxes if farthest(x, y, box) <= SURVEY_REACH_UM)
-            if survey is None or near < survey[0]:
-                survey = (near, round(x, 3), round(y, 3))
+            near_flops = near * flops + sum(count for box, count in partial.values()
+                                            if farthest(x, y, box) <= SURVEY_REACH_UM)
+            if survey is None or (near_flops, near) < (survey[3], survey[0]):
+                survey = (near, round(x, 3), round(y, 3), near_flops)
     if survey:
-        common.progress(f"spares: fewest complete groups within {SURVEY_REACH_UM:g} um of a point {survey[0]}, at "
-                        f"({survey[1]:.1f}, {survey[2]:.1f}) um, so {survey[0] * gates} gates and {survey[0] * flops} flops")
-    if arguments.region_flops and (survey is None or survey[0] * flops < arguments.region_flops):
-        misses.append(f"{survey[0] * flops if survey else 0} spare flops within {SURVEY_REACH_UM:g} um of "
+        common.progress(f"spares: fewest spare flops within {SURVEY_REACH_UM:g} um of a point {survey[3]}, at "
+                        f"({survey[1]:.1f}, {survey[2]:.1f}) um, with {survey[0]} complete groups of {survey[0] * gates} gates")
+    if arguments.region_flops and (survey is None or survey[3] < arguments.region_flops):
+        misses.append(f"{survey[3] if survey else 0} spare flops within {SURVEY_REACH_UM:g} um of "
                       f"({survey[1]:.1f}, {survey[2]:.1f}) um, at least {arguments.region_flops} asked")
 
     # Write the figures
@@ -343,7 +352,7 @@ def main():
                "inputs": len(spare_inputs), "untied_inputs": len(untied), "max_tie_fanout": most,
                "driven_outputs": len(driven), "kinds": dict(totals), "survey": {
                    "groups": survey[0], "x_um": survey[1], "y_um": survey[2],
-                   "gates": survey[0] * gates, "flops": survey[0] * flops} if survey else None,
+                   "gates": survey[0] * gates, "flops": survey[3]} if survey else None,
                "misses": misses, "seconds": round(time.time() - start, 1)}
     if arguments.json:
         Path(arguments.json).write_text(json.dumps(figures, indent=2) + "\n")

@@ -3,7 +3,8 @@
 
 The edits are found by structure from the register names in the start layout's netlist, and every
 cell that they rely on is checked to have the expected function before any edit is written. The
-new logic takes four spare cells of the complete group nearest to the node's framing flops:
+new logic takes four spare cells of the nearest complete group whose use still leaves every cell
+within reach of a complete group and enough spare flops in every region (the spare check):
 
   stage_valid  D = (ring_in_valid & ~reset) & (stage_valid | ~stage_header)   AO22
   stage_header D = ring_in_valid & ~stage_header                              NAND2, INV
@@ -12,7 +13,10 @@ new logic takes four spare cells of the complete group nearest to the node's fra
 import argparse
 import json
 import re
+import shlex
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
@@ -21,6 +25,8 @@ SVALID = r"u_ring\.u_node\.stage_valid\$"
 RESET = r"u_ring_reset\.reset\$"
 GATE = "u_ring.u_ring_gate.u_icg"
 KINDS = {"mux": "AO22x1", "nand2": "NAND2xp5", "inv": "INVx1"}
+NEEDS = {"mux": 1, "nand2": 2, "inv": 1}
+CANDIDATE_REACH_UM = 45.0
 
 
 def fail(message):
@@ -78,6 +84,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="start layout's final DEF")
     parser.add_argument("--out", required=True, help="edit list for the router session")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--spare-check", required=True,
+                        help="the spare check's command line, without --def and --used")
     args = parser.parse_args()
 
     cells, drivers, loads = read_netlist(args.netlist)
@@ -138,17 +146,36 @@ def main():
         match = re.match(r"spare_(g\d+)_(\w+?)_(\d+)$", name)
         if match and match.group(2) in KINDS:
             groups.setdefault(match.group(1), {}).setdefault(match.group(2), []).append((name, x, y))
-    needs = {"mux": 1, "nand2": 2, "inv": 1}
     complete = []
     for group, members in groups.items():
-        if all(len(members.get(kind, [])) >= count for kind, count in needs.items()):
-            gx = sum(x for kind in members for _, x, _ in members[kind]) / sum(len(v) for v in members.values())
-            gy = sum(y for kind in members for _, _, y in members[kind]) / sum(len(v) for v in members.values())
+        if all(len(members.get(kind, [])) >= count for kind, count in NEEDS.items()):
+            points = [(x, y) for kind in members for _, x, y in members[kind]]
+            gx = sum(x for x, _ in points) / len(points)
+            gy = sum(y for _, y in points) / len(points)
             complete.append((abs(gx - cx) + abs(gy - cy), group))
     if not complete:
         fail("no spare group with an AO22, two NAND2 and an inverter")
-    distance, group = min(complete)
-    members = {kind: sorted(groups[group][kind]) for kind in needs}
+
+    # Take the nearest group that the spare check still passes without
+    chosen = None
+    for distance, group in sorted(complete):
+        if distance / 1000 > CANDIDATE_REACH_UM:
+            break
+        members = {kind: sorted(groups[group][kind]) for kind in NEEDS}
+        picked = [members["mux"][0][0], members["nand2"][0][0], members["nand2"][1][0], members["inv"][0][0]]
+        with tempfile.NamedTemporaryFile("w", suffix=".json") as used:
+            used.write(json.dumps({"spares": picked}))
+            used.flush()
+            check = subprocess.run(shlex.split(args.spare_check) + ["--def", args.def_path, "--used", used.name],
+                                   capture_output=True, text=True)
+        verdict = ((check.stdout + check.stderr).strip().splitlines() or ["no output"])[-1]
+        print(f"metal edits: group {group} at {distance / 1000:.1f} um: {verdict}")
+        if check.returncode == 0:
+            chosen = (distance, group, members)
+            break
+    if chosen is None:
+        fail(f"no group within {CANDIDATE_REACH_UM:g} um leaves the spare check passing")
+    distance, group, members = chosen
     mux = members["mux"][0][0]
     nand_header, nand_enable = members["nand2"][0][0], members["nand2"][1][0]
     inverter = members["inv"][0][0]
