@@ -364,6 +364,13 @@ group list (``eco/eco4/spares.txt``) and fails on any of these:
 - fewer than 8 spare flops within 45 um of some point of the rows (a 5 um
   grid, SRAMs left out).
 
+With ``ECO=eco5`` the checks read release 1.7's level, and the spare check
+takes the spares that the metal fix uses from the stage's summary
+(``build/ezhou_ldpc_eco5/metal/edits.json``, ``--used``). Their group is
+then in use: it is neither complete nor faulty, its used cells are left out
+of the share and the tie-off, and its unused flops still count in the
+45 um survey.
+
 The clock gating check gives the share of gated flops with the spare flops
 (which it counts as ungated) and without them, and judges the first. The
 scan check counts the scan flops against the chain list, as before, and
