@@ -213,7 +213,9 @@ A ring reset alone leaves a codeword in progress running and every core
 register as it is. It clears the ring write dropped flag, which is held in the
 ring node. The ring FIFO is emptied, ``ring_out_valid`` is low,
 incoming flits are lost during the reset, ``status_busy`` and
-``status_error`` are low, and the mirror is refreshed after it.
+``status_error`` are low, and the mirror is refreshed after it. The node
+keeps the packets' framing through the reset, so a payload whose header was
+lost is neither taken nor forwarded, and the packets after it are served.
 
 With both resets, each of the above applies. No FIFO pointer or handshake is
 left half done by either reset.

@@ -580,6 +580,46 @@ start's. A tester's capture cycle across the clocks is covered by the
 test-mode constraints and the top level's pin-to-pin skew of 25 ps, not by a
 simulation.
 
+Release 1.7: ring framing through a ring reset
+----------------------------------------------
+
+Release 1.7 mends the ring node's packet framing (Interface, Resets). Its
+RTL, bench and design description are release 1.3's with the patches in
+``eco/eco5`` (``rtl.patch``, ``tb.patch``) applied after ECO 1's, in
+``build/eco5``. The bench patch was written from the interface rule and the
+fault's description, not from the RTL patch.
+
+The bench's ring predictor keeps its own framing through a ring reset, as
+the node now does. A packet whose header arrives from the first edge after
+``ring_rst_n`` falls to the third edge after it rises may be lost, but only
+whole: if its header slot stays idle, its payload slot must stay idle too,
+and a forwarded header must be followed by its payload. Every other packet
+must leave ``ring_out_`` exactly two cycles after it arrived. Reads near a
+ring reset are no longer preceded by an idle cycle.
+
+The run ``+test=ring_reset_framing +seed=12`` takes 20 steps, each a ring
+reset of 4 to 7 edges with the pin's rise at one of five phases of the
+cycle. Traffic is back to back through the reset's end, with the last edge
+in reset on a header in half of the steps and on a payload in the other
+half. The packet cut by the reset's end is a write whose payload reads as a
+hop-0 write of ``CONTROL`` (enable set, limit 0), and a read for a node
+further along follows right behind it. The run checks every flit on
+``ring_out_``, that ``CONTROL`` keeps its value and that ``s_axis_tready``
+stays low with the decoder disabled, and then reads ``CONTROL``, ``STATUS``
+and a ``TABLE_INDEX`` written after the reset.
+
+``make ECO=eco5 check-metal-faults`` runs it on the patched RTL, where it
+passes, and on the RTL before ECO 5's patch, where it fails as the fault was
+first seen: ``s_axis_tready`` rises because the cut packet's payload wrote
+``CONTROL``, and the read behind it leaves as ``03800001`` instead of
+``02800001``.
+
+The metal change itself is covered by sign-off's equivalence of the final
+netlist with the synthesis of the patched RTL, its gate-level bench runs,
+and the stage's DEF comparison. A power-up with ``ring_in_valid`` high and
+no idle cycle before the first ring reset leaves ``stage_header`` unknown,
+which the bench does not try: every run starts with an idle ring.
+
 Not covered
 -----------
 
