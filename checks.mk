@@ -411,7 +411,6 @@ check-spare-stage-faults: check-spares-faults
 # The bench's run of a metal fix on the RTL before the fix's patch, which it must fail, and on the
 # patched RTL, which it must pass
 METAL_FAULTS := $(CHECKS)/metal-faults
-METAL_TEST = $(shell grep -v '^\#' eco/$(ECO)/bench_tests.txt | grep . | tail -1)
 .PHONY: check-metal-faults
 check-metal-faults: $(SOURCE_STAMP)
 	@test "$(ECO_KIND)" = metal || { echo "check-metal-faults: give a metal ECO"; exit 1; }
@@ -422,8 +421,8 @@ check-metal-faults: $(SOURCE_STAMP)
 		root=$$(test $$copy = patched && echo $(abspath $(SOURCE_DIR)) || echo $(abspath $(METAL_FAULTS))); \
 		printf "%s\n" $(GATE_MODEL) $(SRAM_MODELS) $(addprefix $$root/,$(BASE_RTL_FILES)) \
 			$(abspath $(TB_DIR)/ezhou_ldpc_tb.sv) > $(METAL_FAULTS)/$$copy.f; \
-		echo "metal faults: $(METAL_TEST) on the $$copy RTL"; \
-		$(call check_simulate,$(METAL_FAULTS)/$$copy.f,ezhou_ldpc_tb,$(METAL_FAULTS)/$$copy.log,$(METAL_TEST) $(BENCH_PERIOD) $(BENCH_CASES)); \
+		echo "metal faults: $(METAL_FAULT_RUN) on the $$copy RTL"; \
+		$(call check_simulate,$(METAL_FAULTS)/$$copy.f,ezhou_ldpc_tb,$(METAL_FAULTS)/$$copy.log,$(METAL_FAULT_RUN) $(BENCH_PERIOD) $(BENCH_CASES)); \
 	done
 	grep -q "^BENCH PASS" $(METAL_FAULTS)/patched.log || { tail -5 $(METAL_FAULTS)/patched.log; echo "FAIL metal faults: the run fails on the patched RTL"; exit 1; }
 	$(call expect_failure,$(METAL_FAULTS)/unpatched.log,^BENCH FAIL,RTL before the fix)

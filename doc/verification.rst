@@ -597,7 +597,9 @@ and a forwarded header must be followed by its payload. Every other packet
 must leave ``ring_out_`` exactly two cycles after it arrived. Reads near a
 ring reset are no longer preceded by an idle cycle.
 
-The run ``+test=ring_reset_framing +seed=12`` takes 20 steps, each a ring
+The ``ring_reset`` run ends with 20 framing steps, which
+``+test=ring_reset_framing`` runs alone (the bench takes at most 12 runs, so
+no run is added). Each step is a ring
 reset of 4 to 7 edges with the pin's rise at one of five phases of the
 cycle. Traffic is back to back through the reset's end, with the last edge
 in reset on a header in half of the steps and on a payload in the other
@@ -608,7 +610,8 @@ further along follows right behind it. The run checks every flit on
 stays low with the decoder disabled, and then reads ``CONTROL``, ``STATUS``
 and a ``TABLE_INDEX`` written after the reset.
 
-``make ECO=eco5 check-metal-faults`` runs it on the patched RTL, where it
+``make ECO=eco5 check-metal-faults`` runs ``+test=ring_reset_framing
++seed=12`` on the patched RTL, where it
 passes, and on the RTL before ECO 5's patch, where it fails as the fault was
 first seen: ``s_axis_tready`` rises because the cut packet's payload wrote
 ``CONTROL``, and the read behind it leaves as ``03800001`` instead of

@@ -34,11 +34,8 @@ def main():
     for tests in map(Path, args.tests or [f"eco/{args.eco}/bench_tests.txt"]):
         if not tests.exists():
             sys.exit(f"FAIL eco design: {tests} is missing")
-        listed = [line.strip() for line in tests.read_text().splitlines()
+        extra += [line.strip() for line in tests.read_text().splitlines()
                   if line.strip() and not line.lstrip().startswith("#")]
-        if not listed:
-            sys.exit(f"FAIL eco design: {tests} names no test")
-        extra += listed
     bench["plusargs"] = bench["plusargs"] + extra
     design["model"] = move(design["model"], source)
     text = json.dumps(design, indent=2) + "\n"

@@ -1,2 +1,2 @@
-# Bench run of the ring framing through a ring reset, after release 1.3's
-+test=ring_reset_framing +seed=12
+# No run is added, since the bench takes at most 12 runs: the ring_reset run ends with the framing
+# steps, which +test=ring_reset_framing runs alone

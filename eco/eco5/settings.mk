@@ -17,3 +17,6 @@ METAL_MOVED_NETS := 10
 # the specification's hold
 METAL_SETUP_PS := $(if $(filter 1250,$(GRADE)),39.4,47.4)
 METAL_HOLD_PS := 10
+
+# Bench run that must fail on the RTL before this ECO's patch (make check-metal-faults)
+METAL_FAULT_RUN := +test=ring_reset_framing +seed=12

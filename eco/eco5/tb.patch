@@ -1,5 +1,4 @@
 diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
-index 98b5ec1..e1e22b5 100644
 --- a/tb/ezhou_ldpc_tb.sv
 +++ b/tb/ezhou_ldpc_tb.sv
 @@ -115,6 +115,11 @@ module ezhou_ldpc_tb;
@@ -330,7 +329,7 @@ index 98b5ec1..e1e22b5 100644
      core_reset_rises();
      ring_wait(4);
      checks_on = 1;
-@@ -1876,6 +1931,176 @@ module ezhou_ldpc_tb;
+@@ -1876,6 +1931,181 @@ module ezhou_ldpc_tb;
      end
    endtask
  
@@ -491,6 +490,11 @@ index 98b5ec1..e1e22b5 100644
 +
 +  task automatic test_ring_reset_framing();
 +    power_on(0);
++    ring_reset_framing_steps();
++  endtask
++
++  // Disable the decoder, then cut packets with ring resets at every alignment and phase
++  task automatic ring_reset_framing_steps();
 +    set_control(0, 7);
 +    if (model_control !== CONTROL_FRAMING) begin
 +      fail($sformatf("CONTROL model holds %h, expected %h", model_control, CONTROL_FRAMING));
@@ -507,7 +511,7 @@ index 98b5ec1..e1e22b5 100644
    // Failed-row count
  
    // Decode one frame with a CONTROL write of another limit sent during its load, which must be kept
-@@ -2076,7 +2301,7 @@ module ezhou_ldpc_tb;
+@@ -2076,7 +2306,7 @@ module ezhou_ldpc_tb;
      end
      for (int i = 0; i < SLOTS; i++) begin
        slot_kind[i] = SLOT_IDLE;
@@ -516,8 +520,15 @@ index 98b5ec1..e1e22b5 100644
      end
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
-@@ -2122,6 +2347,7 @@ module ezhou_ldpc_tb;
-       "ring_reset": test_ring_reset();
+@@ -2119,9 +2349,13 @@ module ezhou_ldpc_tb;
+       "malformed": test_malformed();
+       "ring": test_ring();
+       "core_reset": test_core_reset();
+-      "ring_reset": test_ring_reset();
++      "ring_reset": begin
++        test_ring_reset();
++        ring_reset_framing_steps();
++      end
        "both_resets": test_both_resets();
        "reset_sweep": test_reset_sweep();
 +      "ring_reset_framing": test_ring_reset_framing();
