@@ -329,7 +329,7 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
      core_reset_rises();
      ring_wait(4);
      checks_on = 1;
-@@ -1876,6 +1931,181 @@ module ezhou_ldpc_tb;
+@@ -1876,6 +1931,190 @@ module ezhou_ldpc_tb;
      end
    endtask
  
@@ -340,6 +340,7 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +  localparam logic [31:0] LOST_PAYLOAD = 32'h0040_0000;
 +  localparam logic [31:0] BEHIND_HEADER = 32'h0380_0001;
 +  localparam logic [31:0] BEHIND_PAYLOAD = 32'h1234_5678;
++  localparam int FRAMING_EDGES = 64;
 +
 +  // Packet for another node, whose payload often reads as a request for this one
 +  task automatic push_passing_packet();
@@ -360,7 +361,9 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +  // carries a header (alignment 0) or a payload (alignment 1). The packet on that edge is for another
 +  // node, its payload reads as a write of CONTROL, and a read for another node follows it.
 +  task automatic framing_step(int step, int alignment, real rise_phase, int low_edges);
-+    logic [32:0] seen [longint];
++    logic [32:0] seen [FRAMING_EDGES];
++    logic [32:0] flit;
++    logic [32:0] next_flit;
 +    logic [31:0] index_value;
 +    logic [31:0] value;
 +    longint start_edge;
@@ -368,13 +371,13 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +    longint rise_edge;
 +    longint lost_edge;
 +    longint behind_edge;
-+    longint last_edge;
 +    real fall_phase;
 +    real fall_delay;
 +    real rise_delay;
 +    int lead;
 +    int target;
 +    bit lost_passed;
++    string flit_kind;
 +
 +    // Start a quarter cycle after an edge and place both pin changes by edge count
 +    @(posedge ring_clk);
@@ -393,8 +396,13 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +    fall_phase = 0.05 + ((low_edges > 4) ? 0.9 : rise_phase - 0.05) * real'(draw(3) % 101) / 100.0;
 +    fall_delay = (real'(lead) - 0.25 + fall_phase) * ring_period_ns;
 +    rise_delay = (real'(rise_edge - start_edge) - 0.25 + rise_phase) * ring_period_ns;
++    if (alignment == 0) begin
++      flit_kind = "header";
++    end else begin
++      flit_kind = "payload";
++    end
 +    $display("bench: framing step %0d, last edge in reset on a %s, ring_rst_n low for %0d edges, rise at phase %0.2f",
-+             step, (alignment == 0) ? "header" : "payload", low_edges, rise_phase);
++             step, flit_kind, low_edges, rise_phase);
 +
 +    // Queue the whole stream, with the cut packet's header on edge rise_edge + 3 - alignment
 +    for (int i = 0; i < target - alignment; i += 2) begin
@@ -422,9 +430,11 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +    repeat (2) begin
 +      push_passing_packet();
 +    end
-+    last_edge = start_edge + longint'(ring_queue.size());
++    if (ring_queue.size() + 4 > FRAMING_EDGES) begin
++      fail($sformatf("framing stream of %0d flits is longer than its record", ring_queue.size()));
++    end
 +
-+    // Record every output flit by edge while the pins move
++    // Record every output flit by edge from the start while the pins move
 +    fork
 +      begin
 +        #(fall_delay);
@@ -432,9 +442,9 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +        #(rise_delay - fall_delay);
 +        ring_reset_rises();
 +      end
-+      while (ring_edge < last_edge + 3) begin
++      for (int offset = 0; offset < FRAMING_EDGES; offset++) begin
 +        @(negedge ring_clk);
-+        seen[ring_edge] = {ring_out_valid === 1'b1, ring_out_data};
++        seen[offset] = {ring_out_valid === 1'b1, ring_out_data};
 +      end
 +    join
 +    if (ring_rise_edge != rise_edge || ring_fall_edge != fall_edge) begin
@@ -443,22 +453,21 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
 +    end
 +
 +    // The cut packet leaves whole or not at all, and nothing else leaves before the read behind it
-+    lost_passed = seen[lost_edge + 1] === {1'b1, LOST_HEADER - 32'h0100_0000}
-+                  && seen[lost_edge + 2] === {1'b1, LOST_PAYLOAD};
++    lost_passed = seen[lost_edge + 1 - start_edge] === {1'b1, LOST_HEADER - 32'h0100_0000}
++                  && seen[lost_edge + 2 - start_edge] === {1'b1, LOST_PAYLOAD};
 +    for (longint edge_index = rise_edge + 3; edge_index <= behind_edge; edge_index++) begin
-+      if (lost_passed && edge_index > lost_edge) begin
-+        continue;
-+      end
-+      if (seen[edge_index][32]) begin
++      flit = seen[edge_index - start_edge];
++      if (flit[32] && !(lost_passed && edge_index > lost_edge)) begin
 +        fail($sformatf("stray flit %h on ring_out_ at ring edge %0d after the rise, ahead of the forwarded read",
-+                       seen[edge_index][31:0], edge_index - rise_edge));
++                       flit[31:0], edge_index - rise_edge));
 +      end
 +    end
-+    if (seen[behind_edge + 1] !== {1'b1, BEHIND_HEADER - 32'h0100_0000}
-+        || seen[behind_edge + 2] !== {1'b1, BEHIND_PAYLOAD}) begin
++    flit = seen[behind_edge + 1 - start_edge];
++    next_flit = seen[behind_edge + 2 - start_edge];
++    if (flit !== {1'b1, BEHIND_HEADER - 32'h0100_0000} || next_flit !== {1'b1, BEHIND_PAYLOAD}) begin
 +      fail($sformatf("read behind the cut packet left as valid %0d %h then valid %0d %h, expected %h then %h",
-+                     seen[behind_edge + 1][32], seen[behind_edge + 1][31:0], seen[behind_edge + 2][32],
-+                     seen[behind_edge + 2][31:0], BEHIND_HEADER - 32'h0100_0000, BEHIND_PAYLOAD));
++                     flit[32], flit[31:0], next_flit[32], next_flit[31:0], BEHIND_HEADER - 32'h0100_0000,
++                     BEHIND_PAYLOAD));
 +    end
 +
 +    // Reads and writes for this node behind it are served
@@ -511,7 +520,7 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
    // Failed-row count
  
    // Decode one frame with a CONTROL write of another limit sent during its load, which must be kept
-@@ -2076,7 +2306,7 @@ module ezhou_ldpc_tb;
+@@ -2076,7 +2315,7 @@ module ezhou_ldpc_tb;
      end
      for (int i = 0; i < SLOTS; i++) begin
        slot_kind[i] = SLOT_IDLE;
@@ -520,7 +529,7 @@ diff --git a/tb/ezhou_ldpc_tb.sv b/tb/ezhou_ldpc_tb.sv
      end
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
-@@ -2119,9 +2349,13 @@ module ezhou_ldpc_tb;
+@@ -2119,9 +2358,13 @@ module ezhou_ldpc_tb;
        "malformed": test_malformed();
        "ring": test_ring();
        "core_reset": test_core_reset();
