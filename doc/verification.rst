@@ -619,9 +619,25 @@ first seen: ``s_axis_tready`` rises because the cut packet's payload wrote
 
 The metal change itself is covered by sign-off's equivalence of the final
 netlist with the synthesis of the patched RTL, its gate-level bench runs,
-and the stage's DEF comparison. A power-up with ``ring_in_valid`` high and
-no idle cycle before the first ring reset leaves ``stage_header`` unknown,
-which the bench does not try: every run starts with an idle ring.
+and the stage's DEF comparison. The ring subsystem's unit bench
+(``tests/unit/ring``) also frames by position and restarts after every ring
+reset, but it empties its flit queue when the pin rises, so no reset ends
+inside a packet there. It passes on the patched RTL unchanged.
+
+Not tried or not checked:
+
+- A packet whose header arrives on the first edge after ``ring_rst_n``
+  falls still leaves as a lone header, because its payload meets the held
+  outputs. The next node drops a header with an idle cycle behind it, and
+  the bench accepts it, so "lost whole" is checked at the end of a reset
+  and inside it, not at its start.
+- Only the framing steps send traffic through the end of a reset in
+  mid-packet. The other runs also pass on release 1.3's RTL.
+- The bench counts the reset windows in edges itself. A pin change exactly
+  on a rising edge is not tried.
+- A power-up with ``ring_in_valid`` high and no idle cycle before the
+  first ring reset leaves ``stage_header`` unknown. Every run starts with
+  an idle ring.
 
 Not covered
 -----------
