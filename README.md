@@ -198,11 +198,7 @@ typical-only views, so they are estimates.
 | setup at SS, both modes | at least +47.4 / +39.4 ps | +50.9 ps | +43.3 ps | sign-off |
 | maximum delay between the domains | one core period | met, ring to core +141.7 ps at SS (release 1.5: +631.7) | met, +64.7 ps (release 1.5: +524.2) | the stage's SS session, sign-off |
 | clock insertion and skew at SS, registers and SRAM pins | at most 350 and 80 ps | 312.4 and 45.7 ps (test mode: the same trees, 150 to 202 ps at FF) | 304.7 and 36.8 ps | project check |
-| standard-cell leakage at SS (TT, FF beside) | at most 0.528 / 0.631 mW | 0.417 mW (TT 0.048, FF 0.030), spares and ties 0.0015 mW | 0.495 mW (TT 0.059, FF 0.037), spares and ties 0.0014 mW | `ECO=eco4` | with any target below, builds and checks release 1.6's level under `build/ezhou_ldpc_eco4/` (`build/ezhou_ldpc_1250_eco4/` with `GRADE=1250`) from release 1.5's final layout, with the level's test-mode constraints |
-| `make ECO=eco4 final` | the spare stage: the sign-off command's parasitics of the ECO 3 layout, surveys of both modes, the crossing-only pins, hold cell and spare places, chain lengths, placement and routing of the new and split nets, the stock flow's report and GDS, the DEF comparison with the start, and both modes timed at SS, TT and FF on the final layout's own parasitics |
-| `make ECO=eco4 check-spares`, `check-spare-stage-faults`, `views-diff`, `spare-picture`, `spare-table` | the spare check (part of `make checks` on this level), the spare check, comparison, release hashes and scan check on bad inputs, the views' GDS and SPEF against release 1.5's, the picture and the group table |
-| `make release-hashes` | releases 1.2 to 1.5's final DEF and GDS against `eco/release_hashes.txt` (the GDS without its header dates) |
-| `make report-leakage` |
+| standard-cell leakage at SS (TT, FF beside) | at most 0.528 / 0.631 mW | 0.417 mW (TT 0.048, FF 0.030), spares and ties 0.0015 mW | 0.495 mW (TT 0.059, FF 0.037), spares and ties 0.0014 mW | `make report-leakage` |
 | SLVT share | at most release 1.5's (2.64 / 3.75%) | 2.56% | 3.64% | project check |
 | idle and partial load at SS (TT beside) | at most 15% and 40% of full load | 4.78% (TT 3.05%), 28.34% (TT 26.87%) | 4.46% (TT 2.67%), 28.12% (TT 26.59%) | project check |
 | flops behind clock gates, with spare flops (without) | at least 85% | 98.91% (99.73%) | 98.94% (99.73%) | project check |
@@ -412,6 +408,10 @@ unchecked:
 | `ECO=eco3` | with any target below, builds and checks release 1.5's level under `build/ezhou_ldpc_eco3/` (`build/ezhou_ldpc_1250_eco3/` with `GRADE=1250`) from ECO 2's final layout and ECO 1's sources, with `signoff/ezhou_ldpc_eco3.toml` and `design_eco1.json` |
 | `make ECO=eco3 final` | the clock leaf stage: the sign-off command's parasitics of the ECO 2 layout, a survey of the tree, every clock leaf SLVT to LVT, checks of both modes at SS, TT and FF with undo rounds, final surveys, the swap list's check, the stock flow's report and GDS, and the comparison with the start DEF |
 | `make ECO=eco3 compare-start`, `check-leakage-faults`, `check-clock-faults`, `clock-picture` | the GDS and SPEF compared with release 1.4's, the stage's comparisons and swap-list check on bad inputs, and the picture of the tree by threshold |
+| `ECO=eco4` | with any target below, builds and checks release 1.6's level under `build/ezhou_ldpc_eco4/` (`build/ezhou_ldpc_1250_eco4/` with `GRADE=1250`) from release 1.5's final layout, with the level's test-mode constraints |
+| `make ECO=eco4 final` | the spare stage: the sign-off command's parasitics of the ECO 3 layout, surveys of both modes, the crossing-only pins, hold cell and spare places, chain lengths, placement and routing of the new and split nets, the stock flow's report and GDS, the DEF comparison with the start, and both modes timed at SS, TT and FF on the final layout's own parasitics |
+| `make ECO=eco4 check-spares`, `check-spare-stage-faults`, `views-diff`, `spare-picture`, `spare-table` | the spare check (part of `make checks` on this level), the spare check, comparison, release hashes and scan check on bad inputs, the views' GDS and SPEF against release 1.5's, the picture and the group table |
+| `make release-hashes` | releases 1.2 to 1.5's final DEF and GDS against `eco/release_hashes.txt` (the GDS without its header dates) |
 | `make report-leakage` | standard-cell leakage at SS, TT and FF by threshold and the clock tree's share, from the power check's full-load activity (part of `make checks`) |
 | `make views` | the hand-off views under `build/ezhou_ldpc/views/` (`build/ezhou_ldpc_1250/views/` for the grade, whose LEF must equal release 1.0's), checked against the layout, with their manifest |
 | `make compare-models MODEL_BASE_DIR=DIR` | the level's timing models against those in another views folder, table by table (release 1.5's against release 1.4's in `doc/integration.rst`) |
