@@ -29,10 +29,12 @@ max = 0
 [[mode]]
 name = "func"
 sdc = ["constraints/ezhou_ldpc_func.sdc"]
+vars = { EZHOU_CORE_PERIOD_PS = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ezhou_ldpc_shift.sdc"]
+vars = { EZHOU_CORE_PERIOD_PS = "800" }
 
 # Release 1.3's final layout of the grade is the start: only the masters of swapped cells may differ
 [frozen]

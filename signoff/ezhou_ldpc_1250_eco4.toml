@@ -30,11 +30,13 @@ max = 1400
 [[mode]]
 name = "func"
 sdc = ["constraints/ezhou_ldpc_func.sdc"]
+vars = { EZHOU_CORE_PERIOD_PS = "800" }
 
 # The test mode of this level times hold between the two clocks under the top's pin-to-pin skew
 [[mode]]
 name = "shift"
 sdc = ["constraints/ezhou_ldpc_shift_eco4.sdc"]
+vars = { EZHOU_CORE_PERIOD_PS = "800" }
 
 # Release 1.5's final layout of the grade is the start. Only spares, their ties, the hold cells
 # and their nets are new. The nets that the hold cells split are rerouted, and the router may move
