@@ -127,6 +127,13 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(NETLIST)
 endif
 
+# The level's synthesized netlist, made by the level that owns it. Levels that share one may run
+# side by side, so it is made under a lock.
+.PHONY: netlist
+netlist:
+	@mkdir -p $(SYNTH_DIR)
+	flock $(SYNTH_DIR).lock $(MAKE) --no-print-directory ECO=$(ECO_SOURCE) synth
+
 # Stage reports: timing in both modes at both corners, and the clock tree at SS
 define report_stage
 	for mode in func shift; do for corner in slow fast; do \
@@ -345,9 +352,12 @@ equivalence-placed: $(PLACE_DIR)/ezhou_ldpc.def
 	ODB=$(RESULTS)/3_place.odb NETLIST=$(PLACE_DIR)/ezhou_ldpc.v $(PNR) -exit flow/write_verilog.tcl > $(PLACE_DIR)/write_verilog.log
 	$(call run_equivalence,$(EQUIVALENCE_PLACED_DIR),$(PLACE_DIR)/ezhou_ldpc.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS),scan_out,scan_en: 0)
 
-# Constraints and taps before routing
-early: $(PLACE_DIR)/ezhou_ldpc.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/ezhou_ldpc.def
+# Constraints and taps before routing. CI places only the levels without an ECO, so an ECO level
+# is judged on its synthesized netlist, which has no taps.
+EARLY_INPUT := $(if $(ECO),$(NETLIST),$(PLACE_DIR)/ezhou_ldpc.def)
+EARLY_JOBS ?=
+early: $(if $(ECO),netlist,$(EARLY_INPUT))
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 # Layout picture
 picture: $(BUILD)/picture/ezhou_ldpc.png
@@ -377,7 +387,7 @@ threshold-picture: $(FINAL_DIR)/ezhou_ldpc.gds eco/picture_vt.py
 	$(PYTHON) eco/picture_vt.py --def $(FINAL_DIR)/ezhou_ldpc.def $(if $(filter $(SWAP_KINDS),$(ECO_KIND)),--start-def $(START_DIR)/final/ezhou_ldpc.def) \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --width 900 --out doc/images/$(LEVEL)_threshold.png
 
-ci-flow: place check-floorplan early equivalence equivalence-placed
+ci-flow: place check-floorplan equivalence equivalence-placed
 
 # Design description of the grade, written from design.json with the grade's core period
 .PHONY: grade-design check-grade-design
@@ -502,19 +512,47 @@ endif
 validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-# Continuous integration: the README's test command, release 1.0's steps and then the
-# 1,250 MHz grade's design description, flow through placement, floorplan and scan check
-# and early sign-off
+# Early sign-off of every level of both grades: the levels without an ECO on the DEF that CI
+# placed, the ECO levels on their synthesized netlists
+CI_ECO_LEVELS := eco1 eco2 eco3 eco4
+EARLY_ECO_LEVELS := $(addprefix early-,$(CI_ECO_LEVELS))
+EARLY_LEVELS := early-base early-base-1250 $(EARLY_ECO_LEVELS) $(addsuffix -1250,$(EARLY_ECO_LEVELS))
+# A placed level takes about 2.5 times as long as a netlist on one core, so it gets three cores
+# and ends about when the ECO levels on one core each do
+EARLY_PARALLEL ?= 12
+EARLY_BASE_JOBS ?= 3
+EARLY_ECO_JOBS ?= 1
+.PHONY: early-levels $(EARLY_LEVELS)
+
+# Make the ECO levels' netlists one at a time first, so that no two syntheses run side by side.
+# Then run EARLY_PARALLEL levels at once. Each level's log is printed whole when the level ends,
+# and a failing level does not stop the others.
+early-levels:
+	for eco in $(CI_ECO_LEVELS); do \
+		$(MAKE) --no-print-directory ECO=$$eco netlist && $(MAKE) --no-print-directory GRADE=1250 ECO=$$eco netlist || exit 1; \
+	done
+	$(MAKE) --no-print-directory -k -j $(EARLY_PARALLEL) --output-sync=recurse $(EARLY_LEVELS)
+
+early-base:
+	$(MAKE) --no-print-directory -j 1 early EARLY_JOBS=$(EARLY_BASE_JOBS)
+
+early-base-1250:
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 early EARLY_JOBS=$(EARLY_BASE_JOBS)
+
+$(EARLY_ECO_LEVELS): early-%:
+	$(MAKE) --no-print-directory -j 1 ECO=$* early EARLY_JOBS=$(EARLY_ECO_JOBS)
+
+$(addsuffix -1250,$(EARLY_ECO_LEVELS)): early-%-1250:
+	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=$* early EARLY_JOBS=$(EARLY_ECO_JOBS)
+
+# Continuous integration: the README's test command. Release 1.0's steps, the 1,250 MHz grade's
+# design description, flow through placement and floorplan and scan check, ECO 1's patched
+# sources and bench runs, then the early sign-off of every level.
 ci: model-test bench formal-mutant19 ci-flow
-	$(MAKE) GRADE=1250 check-grade-design place check-floorplan early
+	$(MAKE) GRADE=1250 check-grade-design place check-floorplan
 	$(MAKE) ECO=eco1 eco-source check-eco-design bench-runs
 	$(MAKE) GRADE=1250 ECO=eco1 check-eco-design
-	$(MAKE) ECO=eco2 validate
-	$(MAKE) GRADE=1250 ECO=eco2 validate
-	$(MAKE) ECO=eco3 validate
-	$(MAKE) GRADE=1250 ECO=eco3 validate
-	$(MAKE) ECO=eco4 validate
-	$(MAKE) GRADE=1250 ECO=eco4 validate
+	$(MAKE) early-levels
 
 clean:
 	rm -rf $(BUILD)

@@ -390,7 +390,8 @@ unchecked:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, early sign-off, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check and early sign-off; then release 1.3's patches applied to a copy, both grades' ECO design descriptions checked, and the patched design's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off); then release 1.4's and release 1.5's sign-off configurations of both grades read (`validate`) |
+| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check; then release 1.3's patches applied to a copy, both grades' ECO design descriptions checked, and the patched design's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off); then the early sign-off of every level of both grades (`make early-levels`) |
+| `make early-levels` | the early sign-off (`--early`) of every level of both grades, which fails if any level fails. The levels without an ECO are judged on the DEF that CI placed, and each ECO level that the Makefile's `CI_ECO_LEVELS` lists on the synthesized netlist that its configuration names (ECO 1's for ECO 2 to 4). CI does not place the ECO levels, so their taps are not judged. `EARLY_PARALLEL` levels run side by side (12), a placed level with `EARLY_BASE_JOBS` cores (3) and an ECO level with `EARLY_ECO_JOBS` (1). `make early`, with `GRADE` and `ECO` as below, runs one level |
 | `GRADE=1250` | with any target below, builds and checks the 1,250 MHz grade under `build/ezhou_ldpc_1250/` with `signoff/ezhou_ldpc_1250.toml` and `design_1250.json`; without it, release 1.0's grade |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
 | `make checks` | the project's own checks (scan shift, four-state reset, clock tree, Vt mix, clock gating, power ratios at SS and TT, exception lists, `scan_en` in the test mode), the SRAM clock and hold report, the hold buffers by class with the scan wire length, and the power of a shift |
