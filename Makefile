@@ -514,7 +514,7 @@ validate:
 
 # Early sign-off of every level of both grades: the levels without an ECO on the DEF that CI
 # placed, the ECO levels on their synthesized netlists
-CI_ECO_LEVELS := eco1 eco2 eco3 eco4
+CI_ECO_LEVELS := eco1 eco2 eco3 eco4 eco5
 EARLY_ECO_LEVELS := $(addprefix early-,$(CI_ECO_LEVELS))
 EARLY_LEVELS := early-base early-base-1250 $(EARLY_ECO_LEVELS) $(addsuffix -1250,$(EARLY_ECO_LEVELS))
 # A placed level takes about 2.5 times as long as a netlist on one core, so it gets three cores
