@@ -546,12 +546,14 @@ $(addsuffix -1250,$(EARLY_ECO_LEVELS)): early-%-1250:
 	$(MAKE) --no-print-directory -j 1 GRADE=1250 ECO=$* early EARLY_JOBS=$(EARLY_ECO_JOBS)
 
 # Continuous integration: the README's test command. Release 1.0's steps, the 1,250 MHz grade's
-# design description, flow through placement and floorplan and scan check, ECO 1's patched
-# sources and bench runs, then the early sign-off of every level.
+# design description, flow through placement and floorplan and scan check, ECO 1's and ECO 5's
+# patched sources, ECO 5's bench runs and framing fault, then the early sign-off of every level.
 ci: model-test bench formal-mutant19 ci-flow
 	$(MAKE) GRADE=1250 check-grade-design place check-floorplan
-	$(MAKE) ECO=eco1 eco-source check-eco-design bench-runs
+	$(MAKE) ECO=eco1 eco-source check-eco-design
 	$(MAKE) GRADE=1250 ECO=eco1 check-eco-design
+	$(MAKE) ECO=eco5 eco-source check-eco-design bench-runs check-metal-faults
+	$(MAKE) GRADE=1250 ECO=eco5 check-eco-design
 	$(MAKE) early-levels
 
 clean:

@@ -7,7 +7,7 @@ VIEWS_WORK := $(BUILD)/views-work
 VIEWS_TIMER := sta -no_splash -exit
 VIEWS_FILES := ezhou_ldpc.gds ezhou_ldpc.lef ezhou_ldpc_SS.lib ezhou_ldpc_FF.lib ezhou_ldpc.v ezhou_ldpc.spef \
 	ezhou_ldpc_func_SS.sdc ezhou_ldpc_func_FF.sdc ezhou_ldpc_shift_SS.sdc ezhou_ldpc_shift_FF.sdc \
-	$(if $(filter spare,$(ECO_KIND)),ezhou_ldpc_spares.tsv)
+	$(if $(filter spare metal,$(ECO_KIND)),ezhou_ldpc_spares.tsv)
 views_libs = $$(if [ $$corner = SS ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)
 
 views: $(FINAL_DIR)/ezhou_ldpc.gds
@@ -47,7 +47,7 @@ views: $(FINAL_DIR)/ezhou_ldpc.gds
 	# Copy the layout, netlist and parasitics as built
 	cp $(FINAL_DIR)/ezhou_ldpc.gds $(FINAL_DIR)/ezhou_ldpc.v $(VIEWS_DIR)/
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/ezhou_ldpc.spef
-	$(if $(filter spare,$(ECO_KIND)),$(PYTHON) scripts/write_spare_list.py --def $(FINAL_DIR)/ezhou_ldpc.def \
+	$(if $(filter spare metal,$(ECO_KIND)),$(PYTHON) scripts/write_spare_list.py --def $(FINAL_DIR)/ezhou_ldpc.def \
 		--out $(VIEWS_DIR)/ezhou_ldpc_spares.tsv)
 
 	# Check the views against the layout

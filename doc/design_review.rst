@@ -543,3 +543,17 @@ architecture is reviewed in the same way and gets its own row.
        (6.1 / 5.9 um at most), and the stage's SS session fails on any pin
        over its slew or load limit.
      - the stage's SS session; sign-off's electrical check
+   * - 53
+     - A ring reset that ends inside back-to-back traffic: ``CONTROL`` holds
+       0x00000700, the last edge in reset carries a write header for a node
+       further along, and a read follows its payload.
+     - The node framed flits by position and the reset cleared the framing,
+       so it took the payload 0x00400000 as a hop-0 write of ``CONTROL``
+       (enable 1, limit 0) and the read's header as its data; the read never
+       left, and every later flit stayed one place off.
+     - high
+     - Release 1.7 keeps the framing through the reset and drops a payload
+       whose header arrived in reset (Plan, Ring framing through a ring
+       reset), as a metal-only change with four spare cells.
+     - the framing steps of the ``ring_reset`` run; ``make ECO=eco5
+       check-metal-faults``; sign-off's equivalence of ECO 5

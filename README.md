@@ -390,7 +390,7 @@ unchecked:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check; then release 1.3's patches applied to a copy, both grades' ECO design descriptions checked, and the patched design's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off); then the early sign-off of every level of both grades (`make early-levels`) |
+| `make ci` | the test command, which `.ci/run` runs step by step after `make tool-check`: model self-test, testbench, coverage and mutants, mutant 19's proof, flow through placement, floorplan and scan check, equivalence of the synthesized and placed netlists; then the 1,250 MHz grade's design description check, flow through placement, floorplan and scan check; then release 1.3's and release 1.7's patches applied to copies, both grades' ECO design descriptions checked, release 1.7's bench runs (`lock`, `design` and `bench`; coverage and mutants of the patched design run in its sign-off) and its framing run on the RTL before and after its patch (`check-metal-faults`); then the early sign-off of every level of both grades (`make early-levels`) |
 | `make early-levels` | the early sign-off (`--early`) of every level of both grades, which fails if any level fails. The levels without an ECO are judged on the DEF that CI placed, and each ECO level that the Makefile's `CI_ECO_LEVELS` lists on the synthesized netlist that its configuration names (ECO 1's for ECO 2 to 4). CI does not place the ECO levels, so their taps are not judged. `EARLY_PARALLEL` levels run side by side (12), a placed level with `EARLY_BASE_JOBS` cores (3) and an ECO level with `EARLY_ECO_JOBS` (1). `make early`, with `GRADE` and `ECO` as below, runs one level |
 | `GRADE=1250` | with any target below, builds and checks the 1,250 MHz grade under `build/ezhou_ldpc_1250/` with `signoff/ezhou_ldpc_1250.toml` and `design_1250.json`; without it, release 1.0's grade |
 | `make final` | synthesis, floorplan, scan, placement, clock tree, routing, ECO, fill and GDS under `build/ezhou_ldpc/` |
@@ -398,7 +398,7 @@ unchecked:
 | `make check-faults` | each project check on a bad input, which it must fail (`GRADE=1250 check-grade-faults` for the grade's own two checks) |
 | `make report-endpoints` | the worst 200 setup endpoints of a stage at SS, grouped by where they start and end (`ENDPOINT_STAGE=4_cts` by default) |
 | `make GRADE=1250 grade-design` | writes `design_1250.json` from `design.json` with the grade's clock (`check-grade-design` compares) |
-| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1, release 1.4's ECO 2, release 1.5's ECO 3 and release 1.6's ECO 4), a comparison of releases 1.2 to 1.5's final DEF and GDS with `eco/release_hashes.txt` (`make release-hashes`), then the whole sign-off run and the project checks on release 1.6's and release 1.5's levels, three at a time (`SIGNOFF_PARALLEL`), a failing level not stopping the others; `make signoff-all` signs off every level; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS` to `ECO4_SIGNOFF_ARGS` go to one ECO level alone; with `GRADE` or `ECO` set, only that level |
+| `make signoff` | every level of both grades to GDS (release 1.2's layout, release 1.3's ECO 1, release 1.4's ECO 2, release 1.5's ECO 3, release 1.6's ECO 4 and release 1.7's ECO 5), a comparison of releases 1.2 to 1.5's final DEF and GDS with `eco/release_hashes.txt` (`make release-hashes`), then the whole sign-off run and the project checks on release 1.7's and release 1.6's levels, three at a time (`SIGNOFF_PARALLEL`), a failing level not stopping the others; `make signoff-all` signs off every level; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `ECO_SIGNOFF_ARGS` to `ECO5_SIGNOFF_ARGS` go to one ECO level alone; with `GRADE` or `ECO` set, only that level |
 | `make signoff-release` | the release run of the level's sign-off configuration (`--release`, nothing may be open) in `$(BUILD)/signoff-release`, with the grade's period in the environment as for every target |
 | `ECO=eco1` | with any target below, builds and checks release 1.3's ECO level under `build/ezhou_ldpc_eco1/` (with `GRADE=1250`, `build/ezhou_ldpc_1250_eco1/`) from the patched sources in `build/eco1/`, with `signoff/ezhou_ldpc_eco1.toml` and `design_eco1.json` |
 | `make ECO=eco1 final` | the ECO stage: patched sources, synthesis, netlist patch, patch, placement, scan, clock and routing on release 1.2's final database, repair, fill and GDS |
@@ -412,6 +412,9 @@ unchecked:
 | `ECO=eco4` | with any target below, builds and checks release 1.6's level under `build/ezhou_ldpc_eco4/` (`build/ezhou_ldpc_1250_eco4/` with `GRADE=1250`) from release 1.5's final layout, with the level's test-mode constraints |
 | `make ECO=eco4 final` | the spare stage: the sign-off command's parasitics of the ECO 3 layout, surveys of both modes, the crossing-only pins, hold cell and spare places, chain lengths, placement and routing of the new and split nets, the stock flow's report and GDS, the DEF comparison with the start, and both modes timed at SS, TT and FF on the final layout's own parasitics |
 | `make ECO=eco4 check-spares`, `check-spare-stage-faults`, `views-diff`, `spare-picture`, `spare-table` | the spare check (part of `make checks` on this level), the spare check, comparison, release hashes and scan check on bad inputs, the views' GDS and SPEF against release 1.5's, the picture and the group table |
+| `ECO=eco5` | with any target below, builds and checks release 1.7's level under `build/ezhou_ldpc_eco5/` (`build/ezhou_ldpc_1250_eco5/` with `GRADE=1250`) from release 1.6's final layout, with ECO 1's and ECO 5's patches applied to a copy of the sources in `build/eco5/`, its own synthesis as the equivalence reference and release 1.6's test-mode constraints |
+| `make ECO=eco5 final` | the metal-only stage: the edits found in the ECO 4 netlist (`eco/eco5/edits.py`, the nearest spare group that leaves the spare check passing), applied and routed with every cell in place (`eco/metal.tcl`), the stock flow's report and GDS, the DEF comparison with the start (`eco/metal_compare.py`), and both modes timed at SS, TT and FF on the sign-off command's parasitics |
+| `make ECO=eco5 check-metal-faults` | the bench's framing run on the patched RTL, which must pass, and on the RTL before ECO 5's patch, which must fail |
 | `make release-hashes` | releases 1.2 to 1.5's final DEF and GDS against `eco/release_hashes.txt` (the GDS without its header dates) |
 | `make report-leakage` | standard-cell leakage at SS, TT and FF by threshold and the clock tree's share, from the power check's full-load activity (part of `make checks`) |
 | `make views` | the hand-off views under `build/ezhou_ldpc/views/` (`build/ezhou_ldpc_1250/views/` for the grade, whose LEF must equal release 1.0's), checked against the layout, with their manifest |
