@@ -131,6 +131,28 @@ ezhou_ldpc_1250_eco4,synth_cells,77640
 ezhou_ldpc_1250_eco4,timed_endpoints,114550
 ezhou_ldpc_1250_eco4,unit_iteration_cycles,6476
 ezhou_ldpc_1250_eco4,wire_length_um,691770
+ezhou_ldpc_1250_eco5,bench_check_units,2
+ezhou_ldpc_1250_eco5,bench_idle_end_ns,11589
+ezhou_ldpc_1250_eco5,bench_idle_start_ns,2549
+ezhou_ldpc_1250_eco5,bench_iteration_cycles,3238
+ezhou_ldpc_1250_eco5,bench_partial_end_ns,151447
+ezhou_ldpc_1250_eco5,bench_partial_start_ns,2349
+ezhou_ldpc_1250_eco5,bench_workload_end_ns,32387
+ezhou_ldpc_1250_eco5,bench_workload_start_ns,2350
+ezhou_ldpc_1250_eco5,cell_area_um2,15203.4
+ezhou_ldpc_1250_eco5,core_area_um2,38601.6
+ezhou_ldpc_1250_eco5,die_area_um2,39612.4
+ezhou_ldpc_1250_eco5,excepted_endpoints,241
+ezhou_ldpc_1250_eco5,exceptions,11
+ezhou_ldpc_1250_eco5,hold_slack_ns,0.012281
+ezhou_ldpc_1250_eco5,max_delays_ns,0.8
+ezhou_ldpc_1250_eco5,period_ns,0.8
+ezhou_ldpc_1250_eco5,power_mw,87.1318
+ezhou_ldpc_1250_eco5,setup_slack_ns,0.043336
+ezhou_ldpc_1250_eco5,synth_cells,77916
+ezhou_ldpc_1250_eco5,timed_endpoints,114550
+ezhou_ldpc_1250_eco5,unit_iteration_cycles,6476
+ezhou_ldpc_1250_eco5,wire_length_um,691899
 ezhou_ldpc_eco1,bench_check_units,2
 ezhou_ldpc_eco1,bench_idle_end_ns,11589
 ezhou_ldpc_eco1,bench_idle_start_ns,2549
@@ -219,3 +241,25 @@ ezhou_ldpc_eco4,synth_cells,77344
 ezhou_ldpc_eco4,timed_endpoints,114550
 ezhou_ldpc_eco4,unit_iteration_cycles,6476
 ezhou_ldpc_eco4,wire_length_um,697156
+ezhou_ldpc_eco5,bench_check_units,2
+ezhou_ldpc_eco5,bench_idle_end_ns,11589
+ezhou_ldpc_eco5,bench_idle_start_ns,2549
+ezhou_ldpc_eco5,bench_iteration_cycles,3238
+ezhou_ldpc_eco5,bench_partial_end_ns,168034
+ezhou_ldpc_eco5,bench_partial_start_ns,2349
+ezhou_ldpc_eco5,bench_workload_end_ns,35729
+ezhou_ldpc_eco5,bench_workload_start_ns,2351
+ezhou_ldpc_eco5,cell_area_um2,15109.5
+ezhou_ldpc_eco5,core_area_um2,38601.6
+ezhou_ldpc_eco5,die_area_um2,39612.4
+ezhou_ldpc_eco5,excepted_endpoints,241
+ezhou_ldpc_eco5,exceptions,11
+ezhou_ldpc_eco5,hold_slack_ns,0.012418
+ezhou_ldpc_eco5,max_delays_ns,0.889
+ezhou_ldpc_eco5,period_ns,0.889
+ezhou_ldpc_eco5,power_mw,81.1665
+ezhou_ldpc_eco5,setup_slack_ns,0.050878
+ezhou_ldpc_eco5,synth_cells,77798
+ezhou_ldpc_eco5,timed_endpoints,114550
+ezhou_ldpc_eco5,unit_iteration_cycles,6476
+ezhou_ldpc_eco5,wire_length_um,697202
