@@ -760,6 +760,54 @@ and cell area is that of the final netlist's standard cells.
      - 77,640
      - 15,203
      - ``020_eco4.rst``
+   * - 65
+     - 1,125 MHz
+     - 73ac444 with ECO 1 and ECO 5
+     - ECO 5 stage at fd8766d on release 1.6's layout: 4 spares of ``g83`` and 22 pins rewired, 15 nets routed, every cell in place (project timer, sign-off parasitics)
+     - +49.5
+     - 0
+     - +12.4 (FF)
+     - edited nets only, 1 other net moved
+     - 0
+     - 77,798
+     - 15,109
+     - ``021_eco5.rst``
+   * - 66
+     - 1,250 MHz
+     - 73ac444 with ECO 1 and ECO 5
+     - ECO 5 stage at fd8766d: 4 spares of ``g76``, 15 nets routed
+     - +41.1
+     - 0
+     - +12.3 (FF)
+     - edited nets only, none other moved
+     - 0
+     - 77,916
+     - 15,203
+     - ``021_eco5.rst``
+   * - 67
+     - 1,125 MHz
+     - 73ac444 with ECO 1 and ECO 5
+     - ECO 5 whole sign-off of run 65's layout in the development build with ``--record``, SIGNOFF PASS, record written
+     - +50.9
+     - 0
+     - +12.4 (FF)
+     - see run 65
+     - 0
+     - 77,798
+     - 15,109
+     - ``021_eco5.rst``
+   * - 68
+     - 1,250 MHz
+     - 73ac444 with ECO 1 and ECO 5
+     - ECO 5 whole sign-off of run 66's layout in the development build with ``--record``, SIGNOFF PASS, record written
+     - +43.3
+     - 0
+     - +12.3 (FF)
+     - see run 66
+     - 0
+     - 77,916
+     - 15,203
+     - ``021_eco5.rst``
 
 RTL freeze
 ----------

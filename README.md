@@ -28,7 +28,37 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.5 (`v1.5`) is the latest release. Release 1.6 (spare cells and a timed test-mode capture) is built and signed off in the development build at both grades; its release build from a clean clone, its `--release` runs and the tag `v1.6` are open.**
+**Status: release 1.7 (the ring node's framing kept through a ring reset, as a metal-only change with release 1.6's spare cells) is signed off in the development build at both grades (runs 67 and 68, SIGNOFF PASS). Release 1.5 (`v1.5`) is the latest tagged release: releases 1.6 and 1.7 have had no release build from a clean clone, no `--release` run of their own configurations, and no tag.**
+
+Release 1.7 mends a fault of the register ring in release 1.6's layouts of
+both grades (`doc/plan.rst`, Ring framing through a ring reset (release
+1.7)). The ring node told headers from payloads by position, and the ring
+reset cleared that state, so a reset that ended inside back-to-back
+traffic made the node take a payload for a header: a lost packet's payload
+could write `CONTROL`, and every later flit stayed one place off. The node
+now keeps the framing through the reset and drops a payload whose header
+arrived in reset (`eco/eco5/rtl.patch`, applied after release 1.3's
+patches). The change is in metal alone (`make ECO=eco5 final`,
+`eco/metal.mk`) on the ECO 4 final database:
+
+* `eco/eco5/edits.py` finds the ring node's framing flops, their D logic
+  and the ring clock gate's enable by structure in the start netlist, and
+  takes an AO22, two NAND2 and an inverter of the nearest spare group that
+  leaves the spare check passing: `g83` at 6.7 um (1,125 MHz) and `g76`
+  at 19.9 um (1,250 MHz, where the nearest would have left 475 cells
+  beyond 30 um of a complete group).
+* `eco/metal.tcl` rewires 22 pins on 15 nets and routes only those nets,
+  on M2 to M7. No cell, fill or decap cell is added, removed, moved or
+  resized; two cells whose outputs are no longer read keep their inputs.
+  The router moved the wires of one other net at 1,125 MHz
+  (`clknet_3_0__f_ring_clk`, a `ring_clk` branch) and none at 1,250 MHz,
+  with 0 antenna and 0 router violations.
+* The bench's ring predictor keeps its framing through a ring reset too,
+  and the `ring_reset` run ends with 20 steps of back-to-back traffic
+  through the end of a ring reset, at both alignments within a packet and
+  five phases. `make ECO=eco5 check-metal-faults` shows the run passing on
+  the patched RTL and failing on release 1.3's, where `s_axis_tready`
+  rises because the cut packet's payload wrote `CONTROL`.
 
 Release 1.6 prepares release 1.5's routed layouts of both grades for
 tape-out as base layers (`doc/plan.rst`, Spare cells and test-mode capture
@@ -176,12 +206,38 @@ LEF equal to release 1.0's (`doc/release.rst`, Release 1.3). Release 1.2
 is commit 19225ec (`v1.2`, runs 22 to 25), release 1.1 commit f17f983
 (`v1.1`) and release 1.0 commit 5d7b9eb (`v1.0`). The RTL was frozen at
 ecda317 and changed once since, at 73ac444, for the reason in
-`runs/index.rst`; release 1.3's change is the ECO's patch. `runs/` has the
+`runs/index.rst`; release 1.3's and release 1.7's changes are their ECOs' patches (`eco/eco1`, `eco/eco5`). `runs/` has the
 table of runs, each row naming its grade, and a record of each.
 
 ## Targets and results
 
-Figures of release 1.6 come from the development build's stage runs 61 and
+Figures of release 1.7 come from the development build's stage runs 65 and
+66 (scripts of commit fd8766d) and sign-off runs 67 and 68 (bench patch of
+67688e5), and from the project checks on the same layouts. They are not
+those of a release build. Timing and power figures rest on the SRAMs'
+typical-only views, so they are estimates.
+
+| target | limit | 1,125 MHz (`ezhou_ldpc_eco5`) | 1,250 MHz (`ezhou_ldpc_1250_eco5`) | source |
+|---|---|---|---|---|
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks, record written (run 67) | PASS, 29 checks, record written (run 68) | sign-off |
+| framing through the end of a ring reset, every alignment | lost packets lost whole, every later packet served | 20 steps pass; the run fails on release 1.3's RTL | the same, at 800 ps | bench (`ring_reset` run), `make ECO=eco5 check-metal-faults` |
+| equivalence with the synthesis of the patched RTL | proved | proved (sign-off `equiv`, 6 of 6) | proved | sign-off |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (4 spares of `g83` rewired) | 0, 0, 0, 0 (4 spares of `g76`) | sign-off goals, `eco/metal_compare.py` |
+| nets rerouted | at most 30 | 16: 15 edited (4 new, 2 removed) and `clknet_3_0__f_ring_clk` | 15, none other | sign-off goals, `eco/metal_compare.py` |
+| frozen against release 1.6's layout | ports, pins, pin order, outline, placement, base layers, clock tree, V7 to M9 | pass, 11 of 11 | pass, 11 of 11 | sign-off |
+| setup at SS, both modes | at least +47.4 / +39.4 ps | +50.9 ps (shift +142.0) | +43.3 ps (shift +65.1) | sign-off |
+| hold at FF, both modes | at least +10 ps | +12.4 ps; test-mode crossings ring to core +44.7, core to ring +96.8 ps | +12.3 ps; +29.9, +98.2 ps | sign-off, the stage's FF session |
+| clock insertion and skew at SS, registers and SRAM pins | at most 350 and 80 ps | 312.4 and 45.7 ps | 304.7 and 36.8 ps | project check |
+| clock slew at TT | at most 60 ps | 52.5 ps | 56.5 ps | sign-off |
+| static IR drop, worst rail | at most 3% | 1.40% | 1.49% | sign-off |
+| spares left for a later fix | every cell within 30 um of a complete group, 8 spare flops in every 45 um region | 1,484 spares (1.67%), 92 complete groups, 27.0 um worst, 8 flops | 1,420 (1.59%), 88 groups, 29.6 um, 8 flops | `make ECO=eco5 check-spares` |
+| SLVT share; flops behind clock gates | release 1.5's at most; at least 85% | 2.56%; 98.91% | 3.64%; 98.94% | project check |
+| idle and partial load at SS (TT beside) | at most 15% and 40% of full load | 4.78% (3.05%), 28.34% (26.87%) | 4.46% (2.67%), 28.12% (26.59%) | project check |
+| scan | 16 chains hold every functional flop; shift passes | 16 chains, 22,430 flops | 16 chains, 22,430 flops | project check |
+| DRC, LVS, routing | no marker | pass | pass | sign-off |
+| power at TT on the workload | (none) | 81.17 mW | 87.13 mW | sign-off |
+
+Figures of release 1.6 below come from the development build's stage runs 61 and
 62 and sign-off runs 63 and 64, on layouts built with the scripts of commit
 95e1cce, and the project checks on the same layouts. They are not yet those
 of a release build. Timing and power figures rest on the SRAMs'
@@ -264,14 +320,29 @@ layouts stay as they are; release 1.5's level meets that target. Nothing
 that the sign-off command checks is open at any level. What is weak or
 unchecked:
 
-* Release 1.6 is not released yet: its levels are built and signed off in
-  the development build only (runs 61 to 64). The release build from a
-  clean clone (`make signoff`, which rebuilds every level, compares
-  releases 1.2 to 1.5's final DEF and GDS with `eco/release_hashes.txt` and
-  signs off releases 1.6 and 1.5), `make views` and `--release` of both ECO
-  4 configurations, the project checks' bad inputs in that build, the
-  integration tables and hand-off figures from release 1.6's release
-  views, `doc/release.rst` and the tag `v1.6` are still to be done.
+* Releases 1.6 and 1.7 are not released: their levels are built and
+  signed off in the development build only (runs 61 to 64 and 65 to 68).
+  No release build from a clean clone (`make signoff`, which now rebuilds
+  every level and signs off releases 1.7 and 1.6), no `--release` run of
+  the ECO 4 configurations, no integration tables or hand-off figures from
+  their views, no `doc/release.rst` section and no tag `v1.6` or `v1.7`
+  exist yet. The ECO 4 layouts of this build repeated release 1.6's
+  development figures but were not signed off again here.
+* At release 1.7's level the router moved the wires of one net that the
+  edits do not touch at 1,125 MHz (`clknet_3_0__f_ring_clk`, a branch of
+  the `ring_clk` tree), with its pins unchanged; the stage allows up to 10
+  and lists them in `final/compare.json`. Routing against the other nets
+  frozen as special wires was not tried.
+* A ring packet whose header arrives on the first edge after `ring_rst_n`
+  falls still leaves as a lone header, because its payload meets the held
+  outputs. The next node drops a header with an idle cycle behind it, and
+  the bench accepts it (`doc/verification.rst`, Release 1.7).
+* After power-up, `stage_header` is unknown until the first `ring_clk`
+  edge with `ring_in_valid` low. The ring clock gate is open during the
+  ring reset, so an idle ring in reset defines it.
+* Release 1.7's fix used four spares of one group per grade; the spare
+  check still passes on what is left (27.0 / 29.6 um worst reach, 8 spare
+  flops in every 45 um region).
 * At release 1.6's level the router moved the wires of 1 / 5 nets that
   are neither new nor split, beside the hold chains (one of them a
   `ring_clk` leaf at 1,125 MHz), with their pins unchanged; the stage
@@ -443,5 +514,5 @@ and the step that each runs are listed in `tools/README.rst`, and
 * `doc/design_review.rst`: faults found in the plan and what covers each.
 * `doc/integration.rst`: notes for the top level.
 * `doc/release.rst`: releases 1.0 to 1.5, their sign-off runs and the manifests of their views.
-* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts, release 1.4's leakage stage (`eco/leakage.mk`, `eco/leakage.tcl`, `eco/leakage_check.tcl`, settings in `eco/eco2`) and release 1.5's clock leaf stage (`eco/clock.mk`, `eco/clock.tcl`, `eco/clock_check.tcl`, `eco/clock_survey.tcl`, settings in `eco/eco3`).
+* `eco/`: release 1.3's functional ECO, its patches (`eco/eco1`) and the stage's scripts, release 1.4's leakage stage (`eco/leakage.mk`, `eco/leakage.tcl`, `eco/leakage_check.tcl`, settings in `eco/eco2`), release 1.5's clock leaf stage (`eco/clock.mk`, `eco/clock.tcl`, `eco/clock_check.tcl`, `eco/clock_survey.tcl`, settings in `eco/eco3`), release 1.6's spare stage (`eco/spare.mk` and its scripts, settings in `eco/eco4`) and release 1.7's metal-only stage (`eco/metal.mk`, `eco/metal.tcl`, `eco/metal_compare.py`, with the patches, edit finder and settings in `eco/eco5`).
 * `runs/`: the table of runs and a record of each run that decided something.
