@@ -186,6 +186,21 @@ crossings add 460 to 490 ps at SS to those paths, which keep their
 one-core-period bound with 141.7 / 64.7 ps to spare, and nothing to any
 other path or port.
 
+Release 1.7
+-----------
+
+Release 1.7 mends the ring node's packet framing through a ring reset
+(``doc/interface.rst``, Resets) as a metal-only change on release 1.6's
+layouts (``doc/plan.rst``, Ring framing through a ring reset (release
+1.7)). The node upstream may now keep sending while this macro's ring is in
+reset: a packet cut by the reset's end is lost whole, and every later packet
+is served. Base layers, pins, outline, LEF (equal to release 1.0's), register
+map, port budgets, clock tree and scan chains are release 1.6's. The fix uses
+four spares of one group (``g83`` at 1,125 MHz, ``g76`` at 1,250 MHz), which
+the views' spare list shows on their nets, and the remaining groups still
+leave every cell within 30 um of a complete group and 8 spare flops in every
+45 um region.
+
 Pins and placement
 ------------------
 
