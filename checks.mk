@@ -345,14 +345,16 @@ check-spares-faults:
 		$(FINAL_DIR)/ezhou_ldpc.def); \
 	test -n "$$spare" || { echo "FAIL spares faults: no spare cell in $(FINAL_DIR)/ezhou_ldpc.def"; exit 1; }; \
 	sed "s/\b$$spare\b/$${spare%_*_*}_unlisted_1/g" $(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/renamed.def
-	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/renamed.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/renamed.def $(SPARES_LEFS) --spec $(SPARES_SPEC) $(SPARES_USED) \
 		> $(SPARES_FAULTS)/renamed.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/renamed.log,^FAIL spares: .*incomplete groups g[0-9]+,unknown kind)
 	@echo "fault: spare input taken off its tie net"
-	pin=$$(grep -oE '\( spare_g[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ \)' $(FINAL_DIR)/ezhou_ldpc.def | grep -v -m1 _tie_); \
+	$(PYTHON) -c "import json, sys; print('\n'.join(['_tie_'] + (json.load(open(sys.argv[1]))['spares'] if sys.argv[1] else [])))" \
+		"$(if $(SPARES_USED),$(BUILD)/metal/edits.json)" > $(SPARES_FAULTS)/skip.txt
+	pin=$$(grep -oE '\( spare_g[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ \)' $(FINAL_DIR)/ezhou_ldpc.def | grep -v -F -f $(SPARES_FAULTS)/skip.txt | head -1); \
 	test -n "$$pin" || { echo "FAIL spares faults: no tied spare input in $(FINAL_DIR)/ezhou_ldpc.def"; exit 1; }; \
 	sed "s/ $$pin//" $(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/untied.def
-	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/untied.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/untied.def $(SPARES_LEFS) --spec $(SPARES_SPEC) $(SPARES_USED) \
 		> $(SPARES_FAULTS)/untied.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/untied.log,^FAIL spares: .*spare inputs not tied,untied input)
 	@echo "fault: spare output on the first function net"
@@ -360,21 +362,26 @@ check-spares-faults:
 		/^NETS / { nets = 1 } \
 		nets && $$1 == "-" && $$2 !~ /^spare_/ && !done { sub(/- [^ ]+/, "& ( " spare " Y )"); done = 1 } \
 		{ print }' $(FINAL_DIR)/ezhou_ldpc.def > $(SPARES_FAULTS)/driven.def
-	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/driven.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+	-$(PYTHON) scripts/check_spares.py --def $(SPARES_FAULTS)/driven.def $(SPARES_LEFS) --spec $(SPARES_SPEC) $(SPARES_USED) \
 		> $(SPARES_FAULTS)/driven.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/driven.log,^FAIL spares: .*spare outputs on nets,driven output)
 	@echo "fault: share of 50%"
-	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --share 50 \
+	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) $(SPARES_USED) --share 50 \
 		> $(SPARES_FAULTS)/share.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/share.log,^FAIL spares: share [0-9.]+% below 50%,share)
 	@echo "fault: 40 spare flops asked in every region"
-	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --region-flops 40 \
+	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) $(SPARES_USED) --region-flops 40 \
 		> $(SPARES_FAULTS)/region.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/region.log,^FAIL spares: .*spare flops within 45 um,region)
 	@echo "fault: reach of 1 um"
-	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) --reach 1 \
+	-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) $(SPARES_USED) --reach 1 \
 		> $(SPARES_FAULTS)/reach.log 2>&1
 	$(call expect_failure,$(SPARES_FAULTS)/reach.log,^FAIL spares: .*function cells beyond 1 um,reach)
+	$(if $(SPARES_USED),@echo "fault: a spare in use that the layout lacks")
+	$(if $(SPARES_USED),echo '{"spares": ["spare_g0_mux_9"]}' > $(SPARES_FAULTS)/used.json)
+	$(if $(SPARES_USED),-$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/ezhou_ldpc.def $(SPARES_LEFS) --spec $(SPARES_SPEC) \
+		--used $(SPARES_FAULTS)/used.json > $(SPARES_FAULTS)/used.log 2>&1)
+	$(if $(SPARES_USED),$(call expect_failure,$(SPARES_FAULTS)/used.log,^FAIL spares: 1 spares in use are not in the layout,used spare))
 
 # The spare stage's comparison and the release hashes on bad inputs: a start cell moved in the
 # final DEF, a start net's wires changed beyond the allowance, and a final DEF of a released level
