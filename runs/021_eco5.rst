@@ -1,4 +1,4 @@
-Runs 65 to 68: ring framing through a ring reset (ECO 5), both grades
+Runs 65 to 70: ring framing through a ring reset (ECO 5), both grades
 =====================================================================
 
 Release 1.7 mends the ring node's packet framing on release 1.6's layouts
@@ -101,9 +101,29 @@ Mutant 19 survives as before. The project checks passed on both layouts
 (``make ECO=eco5 checks``, run by the sign-off target), with the spare
 check taking the four used spares from the stage's summary.
 
-Not run
--------
+Runs 69 and 70: release runs
+----------------------------
 
-No release build from a clean clone was made of release 1.7, and no
-``--release`` run of the ECO 4 configurations. The ECO 4 levels of this
-build were not signed off again.
+``make ECO=eco5 signoff-release`` and the same with ``GRADE=1250`` at
+f410c7a, each in its own folder, gave SIGNOFF PASS with 30 checks, the
+records 24 of 24 equal, frozen 11 of 11 and goals 8 of 8, and nothing open
+(``runs/excerpts/069_070_release_verdicts.txt``).
+
+Clean clone and other runs
+--------------------------
+
+A clean clone at 70e3eef with an empty build folder built the 1,250 MHz
+grade's levels (``make signoff-build-1250``): releases 1.2 to 1.5's final
+DEFs came out as ``eco/release_hashes.txt`` records them, and ECO 4
+(``f8993d75``) and ECO 5 (``85acb07f``) byte for byte as in the
+development build, although the 1,250 MHz ECO 2 to 4 configurations, which
+the ECO 3 and ECO 4 stages read, had gained the core period in between.
+
+``make ECO=eco5 views`` passed with the LEF equal to release 1.0's
+(``b619eeb4``). ``make ECO=eco5 check-faults``, ``check-spares-faults``
+(both grades) and ``check-metal-faults`` saw every bad input fail. ``make
+ECO=eco5 equivalence-final`` ended INCONCLUSIVE (exit 2) twice at
+1,125 MHz within eqcheck's 600 s budget, on a machine busy with sign-off
+runs; its diagnosis named the output unit's data registers. It is not a
+pass. The ECO 4 levels of this build were not signed off again, and the
+1,125 MHz grade had no clean-clone build.

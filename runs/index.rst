@@ -808,6 +808,30 @@ and cell area is that of the final netlist's standard cells.
      - 77,916
      - 15,203
      - ``021_eco5.rst``
+   * - 69
+     - 1,125 MHz
+     - 73ac444 with ECO 1 and ECO 5
+     - ECO 5 ``--release`` run at f410c7a: SIGNOFF PASS, 30 checks, record 24 of 24 equal, nothing open
+     - +50.9
+     - 0
+     - +12.4 (FF)
+     - see run 65
+     - 0
+     - 77,798
+     - 15,109
+     - ``021_eco5.rst``
+   * - 70
+     - 1,250 MHz
+     - 73ac444 with ECO 1 and ECO 5
+     - ECO 5 ``--release`` run at f410c7a: SIGNOFF PASS, 30 checks, record 24 of 24 equal, nothing open
+     - +43.3
+     - 0
+     - +12.3 (FF)
+     - see run 66
+     - 0
+     - 77,916
+     - 15,203
+     - ``021_eco5.rst``
 
 RTL freeze
 ----------

@@ -28,7 +28,7 @@ in `doc/images/ezhou_ldpc_1250_units.png` (`make GRADE=1250
 readme-picture`), where the placer put unit 1 to the west and unit 0 to the
 east.
 
-**Status: release 1.7 (the ring node's framing kept through a ring reset, as a metal-only change with release 1.6's spare cells) is signed off in the development build at both grades (runs 67 and 68, SIGNOFF PASS). Release 1.5 (`v1.5`) is the latest tagged release: releases 1.6 and 1.7 have had no release build from a clean clone, no `--release` run of their own configurations, and no tag.**
+**Status: release 1.7 (the ring node's framing kept through a ring reset, as a metal-only change with release 1.6's spare cells) is signed off at both grades in the development build: SIGNOFF PASS in the whole runs 67 and 68 and in the `--release` runs 69 and 70, with nothing open. A clean clone rebuilt the 1,250 MHz grade's levels byte for byte; the 1,125 MHz grade's release build from a clean clone and the tags `v1.6` and `v1.7` are open. Release 1.5 (`v1.5`) is the latest tagged release.**
 
 Release 1.7 mends a fault of the register ring in release 1.6's layouts of
 both grades (`doc/plan.rst`, Ring framing through a ring reset (release
@@ -212,14 +212,15 @@ table of runs, each row naming its grade, and a record of each.
 ## Targets and results
 
 Figures of release 1.7 come from the development build's stage runs 65 and
-66 (scripts of commit fd8766d) and sign-off runs 67 and 68 (bench patch of
-67688e5), and from the project checks on the same layouts. They are not
-those of a release build. Timing and power figures rest on the SRAMs'
+66 (scripts of commit fd8766d), sign-off runs 67 and 68 (bench patch of
+67688e5) and release runs 69 and 70 (at f410c7a), and from the project
+checks on the same layouts. A clean clone's build of the 1,250 MHz grade
+gave the same final DEF (`85acb07f`). Timing and power figures rest on the SRAMs'
 typical-only views, so they are estimates.
 
 | target | limit | 1,125 MHz (`ezhou_ldpc_eco5`) | 1,250 MHz (`ezhou_ldpc_1250_eco5`) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 checks, record written (run 67) | PASS, 29 checks, record written (run 68) | sign-off |
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks, record written (run 67); `--release` PASS, 30 checks, record 24 of 24 equal, nothing open (run 69) | PASS, 29 checks (run 68); `--release` PASS, 30 checks (run 70) | sign-off |
 | framing through the end of a ring reset, every alignment | lost packets lost whole, every later packet served | 20 steps pass; the run fails on release 1.3's RTL | the same, at 800 ps | bench (`ring_reset` run), `make ECO=eco5 check-metal-faults` |
 | equivalence with the synthesis of the patched RTL | proved | proved (sign-off `equiv`, 6 of 6) | proved | sign-off |
 | cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (4 spares of `g83` rewired) | 0, 0, 0, 0 (4 spares of `g76`) | sign-off goals, `eco/metal_compare.py` |
@@ -320,14 +321,22 @@ layouts stay as they are; release 1.5's level meets that target. Nothing
 that the sign-off command checks is open at any level. What is weak or
 unchecked:
 
-* Releases 1.6 and 1.7 are not released: their levels are built and
-  signed off in the development build only (runs 61 to 64 and 65 to 68).
-  No release build from a clean clone (`make signoff`, which now rebuilds
-  every level and signs off releases 1.7 and 1.6), no `--release` run of
-  the ECO 4 configurations, no integration tables or hand-off figures from
-  their views, no `doc/release.rst` section and no tag `v1.6` or `v1.7`
-  exist yet. The ECO 4 layouts of this build repeated release 1.6's
-  development figures but were not signed off again here.
+* Releases 1.6 and 1.7 are not tagged. Release 1.7 is signed off in the
+  development build (runs 67 to 70, `--release` included), and a clean
+  clone rebuilt every 1,250 MHz level byte for byte (releases 1.2 to 1.5's
+  DEFs as recorded, ECO 4 and ECO 5 as in the development build). The
+  1,125 MHz grade's release build from a clean clone (`make signoff`), the
+  `--release` runs of the ECO 4 configurations, integration tables and
+  hand-off figures from the new views, a `doc/release.rst` section and the
+  tags `v1.6` and `v1.7` are still to be done. The ECO 4 layouts of this
+  build repeated release 1.6's development figures but were not signed off
+  again here.
+* `make ECO=eco5 equivalence-final` (eqcheck on the final netlist against
+  the patched RTL) ended INCONCLUSIVE (exit 2) twice at 1,125 MHz within
+  its 600 s budget, its diagnosis pointing at the output unit's data
+  registers, which the fix does not touch. It is not passed. Sign-off's
+  `equiv` (against the synthesis of the patched RTL) and `rtl` checks
+  proved the same netlist at both grades in runs 67 to 70.
 * At release 1.7's level the router moved the wires of one net that the
   edits do not touch at 1,125 MHz (`clknet_3_0__f_ring_clk`, a branch of
   the `ring_clk` tree), with its pins unchanged; the stage allows up to 10
