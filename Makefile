@@ -341,10 +341,12 @@ EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 equivalence: $(NETLIST)
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS))
 
-# Equivalence of the final netlist, with the scan chains held in capture
+# Equivalence of the final netlist, with the scan chains held in capture. The synthesis stages guide
+# the pairing of registers, so a metal fix takes those of the synthesis that its layout descends from.
 EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/equivalence-final
+EQUIVALENCE_STAGES := $(if $(filter metal,$(ECO_KIND)),build/$(BASE_LEVEL)_$(ECO_PATCH_BASE)/synth/stages,$(SYNTH_DIR)/stages)
 equivalence-final: $(FINAL_DIR)/ezhou_ldpc.gds
-	$(call run_equivalence,$(EQUIVALENCE_FINAL_DIR),$(FINAL_DIR)/ezhou_ldpc.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(SLOW_LIBS),scan_out,scan_en: 0)
+	$(call run_equivalence,$(EQUIVALENCE_FINAL_DIR),$(FINAL_DIR)/ezhou_ldpc.v,$(EQUIVALENCE_STAGES),$(RTL_FILES),$(SLOW_LIBS),scan_out,scan_en: 0)
 
 # Equivalence of the placed netlist, the last one of the flow that CI runs
 EQUIVALENCE_PLACED_DIR = $(realpath $(BUILD))/equivalence-placed
