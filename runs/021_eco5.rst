@@ -122,8 +122,11 @@ the ECO 3 and ECO 4 stages read, had gained the core period in between.
 ``make ECO=eco5 views`` passed with the LEF equal to release 1.0's
 (``b619eeb4``). ``make ECO=eco5 check-faults``, ``check-spares-faults``
 (both grades) and ``check-metal-faults`` saw every bad input fail. ``make
-ECO=eco5 equivalence-final`` ended INCONCLUSIVE (exit 2) twice at
-1,125 MHz within eqcheck's 600 s budget, on a machine busy with sign-off
-runs; its diagnosis named the output unit's data registers. It is not a
-pass. The ECO 4 levels of this build were not signed off again, and the
+ECO=eco5 equivalence-final`` ended INCONCLUSIVE (exit 2) three times at
+1,125 MHz within the prover's 600 s budget: twice guided by ECO 5's
+synthesis stages (diagnosis at the output unit's data registers), and once
+by ECO 1's, from which the layout descends (diagnosis at
+``ring_out_valid``, 287 registers without a partner). It is not a pass and
+stands in ``tb/pending``. Release 1.6's ``equivalence-final`` exited 0 in
+the same build. The ECO 4 levels of this build were not signed off again, and the
 1,125 MHz grade had no clean-clone build.

@@ -317,7 +317,8 @@ typical-only views, so they are estimates.
 `tb/pending`, the one list of open items, holds release 1.4's two leakage
 rows (0.626 against 0.528 mW and 0.758 against 0.631 mW at SS), keyed to
 release 1.4's level (`ezhou_ldpc_eco2`, `ezhou_ldpc_1250_eco2`), whose
-layouts stay as they are; release 1.5's level meets that target. Nothing
+layouts stay as they are (release 1.5's level meets that target), and
+release 1.7's undecided `equivalence-final` at 1,125 MHz. Nothing
 that the sign-off command checks is open at any level. What is weak or
 unchecked:
 
@@ -331,12 +332,14 @@ unchecked:
   tags `v1.6` and `v1.7` are still to be done. The ECO 4 layouts of this
   build repeated release 1.6's development figures but were not signed off
   again here.
-* `make ECO=eco5 equivalence-final` (eqcheck on the final netlist against
-  the patched RTL) ended INCONCLUSIVE (exit 2) twice at 1,125 MHz within
-  its 600 s budget, its diagnosis pointing at the output unit's data
-  registers, which the fix does not touch. It is not passed. Sign-off's
-  `equiv` (against the synthesis of the patched RTL) and `rtl` checks
-  proved the same netlist at both grades in runs 67 to 70.
+* `make ECO=eco5 equivalence-final` (the project's own prover run on the
+  final netlist against the patched RTL) ended INCONCLUSIVE (exit 2) in
+  three runs at 1,125 MHz within its 600 s budget, twice guided by ECO 5's
+  synthesis stages and once by ECO 1's, from which the layout descends
+  (`tb/pending`). It is not passed. Sign-off's `equiv` (against the
+  synthesis of the patched RTL) and `rtl` checks proved the same netlist at
+  both grades in runs 67 to 70, and release 1.6's `equivalence-final`
+  exits 0.
 * At release 1.7's level the router moved the wires of one net that the
   edits do not touch at 1,125 MHz (`clknet_3_0__f_ring_clk`, a branch of
   the `ring_clk` tree), with its pins unchanged; the stage allows up to 10
