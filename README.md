@@ -318,7 +318,7 @@ typical-only views, so they are estimates.
 rows (0.626 against 0.528 mW and 0.758 against 0.631 mW at SS), keyed to
 release 1.4's level (`ezhou_ldpc_eco2`, `ezhou_ldpc_1250_eco2`), whose
 layouts stay as they are (release 1.5's level meets that target), and
-release 1.7's undecided `equivalence-final` at 1,125 MHz. Nothing
+release 1.7's undecided `equivalence-final` at both grades. Nothing
 that the sign-off command checks is open at any level. What is weak or
 unchecked:
 
@@ -335,8 +335,8 @@ unchecked:
 * `make ECO=eco5 equivalence-final` (the project's own prover run on the
   final netlist against the patched RTL) ended INCONCLUSIVE (exit 2) in
   three runs at 1,125 MHz within its 600 s budget, twice guided by ECO 5's
-  synthesis stages and once by ECO 1's, from which the layout descends
-  (`tb/pending`). It is not passed. Sign-off's `equiv` (against the
+  synthesis stages and once by ECO 1's, from which the layout descends,
+  and in one run at 1,250 MHz in the clean clone (`tb/pending`). It is not passed. Sign-off's `equiv` (against the
   synthesis of the patched RTL) and `rtl` checks proved the same netlist at
   both grades in runs 67 to 70, and release 1.6's `equivalence-final`
   exits 0.
