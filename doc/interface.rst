@@ -195,7 +195,7 @@ Both resets are asynchronous at the pins and synchronous inside. Each passes
 a two-flop synchronizer and one register that drives the domain's reset, so a
 reset takes effect on the third rising edge of its clock after the pin falls
 and ends on the third after it rises. A ring packet whose header arrives in
-the last two ``ring_clk`` cycles before ``ring_rst_n`` or ``rst_n`` falls, or
+the last three ``ring_clk`` cycles before ``ring_rst_n`` or ``rst_n`` falls, or
 in the first three after either pin falls or rises, may be lost. A ring write
 whose header arrives while the core is in reset is discarded without the
 dropped flag. A host that needs a write to take effect reads the register
@@ -216,6 +216,9 @@ incoming flits are lost during the reset, ``status_busy`` and
 ``status_error`` are low, and the mirror is refreshed after it. The node
 keeps the packets' framing through the reset, so a payload whose header was
 lost is neither taken nor forwarded, and the packets after it are served.
+At power-up the node takes its framing from the first ``ring_clk`` edge on
+which ``ring_in_valid`` is low, so ``ring_in_valid`` must be low on at least
+one ``ring_clk`` edge before the first packet.
 
 With both resets, each of the above applies. No FIFO pointer or handshake is
 left half done by either reset.
